@@ -1,0 +1,429 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Settat-CSIRX functional and physical specification
+.. ----------------------------------------------------------------------------
+
+=========================================
+Settat-CSIRX specification
+=========================================
+
+Settat-CSIRX receives CSI-2 packets over a three-trio C-PHY link and
+delivers four slice streams of two pixels each. RAW10, RAW12 and RAW14 lines
+are unpacked and dealt to the four streams. Compressed Bayer lines, sent under
+one user-defined data type, are cut into 64-byte chunks, spread over four
+slice tiles and decoded there at two pixels a cycle per tile. The block runs
+on ``core_clk`` at 850 MHz (1.176 ns) in ASAP7. It is built as a top level
+``csirx`` and four copies ``u_slice0`` to ``u_slice3`` of one hardened tile
+``csirx_slice``.
+
+The requirements are the customer's hand-off text. Corner and OCV practice
+follows the reference document *Timing corners, modes and OCV* (sections
+"The Two Corner Analysis", "OCV Timing Checks" and "CRPR/ CPPR"). Ports and
+registers are listed in the interface specification (``interface.rst``).
+
+1. Overview
+===========
+
+1.1 Data flow
+-------------
+
+Each trio's PHY delivers 32-bit words on its own word clock (``tw0_clk`` to
+``tw2_clk``, 428.6 MHz). A trio front end writes them into an elastic buffer,
+and the core side reads them on ``core_clk``. The trio alignment reads the
+three buffers in lockstep from a common packet start, checks the packet
+headers, and merges the trios' 16-bit words into 64-bit beats. The packet
+layer checks the payload CRC, filters on virtual channel and data type, and
+passes RAW lines to the unpacker and compressed lines to the slice demux.
+
+The demux writes chunk *k* of a compressed line to tile *k* mod 4, and
+writes unpacked RAW pixel pairs to the same tiles so that every line leaves a
+stream in link order. Each tile decodes its chunks, keeps its last two rows
+in two line-store SRAMs, and drives one output stream through a register at
+the pins.
+
+1.2 Rates
+---------
+
+The link carries at most 3 x 32 bits at 428.6 MHz, which is 48.4 bits per
+core cycle. Each tile outputs one pixel pair a cycle, so the block peaks at
+8 pixels a cycle (6.8 Gpix/s). A compressed slice line of *W* pixels takes
+*W*/2 cycles to decode. At 7 bits per pixel or more the link delivers a slice
+line in at least *W*/2 cycles, so the tiles keep up with the link. Below
+7 bits per pixel the link is faster than the tiles, and the chunk buffers
+absorb the difference within one line (section 5.3). RAW lines need at most
+4.84 pixels a cycle at RAW10, well below the output rate.
+
+2. Link and packets
+===================
+
+2.1 PPI words
+-------------
+
+Each trio *n* has ``ppi``\ *n*\ ``_data[31:0]`` and ``ppi``\ *n*\ ``_valid``,
+sampled on the rising edge of ``tw``\ *n*\ ``_clk``. Bits [15:0] hold the
+earlier 16-bit C-PHY word and bits [31:16] the later one. A packet occupies
+consecutive valid cycles. Between packets ``valid`` is low for at least one
+word-clock cycle, and the first valid word after a low cycle starts a packet.
+The word clock of an idle trio may stop at any time after its last valid
+word, and restarts before the next packet.
+
+The word at a valid edge is written into the elastic buffer at that same
+edge, so a word never waits for a later clock edge.
+
+2.2 Packet header
+-----------------
+
+Every packet starts with a header of three PPI words on each trio. The header
+is sent identically on all three trios. It carries six 16-bit words, h0 to h5,
+with h0 in bits [15:0] of the first PPI word. h0 to h2 are the first copy and
+h3 to h5 the second. The header words are shown in the following table.
+
+====== ========= ============================================================
+Word   Bits      Content
+====== ========= ============================================================
+h0     [5:0]     Data type (DT)
+h0     [9:6]     Virtual channel (VC), 0 to 15
+h0     [15:10]   Reserved, sent as 0, not checked
+h1     [15:0]    Word count (WC): payload bytes, or the short packet's data
+h2     [15:0]    CRC-16 over the bytes h0[7:0], h0[15:8], h1[7:0], h1[15:8]
+h3..h5           Second copy of h0..h2
+====== ========= ============================================================
+
+The CRC-16 of the header and of the payload is the CSI-2 checksum: polynomial
+x^16 + x^12 + x^5 + 1, bits processed LSB first, initial value 0xFFFF, no
+final inversion (the check value of the ASCII string "123456789" is 0x6F91).
+
+Each trio checks both copies. A trio's header is its first copy if that CRC
+matches, else its second copy if that CRC matches (counted as a corrected
+header), else the trio has a header error. The packet is accepted only if no
+trio has a header error and the three trios' headers agree in DT, VC and WC.
+A header error and a header mismatch are counted and the packet is dropped.
+
+2.3 Short and long packets
+--------------------------
+
+Data types 0x00 to 0x0F are short packets and carry no payload. Frame start
+(0x00) and frame end (0x01) are used. The other short packets are accepted
+and ignored. Data types 0x10 and above are long packets.
+
+A long packet carries WC bytes of payload. Its 16-bit payload words are
+dealt over the trios so that word *w* is the (*w* div 3)-th word of trio
+*w* mod 3, in time order after the header. The first byte of a 16-bit word is
+bits [7:0]. The WC/2 payload words are followed by one word holding the
+payload CRC-16, and then by filler words (any value, not checked) up to a
+multiple of six words, so that all trios end on the same PPI word. A long
+packet therefore takes 3 + ceil((WC/2 + 1)/6) PPI words on each trio.
+
+WC must be even for every long packet that passes the filter. An odd WC is a
+length error, and the packet is dropped.
+
+2.4 Filter
+----------
+
+A packet passes the filter when the receiver is enabled (``CTRL.ENABLE``) and
+its VC equals ``CTRL.VC``. Of the packets that pass, the following data
+types are used.
+
+========= ==================== ===============================================
+DT        Packet               Use
+========= ==================== ===============================================
+0x00      Frame start          Frame start marker to every stream
+0x01      Frame end            Frame end marker to every stream
+0x2B      RAW10 line           Unpacked and dealt to the streams
+0x2C      RAW12 line           Unpacked and dealt to the streams
+0x2D      RAW14 line           Unpacked and dealt to the streams
+FORMAT.DT Compressed line      Chunks to the tiles (reset value 0x30)
+other                          Dropped without an event
+========= ==================== ===============================================
+
+A compressed line's WC must be a non-zero multiple of 256 bytes (the same
+number of 64-byte chunks for each slice). Any other WC is a length error and
+the packet is dropped before any chunk is written.
+
+2.5 Payload CRC
+---------------
+
+The payload CRC is computed over the WC bytes at 64 bits a cycle, with a
+tail of 2, 4 or 6 bytes where WC is not a multiple of 8. A mismatch is
+counted as a payload CRC error. The line's pixels have already been delivered
+by then and are not withdrawn.
+
+2.6 Trio alignment and skew
+---------------------------
+
+The trios' bursts of one packet may start at different times. Alignment
+holds each trio at a word that starts a packet until all three trios are
+there, and then reads the three elastic buffers together, one PPI word from
+each, whenever all three hold a word. A word that arrives while alignment
+searches for a packet start and is not a start is discarded.
+
+With ``EB_DEPTH`` = 12 the tolerated trio-to-trio skew is 8 words (18.7 ns).
+The leading trio's buffer fills while the last trio's first word is awaited,
+and the lockstep reads drain it at up to twice the write rate.
+
+A packet is aborted when any trio shows a packet start or an overflow inside
+it, when a trio is reset, or when the receiver is disabled. An aborted line
+is ended at once in every stream (section 5.4).
+
+2.7 Elastic buffer
+------------------
+
+Each trio has an elastic buffer of ``EB_DEPTH`` words (8 to 24, 12 as built)
+of 34 bits: the PPI word, a packet-start flag and an overflow flag. Its write
+and read pointers count through 2 x ``EB_DEPTH`` states in a cyclic Gray
+code that changes exactly one bit on every step, wrap included. For
+``EB_DEPTH`` = *D* and *k* = ceil(log2(2 *D*)) the states are the reflected
+Gray codes of the binary values 2^(*k*-1) - *D* to 2^(*k*-1) + *D* - 1. For
+*D* = 12 these are the codes of 4 to 27. Each pointer is registered in Gray
+form in its own domain before it crosses.
+
+A word that arrives to a full buffer is lost, and the next word written
+carries the overflow flag. Alignment counts an overflow and aborts the packet
+when it reads that flag.
+
+3. RAW lines
+============
+
+RAW lines are unpacked as CSI-2 packs them, in groups of 8 pixels: 10 bytes
+for RAW10 (4 pixels in 5 bytes, the low bits in the fifth), 12 bytes for
+RAW12 (2 pixels in 3 bytes) and 14 bytes for RAW14 (4 pixels in 7 bytes).
+Pixels are output right-aligned in 14 bits. Pixel pair *k* of a line, pixels
+2 *k* and 2 *k* + 1, goes to stream *k* mod 4, so each group of 8 pixels gives
+each stream one pair. Bytes left at the end of a line that do not fill a group
+are discarded and counted as a length error.
+
+The demux packs each stream's pairs two to a 64-bit word and writes them into
+that stream's tile as RAW chunks of up to eight words. The tile outputs them
+in order behind any compressed line still in its buffer, at one pair a
+cycle.
+
+4. Compressed lines
+===================
+
+4.1 Slices and chunks
+---------------------
+
+A compressed line of 4 *W* pixels is split into four vertical stripes of *W*
+pixels (``FORMAT.BLOCKS`` + 1 blocks of 8 pixels, so *W* is 8 to 2,048).
+Slice *s* decodes pixels *sW* to (*s* + 1) *W* - 1 of every line. The line's
+payload is a whole number of 64-byte chunks, and chunk *k* belongs to slice
+*k* mod 4. A slice's bitstream for the line is its chunks in order, each
+read from byte 0, and each byte MSB first. Bits after the slice's last block
+are padding and are ignored.
+
+4.2 Blocks
+----------
+
+A block is eight pixels of one row of a stripe, four of each Bayer color, and
+starts with a 7-bit header followed by eight residuals of *w* bits. The block
+header is read MSB first as a 2-bit predictor and then a 5-bit width *w*.
+Widths 0 to 15 are valid. A residual is a *w*-bit two's-complement value in
+pixel order, and *w* = 0 means that all eight residuals are 0. A block is
+7 + 8 *w* bits long and is not aligned to bytes. Blocks follow each other
+without gaps across chunk boundaries.
+
+The predictors are listed in the following table, with the same-color
+neighbors *a* (left, *x* - 2), *b* (above, row *y* - 2) and *c* (above-left).
+
+==== =========== =================================================================
+Code Predictor   Prediction *P*
+==== =========== =================================================================
+0    Left        *a*
+1    Above       *b*
+2    Average     floor((*a* + *b*)/2)
+3    Median edge min(*a*, *b*) if *c* >= max(*a*, *b*), max(*a*, *b*) if
+                 *c* <= min(*a*, *b*), else *a* + *b* - *c*
+==== =========== =================================================================
+
+The pixel is *P* + *r* clipped to 0 and 2^depth - 1, with the depth of
+``FORMAT.DEPTH`` (10, 12 or 14 bits). The sum is formed in 18 bits so that it
+never wraps before the clip.
+
+4.3 Edge rules
+--------------
+
+Neighbors outside the stripe or above the frame's first two rows do not
+exist, and the predictor then changes as follows. Slices never use each
+other's pixels.
+
+======================== ====================================================
+Pixel                    Prediction *P*
+======================== ====================================================
+*x* < 2 and *y* < 2      2^(depth - 1), whatever the block's predictor
+*x* < 2 and *y* >= 2     *b*, whatever the block's predictor
+*x* >= 2 and *y* < 2     *a*, whatever the block's predictor
+otherwise                As coded in the block header
+======================== ====================================================
+
+Here *x* is the column within the stripe and *y* the number of compressed
+lines since the last frame start, both from 0.
+
+4.4 Errors in a line
+--------------------
+
+A block width of 16 or more is a width error. The tile stops decoding that
+line, ends it at once (section 5.4), discards the line's remaining chunks and
+starts again at the next line.
+
+5. Slice tile
+=============
+
+5.1 Chunk buffer and order queue
+--------------------------------
+
+Each tile holds eight chunk slots of eight 64-bit words in a 64 x 64 two-port
+SRAM, and an order queue of 16 entries. An entry is either a chunk (a slot,
+filled in ring order, with its word count) or a marker. Markers need no slot,
+so line and frame boundaries keep their order with the data even when every
+slot is full. The markers are shown in the following table.
+
+===== ========== ===========================================================
+Code  Marker     Meaning
+===== ========== ===========================================================
+0     FS         Frame start: output ``px_fs``, restart the row count
+1     FE         Frame end: output ``px_fe``
+2     LS         Compressed line starts with the next chunk
+3     LS_RAW     RAW line starts with the next chunk
+4     LE         The line's data has ended
+5     LE_CUT     The line was cut or a chunk dropped: end the line now
+===== ========== ===========================================================
+
+The demux writes LS or LS_RAW just ahead of a slice's first chunk of a line,
+and LE or LE_CUT as soon as the line ends, is aborted, or loses a chunk.
+It keeps a count of free slots and free entries for each tile, which the tile
+returns by one pulse for each slot that it has read out and each entry that
+it has taken. A chunk is started only if a slot is free and at least five
+entries remain free after it. A chunk that finds no room is dropped and
+counted, the demux drops the rest of that slice's line, and writes LE_CUT.
+FS and FE are written whenever one entry is free. A frame marker that finds
+the queue full is dropped and counted as a chunk drop.
+
+The demux writes a slot only while it is free and the tile reads it only
+after its chunk entry is complete, so a read and a write never meet on one
+word.
+
+5.2 Decoder
+-----------
+
+The bit parser keeps a window of the slice's bitstream. The block header loop
+computes the next header's position *p* + 7 + 8 *w* and returns the next
+block's width within two cycles. Every cycle the parser extracts two
+residuals, and the predictor rebuilds one pixel in each of its two color
+lanes. A block takes exactly four cycles. When no data is at hand the decoder
+waits, and the stream shows ``px_valid`` low.
+
+The predictor's loop is the left neighbor *a*, which is the lane's own result
+of the previous cycle. Everything that does not depend on *a* is computed a
+stage earlier: *b*, *c*, the residual *r*, *b* + *r*, the comparison of *b*
+with *c*, and the term *X*, which is *b* - *c* + *r* for median edge or
+*b* + 2 *r* for average. The loop is then two 18-bit adds in parallel
+(*a* + *r* and *a* + *X*), the comparisons of *a* with *b* and *c*, a select
+among *a* + *r*, *b* + *r*, (*a* + *X*)/2 and *a* + *X*, and the clip.
+
+5.3 Line store
+--------------
+
+Row *y* is kept in SRAM *y* mod 2, eight pixels of 14 bits to a word (bits
+111 to 0, bits 127 to 112 written as 0). The above row *y* - 2 is in the same
+SRAM, and word *k* of row *y* - 2 is read at least two cycles before it is
+needed and before word *k* of row *y* overwrites it. Each block reads one word
+and writes one word, so the single port has two of every four cycles free.
+
+5.4 Line end
+------------
+
+The last pixel pair of a line carries ``px_le``. A compressed line ends after
+its ``FORMAT.BLOCKS`` + 1 blocks, and any data left in the line's chunks is
+discarded up to its LE marker. A RAW line ends with its last pair.
+
+A line whose data ends before its last block (LE or LE_CUT reached early, or a
+width error) is ended at once: the tile outputs one pair of value 0 with
+``px_le``, counts a cut line, and moves on. A cut line is therefore shorter
+than configured, and it costs no more than that line, because the tile does
+not spend the rest of the line's cycles on padding.
+
+An LS with a line still open ends the open line as a cut line first. An FS
+ends an open line the same way and then restarts the row count, so the next
+compressed line is row 0.
+
+5.5 Output stream
+-----------------
+
+Each stream *s* has ``px``\ *s*\ ``_data[27:0]`` (the even-column pixel in
+[13:0], the odd-column pixel in [27:14]), ``px``\ *s*\ ``_valid`` and the
+markers. ``px_ls`` and ``px_le`` are asserted with ``px_valid`` on a line's
+first and last pair. ``px_fs`` and ``px_fe`` are single-cycle pulses with
+``px_valid`` low, in order with the lines. The streams have no back-pressure,
+and the four streams are not aligned with each other.
+
+6. Configuration, status and interrupt
+=======================================
+
+The registers are on APB at ``pclk`` (200 MHz) and are specified in the
+interface specification. Configuration crosses to ``core_clk`` by a
+four-phase request and acknowledge handshake, and so do status events and
+counter increments on their way back. Each event is counted exactly once.
+An event delta is kept in an 8-bit saturating counter on the core side until
+it is transferred, which takes about 25 ns, so no count is lost at any event
+rate that the link can cause.
+
+Configuration should be changed only while the receiver is disabled. A
+change while enabled takes effect at an unspecified packet boundary.
+
+7. Resets
+=========
+
+Each domain has its own reset input with asynchronous assertion and
+synchronous release through a two-stage synchronizer: ``core_rst_n``,
+``tw0_rst_n`` to ``tw2_rst_n`` and ``presetn``. All other flip-flops have a
+synchronous reset or none. A domain in reset accepts no transfer at its
+ports. Each side of a crossing learns that the other side is in reset from
+that side's synchronized reset, through a synchronizer of its own. What a
+reset of one domain alone does is shown in the following table.
+
+============== =================================================================
+Reset          Effect
+============== =================================================================
+``core_rst_n`` The core domain and all tiles return to reset, and every stream
+               is idle with its outputs at 0. Each elastic buffer's read pointer
+               is loaded from the synchronized write pointer during the reset,
+               and the write pointer is not cleared, so no word that was in a
+               buffer is read afterwards. While the trio side sees the core in
+               reset, its words are discarded. After the release the core side
+               takes its configuration again from the APB registers, and reads
+               from the next packet start.
+``tw``\ *n*    The trio's write pointer returns to zero, and its words are
+``_rst_n``     discarded until the release. The core side holds that buffer's
+               read pointer at zero while it sees the trio in reset, aborts the
+               packet in progress and ends any open line as a cut line.
+               The word clock may be stopped during the reset. The trio side then
+               stays in reset until the clock runs, and the core side waits.
+``presetn``    The registers, counters and interrupt return to their reset
+               values. After the release the APB side sends its reset
+               configuration, so the receiver is disabled. Events that occur
+               while the APB side is in reset are not counted.
+============== =================================================================
+
+An APB access in the first ``pclk`` cycle after ``presetn`` is released is
+served normally.
+
+8. Test
+=======
+
+In scan shift (mode ``shift``) ``test_mode`` is 1 and every domain is clocked
+by ``scan_clk`` (100 MHz) through a test clock mux at the root of its tree.
+Reset synchronizer outputs follow their reset inputs directly while
+``test_mode`` is 1. There are 16 scan chains, of at most 900 flip-flops each,
+as shown in the following table. No chain crosses a domain, and reset
+synchronizers are not on chains.
+
+============= ============================== ===================================
+Chains        Domain                         Ports
+============= ============================== ===================================
+0 to 7        ``core_clk``, two per tile     ``scan_in[2s+1:2s]`` for tile *s*
+8 to 11       ``core_clk``, top level        ``scan_in[11:8]``
+12 to 14      ``tw0`` to ``tw2``             ``scan_in[14:12]``
+15            ``pclk``                       ``scan_in[15]``
+============= ============================== ===================================
+
+Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_*`` cells whose
+test enable is ``scan_en``.
