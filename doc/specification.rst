@@ -260,9 +260,14 @@ lines since the last frame start, both from 0.
 4.4 Errors in a line
 --------------------
 
-A block width of 16 or more is a width error. The tile stops decoding that
-line, ends it at once (section 5.4), discards the line's remaining chunks and
-starts again at the next line.
+A block width of 16 or more is a width error. No pixel of that block is
+output. The tile stops decoding the line, ends it at once (section 5.4),
+discards the line's remaining chunks and starts again at the next line.
+
+A block is decoded only when all its bits have arrived, so a line whose data
+ends early ends after its last whole block. Line-store words that a cut line
+did not reach keep their old contents, so later rows of the same frame may
+predict from stale pixels. The next frame decodes correctly.
 
 5. Slice tile
 =============
@@ -287,15 +292,21 @@ Code  Marker     Meaning
 5     LE_CUT     The line was cut or a chunk dropped: end the line now
 ===== ========== ===========================================================
 
-The demux writes LS or LS_RAW just ahead of a slice's first chunk of a line,
-and LE or LE_CUT as soon as the line ends, is aborted, or loses a chunk.
-It keeps a count of free slots and free entries for each tile, which the tile
-returns by one pulse for each slot that it has read out and each entry that
-it has taken. A chunk is started only if a slot is free and at least five
-entries remain free after it. A chunk that finds no room is dropped and
-counted, the demux drops the rest of that slice's line, and writes LE_CUT.
-FS and FE are written whenever one entry is free. A frame marker that finds
-the queue full is dropped and counted as a chunk drop.
+At a line start the demux writes LS or LS_RAW to every tile that has at least
+two free entries, and reserves one of them for the line's end. A tile without
+that room drops the whole line, counted as a drop. The demux writes LE or
+LE_CUT into the reserved entry as soon as the line ends, is aborted, or loses
+a chunk. It keeps a count of free slots and free entries for each tile, which
+the tile returns by one pulse for each slot that it has read out and each
+entry that it has taken. A chunk is started only if a slot is free and at
+least four entries remain free after it and the reservation. A chunk that
+finds no room is dropped and counted, the demux drops the rest of that
+slice's line, and writes LE_CUT. FS and FE are written whenever one entry is
+free beyond the reservation. A frame marker that finds no room is dropped and
+counted as a drop.
+
+A marker discards a chunk whose last word has not arrived, so a line that is
+aborted in the middle of a chunk leaves no partial chunk behind.
 
 The demux writes a slot only while it is free and the tile reads it only
 after its chunk entry is complete, so a read and a write never meet on one
@@ -403,8 +414,20 @@ Reset          Effect
                while the APB side is in reset are not counted.
 ============== =================================================================
 
-An APB access in the first ``pclk`` cycle after ``presetn`` is released is
-served normally.
+A domain's reset ends at the second rising edge of its clock after its reset
+pin rises. The ports then behave as follows.
+
+* ``apb_pready`` is 0 while the APB side is in reset, so a transfer waits.
+  A transfer in the first ``pclk`` cycle after the reset ends is served
+  normally.
+* A trio accepts words from the first word-clock edge at which its own reset
+  has ended and its side sees the core out of reset. The trio side learns the
+  core's release through a two-stage synchronizer, so a packet whose first
+  word comes four or more word-clock edges after the core reset ends is
+  received in full. Earlier words are discarded, and the core side starts at
+  the next packet start.
+* The streams are idle during a core reset and stay idle until the first
+  packet after it is decoded.
 
 8. Test
 =======

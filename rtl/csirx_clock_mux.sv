@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// csirx_clock_mux.sv  Test clock mux at the root of one tree
+// ----------------------------------------------------------------------------
+module csirx_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  assign clk_out = test_mode ? clk_test : clk_func;
+
+endmodule
