@@ -40,7 +40,7 @@ Port                  Dir    Clock   Edge   Description
 ``apb_paddr``         in     pclk    West   [11:0] byte address
 ``apb_pwdata``        in     pclk    West   [31:0] write data
 ``apb_prdata``        out    pclk    West   [31:0] read data
-``apb_pready``        out    pclk    West   Always 1
+``apb_pready``        out    pclk    West   Ready, 0 during reset
 ``apb_pslverr``       out    pclk    West   Error response
 ``irq``               out    pclk    West   Interrupt, active high
 ``scan_clk``          in             West   Test clock, 100 MHz
