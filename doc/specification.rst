@@ -450,3 +450,176 @@ Chains        Domain                         Ports
 
 Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_*`` cells whose
 test enable is ``scan_en``.
+
+9. Clocking
+===========
+
+9.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table. The trio clocks and ``pclk``
+are asynchronous to ``core_clk`` and to each other.
+
+============ =============== ====== =========== ==============================
+SDC clock    Port            Mode   Period (ns) Setup / hold uncertainty (ps)
+============ =============== ====== =========== ==============================
+``core_clk`` ``core_clk``    func   1.176       35 / 10
+``tw0``      ``tw0_clk``     func   2.333       70 / 10
+``tw1``      ``tw1_clk``     func   2.333       70 / 10
+``tw2``      ``tw2_clk``     func   2.333       70 / 10
+``pclk``     ``pclk``        func   5.000       150 / 10
+``scan_clk`` ``scan_clk``    shift  10.000      150 / 10
+============ =============== ====== =========== ==============================
+
+In the tile, ``core_clk`` (func) and ``scan_clk`` (shift) are both defined
+on the tile's ``core_clk`` port. In ``shift`` every domain runs on
+``scan_clk`` through its test clock mux, ``test_mode`` is 1 and ``scan_en``
+is left free, so shift and capture paths are both timed at 100 MHz.
+
+Setup is judged late at SS (0.63 V, 100 C), and hold early at SS and at FF
+(0.77 V, 0 C). Cells and nets are derated by 5% early and late. The SRAMs
+have a typical Liberty view only and are derated by 10%. Common-path credit
+is given only for the shared part of a launch and capture clock path.
+
+9.2 Crossings
+-------------
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the
+shorter of its two clocks' periods, which is 1.176 ns for every crossing here,
+with its hold check removed. The crossings are the elastic buffers' Gray
+pointers, the reset views of each side, and the configuration and event
+handshakes between ``pclk`` and ``core_clk`` with their held data. A held
+word is stable for at least two cycles of the receiving clock before the
+synchronized request or acknowledge that qualifies it, so the bound of one
+core period leaves the capture a full cycle of margin.
+
+9.3 Clock trees
+---------------
+
+The clock trees are planned as shown in the following table.
+
+============ ================================ ================ =============
+Clock        Root                             Insertion at SS  Skew
+============ ================================ ================ =============
+``core_clk`` North edge, between trio 2 and   At most 350 ps   At most 80 ps
+             stream 0                         before offsets   outside offsets
+``tw0..2``   North edge, with each trio       At most 100 ps   At most 80 ps
+``pclk``     West edge                        At most 250 ps   At most 80 ps
+============ ================================ ================ =============
+
+The ``core_clk`` insertion is split as about 150 ps at the top, along a trunk
+in the strip above the tiles, and 180 ps inside a tile.
+
+9.4 Scheduled offsets
+---------------------
+
+Scheduled offsets stay within +/-120 ps and are listed in one committed skew
+schedule, which the clock-tree step applies and the skew check reads. A late
+offset is made by delay cells on a leaf net. An early offset is made by
+connecting the clock pin to a node higher in the same tree, since a delay
+cell can only make a pin later. A delay cell's delay at FF is about 0.57 of
+its delay at SS, so the schedule gives each offset's intended value at SS and
+at FF, and the skew check removes the value of the corner that it checks.
+
+Offsets go only on loop registers and SRAM clock pins, never on a register of
+a port path. Each SRAM clock pin is taken off its leaf net before clock-tree
+synthesis and connected afterwards to a higher node of the same tree, about
+85 ps ahead of the register leaves at SS and at least 45 ps ahead at FF. This
+covers the SRAMs' 50 ps hold requirement plus the 10 ps hold uncertainty
+without hold buffers, costs the write and address paths 85 ps, and gives the
+read paths the same. A delayed capture clock is a new hold path at FF and in
+shift, and the offsets' delay cells carry OCV with no common-path credit.
+Scan chains are ordered so that each chain stays within one offset group
+wherever it can.
+
+10. Floorplan
+=============
+
+The die is a rectangle of 2.5:1 with its long side north, about 300 x 120 um
+at 53% utilization. The utilization is the flat figure: standard cells of both
+levels plus the SRAMs, over the top's core area. The top's own logic fills a
+west region of about 40 um under the PPI pins, beside the APB and test pins
+on the west edge. The four tiles stand in a row under their own streams' pins,
+each about 65 x 100 um. A strip of about 15 um along the north edge above the
+tiles holds the output registers, the chunk bus and the ``core_clk`` trunk.
+
+Each tile has all its signal pins and its clock pin on its north edge, facing
+the strip. Its two line-store SRAMs stand upright with their pin edges facing
+a central decoder column, and the chunk SRAM sits at the column's north end,
+where the chunk bus enters. The predictor and header loops sit in the column
+between the three SRAMs. Macros are placed on the manufacturing grid and flush
+with a row edge.
+
+The SRAMs are listed in the following table. Every signal pin is on M4 at the
+macro's west edge.
+
+===================== ====== ============ ==================== =================
+Macro                 Count  Size (um)    Clock-to-out, setup, Power assumed
+                                          hold (ps)
+===================== ====== ============ ==================== =================
+``fakeregfile_64x64`` 4      8.36 x 28.0  218, 50, 50          2 mW each
+``fakeram_256x128``   8      16.72 x 84.0 218, 50, 50          3 mW each
+===================== ====== ============ ==================== =================
+
+11. Power
+=========
+
+The grid has M1 and M2 rails and M5 and M6 straps, with M7 straps as the
+tiles' block pins. The top adds M8 and M9 straps over the whole die, and its
+M9 straps are the block's supply pins. Signals use M1 to M7 at the top and M1
+to M6 in the tiles. The power estimate is 32 mW in the SRAMs and about 50 mW
+in logic and clocks at TT. The static IR-drop limit of 3% per rail (21 mV at
+0.70 V) is shared as 2% at the top and 1% in the tile, because the drops of
+the two levels add.
+
+12. Sizes and margins
+=====================
+
+12.1 Size
+---------
+
+Instances are counted as placed, after detailed placement and before
+clock-tree synthesis, without taps and fill. The top level is estimated at
+16,000 placed instances and each tile at 8,000, which gives the required
+48,000 from about 46,500 synthesized cells and 4% of placement repair. Hold
+and clock buffers come later and are not in this count. ``EB_DEPTH`` moves the
+total by about 180 cells a word and is set, within 8 to 24, to come nearest
+48,000 placed instances.
+
+12.2 Predictor loop
+-------------------
+
+The loop's logic must fit in 750 ps at SS. The rest of the 1,176 ps covers
+the flip-flop's clock-to-output and setup (about 120 ps), the uncertainty
+(35 ps), OCV (about 40 ps) and a margin for wires and placement. The sums need
+18 bits because *a* + *X* spans -32,768 to 65,532 at depth 14, and a narrower
+sum wraps and clips to the wrong rail.
+
+12.3 Chunk buffer
+-----------------
+
+With uniform content and the link at full rate, a slice's backlog peaks at
+*C* (1 - *C*/24) chunks for *C* chunks a slice per line, which is 6 to 7 chunks
+at *C* = 12. Eight slots hold that peak. The sensor's rate control must keep
+the backlog within eight chunks, and lines must start at least *W*/2 cycles
+apart. At 7 bits per pixel or more the link ensures both by itself.
+
+12.4 Elastic buffer
+-------------------
+
+The tolerated trio skew is about two thirds of ``EB_DEPTH`` in words, because
+the leading trio's buffer fills at the write rate while alignment waits, and
+the lockstep reads then drain it at up to twice that rate. At a depth of 12
+this is 8 words, 18.7 ns.
+
+12.5 Throughput
+---------------
+
+The throughput figure is printed by the testbench's workload run as
+``FIGURE pixels_per_cycle``. The workload sends compressed lines only, of
+8,192 pixels at the link's full rate, with every block's width at most 5 (at
+most 5.875 bits per pixel, so the link's 12.1 bits per cycle for each slice
+stay ahead of the tile), and lines at least 1,024 cycles apart. For each line
+the figure sums, over the four streams, the stream's pixels divided by the
+cycles from its first to its last pixel pair inclusive, and the least value
+over the run's lines is printed. The requirement is 8.0.

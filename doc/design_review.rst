@@ -1,0 +1,75 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+===========================
+Settat-CSIRX design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each fault below was shown by a
+concrete failing case. The fixes are in the specification, and each serious
+fault is covered by a named testbench run or flow run.
+
+1. First review
+===============
+
+The faults of the first review are listed in the following table. Bench runs
+are named by their ``+test`` argument.
+
+===== ============================================ ======== ============================================ ==============================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+DR-1  At 7 bits per pixel a slice gets 12.1 bits   Serious  The workload run sends compressed lines of   ``workload`` (figure at least
+      a cycle and needs 14, so the figure reads             width 5 at most, 1,024 cycles apart. A       8.0), ``linerate``
+      6.95, and a RAW10 line reads 4.84                     second run at full link rate with 7 to 8
+                                                            bits per pixel and RAW lines loses no pixel
+DR-2  Median edge needs compare, mux and add in    Serious  Two 18-bit adds in parallel, *X* chosen a    ``predictor``, placed slack of
+      series, and a 15-bit sum of 16,380 + 7                stage early, then select and clip, in 750 ps the predictor loop
+      wraps and clips to 0                                  at SS
+DR-3  Early SRAM clocks cannot be made with delay  Serious  SRAM clock pins are connected to a higher    Skew schedule, hold slack at
+      cells, and insertion would reach 420 ps               node of the same tree, about 85 ps early     SRAM inputs at FF (clock-tree
+                                                                                                         stage, not yet run)
+DR-4  A delay cell at FF is 0.57 of its SS delay,  Serious  The schedule gives each offset at SS and at  Skew check at SS and FF
+      so one offset value fails the skew check              FF, and SRAM offsets are at least 45 ps at   (clock-tree stage, not yet
+      and SRAM hold                                         FF                                           run)
+DR-5  The command's utilization counts each tile   Serious  53% is the flat figure over the top's core,  Utilization script (not yet
+      as a macro and reads about 79%                        measured by the project's own script         written)
+DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      Cell count at first placement
+                                                            clock tree, EB_DEPTH trims the count         (runs)
+DR-7  A 24-state Gray pointer changes three bits   Serious  Cyclic single-step Gray code of 2 x          Gray assertion in the
+      at its wrap                                           EB_DEPTH states                              elastic-buffer unit bench at
+                                                                                                         depths 8, 12 and 24
+DR-8  Chunks carry no line or frame boundary, so   Serious  Markers in order with the chunks, realign at ``errors``
+      one dropped chunk breaks a slice for good             every line start, drop the rest of the line
+DR-9  A stopped word clock leaves a garbage write  Serious  Each side learns the other's reset from its  ``stopped_clock``
+      pointer that the core side reads                      synchronized reset and holds its pointer
+DR-10 Toggle synchronizers report events after a   Serious  Events cross by the request and acknowledge  ``reset_core``, ``reset_pclk``
+      reset of one domain                                   handshake
+===== ============================================ ======== ============================================ ==============================
+
+2. Second review
+================
+
+A second review of the plan found the cases in the following table. Each fix
+changes the plan and is adopted in the specification.
+
+===== ============================================ ======== ============================================ ==============================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+R2-1  Frame start cleared the chunk buffers while  Serious  FS is a marker in each tile's order queue,   ``frames``
+      the tiles still decoded the last line, and            and nothing is cleared
+      about 250 pixels a slice were lost
+R2-2  Frame end and the end of a cut line had no   Serious  Markers need no slot and are written at      ``frames``, ``errors``
+      chunk slot to ride on, and padding a cut              once. A cut line ends at once with one pad
+      line took 951 cycles, so the next lines               pair, so it costs only itself
+      overflowed in turn
+R2-3  A RAW line right behind a compressed line    Serious  RAW pairs pass through the tiles' chunk      ``linerate``
+      met the tile's output in one register                 buffers, in order behind the compressed line
+R2-4  A core reset during link idle let the core   Serious  During core reset each read pointer is       ``stopped_clock``
+      read seven old words and report a frame end           loaded from the synchronized write pointer,
+      twice                                                 and the write pointer is kept
+R2-5  The last word of a burst waited in the       Serious  PPI words are written into the elastic       ``stopped_clock``
+      input register for a word-clock edge that             buffer at the edge where they are valid
+      never came
+===== ============================================ ======== ============================================ ==============================
