@@ -1,0 +1,319 @@
+// ----------------------------------------------------------------------------
+// csirx_demux_slice.sv  Chunk writer and credits of one tile
+// ----------------------------------------------------------------------------
+module csirx_demux_slice
+  import csirx_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  input  logic        frame_start,
+  input  logic        frame_end,
+  input  logic        line_start,
+  input  logic        line_raw,
+  input  logic        line_end,
+  input  logic        line_cut,
+  input  logic        beat_valid,
+  input  logic [63:0] beat_data,
+  input  logic        group_valid,
+  input  logic [27:0] group_pair,
+
+  output logic        cw_valid,
+  output logic [63:0] cw_data,
+  output logic        cw_last,
+  output logic        cw_mark_valid,
+  output logic [2:0]  cw_mark,
+  input  logic        cw_slot_free,
+  input  logic        cw_entry_free,
+
+  output logic        drop
+);
+
+  // --------------------------------------------------------------------------
+  // Credit returns from the tile
+  // --------------------------------------------------------------------------
+  logic slot_return;
+  logic entry_return;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_return  <= 1'b0;
+      entry_return <= 1'b0;
+    end else begin
+      slot_return  <= cw_slot_free;
+      entry_return <= cw_entry_free;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line and chunk state
+  // --------------------------------------------------------------------------
+  // entry_credit counts the tile's free order-queue entries less the one
+  // reserved for the open line's end marker.
+  logic [3:0]  slot_credit;
+  logic [4:0]  entry_credit;
+  logic        line_open;
+  logic        chunk_open;
+  logic [2:0]  chunk_words;
+  logic        held_valid;
+  logic [27:0] held_pair;
+  logic        half_valid;
+  logic [27:0] half_pair;
+
+  // Room checks
+  logic room_frame;
+  logic room_line;
+  logic room_chunk;
+
+  assign room_frame = (entry_credit != 5'd0);
+  assign room_line  = (entry_credit >= 5'd2);
+  assign room_chunk = (slot_credit != 4'd0) && (entry_credit >= 5'd5);
+
+  // Words to write
+  logic        line_close;
+  logic        raw_flush;
+  logic        raw_full;
+  logic        want_word;
+  logic        word_last;
+  logic        chunk_refused;
+  logic        word_go;
+  logic        chunk_start;
+  logic        refund;
+  logic [63:0] raw_word;
+
+  assign line_close    = line_open && (line_end || line_cut);
+  assign raw_flush     = line_close && held_valid;
+  assign raw_full      = line_open && group_valid && held_valid && half_valid;
+  assign want_word     = (line_open && beat_valid) || raw_full || raw_flush;
+  assign word_last     = (chunk_open && (chunk_words == 3'd7)) || raw_flush;
+  assign chunk_refused = want_word && !chunk_open && !room_chunk;
+  assign word_go       = want_word && !chunk_refused;
+  assign chunk_start   = word_go && !chunk_open;
+
+  // A compressed chunk cut short is discarded by the tile at the next marker,
+  // so its slot and entry come back here rather than from the tile.
+  assign refund = line_close && chunk_open && !held_valid;
+
+  // RAW word: the earlier pair in [27:0], the later in [55:28]
+  assign raw_word[27:0]  = half_valid ? half_pair : held_pair;
+  assign raw_word[55:28] = half_valid ? held_pair : 28'd0;
+  assign raw_word[56]    = 1'b1;
+  assign raw_word[57]    = half_valid;
+  assign raw_word[58]    = line_end && !half_valid;
+  assign raw_word[59]    = line_end && half_valid;
+  assign raw_word[63:60] = 4'd0;
+
+  // --------------------------------------------------------------------------
+  // Items of this cycle
+  // --------------------------------------------------------------------------
+  // A is the first item, a word or a marker. B is the end marker that follows
+  // a RAW flush word in the same cycle.
+  logic        item_a_valid;
+  logic        item_a_mark;
+  logic [2:0]  item_a_code;
+  logic [63:0] item_a_data;
+  logic        item_b_valid;
+  logic [2:0]  close_code;
+  logic        frame_go;
+  logic        line_go;
+
+  assign frame_go   = (frame_start || frame_end) && room_frame;
+  assign line_go    = line_start && room_line;
+  assign close_code = (line_cut || chunk_refused) ? MARK_LE_CUT : MARK_LE;
+
+  assign item_a_valid = word_go || frame_go || line_go || chunk_refused || line_close;
+  assign item_a_mark  = !word_go;
+  assign item_a_data  = (line_open && beat_valid) ? beat_data : raw_word;
+  assign item_b_valid = line_close && word_go;
+
+  always_comb begin
+    if (frame_start) begin
+      item_a_code = MARK_FS;
+    end else if (frame_end) begin
+      item_a_code = MARK_FE;
+    end else if (line_start) begin
+      item_a_code = line_raw ? MARK_LS_RAW : MARK_LS;
+    end else begin
+      item_a_code = close_code;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+  logic [3:0] slot_credit_next;
+  logic [4:0] entry_credit_next;
+  logic [4:0] entry_debit;
+
+  always_comb begin
+    entry_debit = 5'd0;
+    if (line_go) begin
+      entry_debit = 5'd2;
+    end else if (frame_go || chunk_start) begin
+      entry_debit = 5'd1;
+    end
+  end
+
+  assign slot_credit_next  = slot_credit - {3'd0, chunk_start} + {3'd0, slot_return} + {3'd0, refund};
+  assign entry_credit_next = entry_credit - entry_debit + {4'd0, entry_return} + {4'd0, refund};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_credit  <= 4'd8;
+      entry_credit <= 5'd16;
+    end else begin
+      slot_credit  <= slot_credit_next;
+      entry_credit <= entry_credit_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line, chunk and RAW pair state
+  // --------------------------------------------------------------------------
+  logic line_stop;
+
+  assign line_stop = line_start || line_close || chunk_refused;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      line_open   <= 1'b0;
+      chunk_open  <= 1'b0;
+      chunk_words <= 3'd0;
+      held_valid  <= 1'b0;
+      half_valid  <= 1'b0;
+    end else if (line_stop) begin
+      line_open   <= line_go;
+      chunk_open  <= 1'b0;
+      chunk_words <= 3'd0;
+      held_valid  <= 1'b0;
+      half_valid  <= 1'b0;
+    end else begin
+      if (word_go) begin
+        chunk_open  <= !word_last;
+        chunk_words <= word_last ? 3'd0 : chunk_words + 3'd1;
+      end
+      if (line_open && group_valid) begin
+        held_valid <= 1'b1;
+      end
+      if (line_open && group_valid && held_valid) begin
+        half_valid <= !half_valid;
+      end
+    end
+  end
+
+  // Pair registers hold data only
+  always_ff @(posedge core_clk) begin
+    if (line_open && group_valid) begin
+      held_pair <= group_pair;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (line_open && group_valid && held_valid && !half_valid) begin
+      half_pair <= held_pair;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile write port
+  // --------------------------------------------------------------------------
+  // The port register takes one item a cycle, and the skid register holds
+  // the second. Only a RAW flush brings two items, and the line's first
+  // group always empties the skid before it, so a B item never finds the skid
+  // full.
+  logic        skid_valid;
+  logic        skid_mark;
+  logic        skid_last;
+  logic [2:0]  skid_code;
+  logic [63:0] skid_data;
+
+  logic        port_valid;
+  logic        port_mark;
+  logic        port_last;
+  logic [2:0]  port_code;
+  logic [63:0] port_data;
+
+  always_comb begin
+    if (skid_valid) begin
+      port_valid = 1'b1;
+      port_mark  = skid_mark;
+      port_last  = skid_last;
+      port_code  = skid_code;
+      port_data  = skid_data;
+    end else begin
+      port_valid = item_a_valid;
+      port_mark  = item_a_mark;
+      port_last  = word_last;
+      port_code  = item_a_code;
+      port_data  = item_a_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cw_valid      <= 1'b0;
+      cw_mark_valid <= 1'b0;
+    end else begin
+      cw_valid      <= port_valid && !port_mark;
+      cw_mark_valid <= port_valid && port_mark;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (port_valid) begin
+      cw_last <= port_last && !port_mark;
+      cw_mark <= port_code;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (port_valid && !port_mark) begin
+      cw_data <= port_data;
+    end
+  end
+
+  // Skid register
+  logic skid_load_a;
+  logic skid_load_b;
+
+  assign skid_load_a = skid_valid && item_a_valid;
+  assign skid_load_b = !skid_valid && item_b_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_load_a || skid_load_b;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (skid_load_a) begin
+      skid_mark <= item_a_mark;
+      skid_last <= word_last;
+      skid_code <= item_a_code;
+    end else if (skid_load_b) begin
+      skid_mark <= 1'b1;
+      skid_last <= 1'b0;
+      skid_code <= close_code;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (skid_load_a && !item_a_mark) begin
+      skid_data <= item_a_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drop event
+  // --------------------------------------------------------------------------
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drop <= 1'b0;
+    end else begin
+      drop <= ((frame_start || frame_end) && !room_frame) || (line_start && !room_line) || chunk_refused;
+    end
+  end
+
+endmodule
