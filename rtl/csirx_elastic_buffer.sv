@@ -1,0 +1,242 @@
+// ----------------------------------------------------------------------------
+// csirx_elastic_buffer.sv  Elastic buffer of one trio into core_clk
+// ----------------------------------------------------------------------------
+module csirx_elastic_buffer #(
+  parameter int EB_DEPTH = 12
+) (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic [31:0] wr_data,
+  input  logic        wr_valid,
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  input  logic        rd_en,
+  output logic        rd_ready,
+  output logic [33:0] rd_word
+);
+
+  // Pointer code
+  localparam int PTR_BITS  = $clog2(2 * EB_DEPTH);
+  localparam int SLOT_BITS = $clog2(EB_DEPTH);
+  localparam int FIRST     = (1 << (PTR_BITS - 1)) - EB_DEPTH;
+  localparam int LAST      = (1 << (PTR_BITS - 1)) + EB_DEPTH - 1;
+
+  localparam logic [PTR_BITS-1:0]  PTR_FIRST = FIRST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0]  PTR_LAST  = LAST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS:0]    PTR_SPAN  = (PTR_BITS + 1)'(2 * EB_DEPTH);
+  localparam logic [PTR_BITS:0]    PTR_DEPTH = (PTR_BITS + 1)'(EB_DEPTH);
+  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(EB_DEPTH - 1);
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] code);
+    logic [PTR_BITS-1:0] value;
+    value[PTR_BITS-1] = code[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ code[i];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] value);
+    return (value == PTR_LAST) ? PTR_FIRST : value + 1'b1;
+  endfunction
+
+  // Words in the buffer, used modulo the span of 2 x EB_DEPTH states
+  function automatic logic [PTR_BITS:0] used(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
+    logic [PTR_BITS:0] difference;
+    difference = {1'b0, head} - {1'b0, tail};
+    if (difference[PTR_BITS]) begin
+      difference = difference + PTR_SPAN;
+    end
+    return difference;
+  endfunction
+
+  logic [PTR_BITS-1:0]        wr_gray;
+  logic [PTR_BITS-1:0]        rd_gray;
+  logic [EB_DEPTH-1:0][33:0]  words;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  // Views of the read side
+  logic [PTR_BITS-1:0] rd_gray_seen;
+  logic                core_up_seen;
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_rd_gray_sync
+    csirx_sync u_sync (
+      .clk (wr_clk),
+      .d   (rd_gray[i]),
+      .q   (rd_gray_seen[i])
+    );
+  end
+
+  csirx_sync u_core_up_sync (
+    .clk (wr_clk),
+    .d   (rd_rst_n),
+    .q   (core_up_seen)
+  );
+
+  // Write pointer and slot
+  logic [PTR_BITS-1:0] wr_ptr;
+  logic [EB_DEPTH-1:0] wr_slot;
+  logic [EB_DEPTH-1:0] wr_armed;
+  logic                wr_open;
+  logic                wr_room;
+  logic                wr_allow;
+  logic                wr_overflow;
+  logic                wr_valid_prev;
+  logic                write;
+  logic                lost;
+
+  assign write = wr_valid & wr_rst_n & wr_allow;
+  assign lost  = wr_valid & wr_rst_n & wr_open & ~wr_room;
+
+  // Room for the next edge, precomputed for each case of this edge
+  logic [PTR_BITS-1:0] rd_ptr_seen;
+  logic [PTR_BITS:0]   used_hold;
+  logic [PTR_BITS:0]   used_reset;
+  logic                room_next;
+  logic [EB_DEPTH-1:0] slot_next;
+  logic [EB_DEPTH-1:0] slot_turned;
+
+  assign rd_ptr_seen = from_gray(rd_gray_seen);
+  assign used_hold   = used(wr_ptr, rd_ptr_seen);
+  assign used_reset  = used(PTR_FIRST, rd_ptr_seen);
+  assign slot_turned = {wr_slot[EB_DEPTH-2:0], wr_slot[EB_DEPTH-1]};
+
+  always_comb begin
+    if (!wr_rst_n) begin
+      room_next = used_reset < PTR_DEPTH;
+      slot_next = EB_DEPTH'(1);
+    end else if (write) begin
+      room_next = used_hold < PTR_DEPTH - 1'b1;
+      slot_next = slot_turned;
+    end else begin
+      room_next = used_hold < PTR_DEPTH;
+      slot_next = wr_slot;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_ptr  <= PTR_FIRST;
+      wr_gray <= to_gray(PTR_FIRST);
+      wr_slot <= EB_DEPTH'(1);
+    end else if (write) begin
+      wr_ptr  <= step(wr_ptr);
+      wr_gray <= to_gray(step(wr_ptr));
+      wr_slot <= slot_next;
+    end
+  end
+
+  // The enables run one edge ahead without a reset branch, so that the first
+  // word after the trio's own release is already taken.
+  always_ff @(posedge wr_clk) begin
+    wr_open  <= core_up_seen;
+    wr_room  <= room_next;
+    wr_allow <= core_up_seen & room_next;
+    wr_armed <= slot_next & {EB_DEPTH{core_up_seen & room_next}};
+  end
+
+  // Overflow flag for the next word written
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n || !wr_open) begin
+      wr_overflow <= 1'b0;
+    end else if (lost) begin
+      wr_overflow <= 1'b1;
+    end else if (write) begin
+      wr_overflow <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_valid_prev <= wr_valid;
+  end
+
+  // Word registers, written straight from the PPI pins
+  always_ff @(posedge wr_clk) begin
+    for (int s = 0; s < EB_DEPTH; s++) begin
+      if (wr_valid & wr_rst_n & wr_armed[s]) begin
+        words[s] <= {wr_overflow, ~wr_valid_prev, wr_data};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  // Views of the write side
+  logic [PTR_BITS-1:0] wr_gray_seen;
+  logic                trio_up_seen;
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_wr_gray_sync
+    csirx_sync u_sync (
+      .clk (rd_clk),
+      .d   (wr_gray[i]),
+      .q   (wr_gray_seen[i])
+    );
+  end
+
+  csirx_sync u_trio_up_sync (
+    .clk (rd_clk),
+    .d   (wr_rst_n),
+    .q   (trio_up_seen)
+  );
+
+  // Read pointer
+  logic [PTR_BITS-1:0]  rd_ptr;
+  logic [SLOT_BITS-1:0] rd_slot;
+  logic                 rd_flush;
+  logic [PTR_BITS-1:0]  rd_target;
+  logic                 rd_step;
+
+  assign rd_ready = trio_up_seen & rd_rst_n & ~rd_flush & (wr_gray_seen != rd_gray);
+  assign rd_word  = words[rd_slot];
+
+  // A core reset walks the read pointer up to the write pointer one state per
+  // cycle rather than loading it, so that rd_gray never changes more than one
+  // bit. Words passed this way, also after the release, are discarded.
+  always_comb begin
+    if (!rd_rst_n) begin
+      rd_step = wr_gray_seen != rd_gray;
+    end else if (rd_flush) begin
+      rd_step = rd_target != rd_gray;
+    end else begin
+      rd_step = rd_en & rd_ready;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!trio_up_seen) begin
+      rd_ptr  <= PTR_FIRST;
+      rd_gray <= to_gray(PTR_FIRST);
+      rd_slot <= '0;
+    end else if (rd_step) begin
+      rd_ptr  <= step(rd_ptr);
+      rd_gray <= to_gray(step(rd_ptr));
+      rd_slot <= (rd_slot == SLOT_LAST) ? '0 : rd_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!trio_up_seen) begin
+      rd_flush <= 1'b0;
+    end else if (!rd_rst_n) begin
+      rd_flush <= 1'b1;
+    end else if (rd_target == rd_gray) begin
+      rd_flush <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      rd_target <= wr_gray_seen;
+    end
+  end
+
+endmodule
