@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# csirx.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/csirx.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/results/asap7/csirx/base/1_2_yosys.v"
+odb   = "build/top/results/asap7/csirx/base/6_final.odb"
+gds   = "build/top/results/asap7/csirx/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/csirx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csirx.sdc"]
+
+# ============================================================================
+# Test port budgets
+# ============================================================================
+# The tester takes 40% of the period outside the block on each side. In func
+# each chain's ends are timed on its own domain's clock, in shift every port
+# on scan_clk.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["ppi*", "apb_*", "px*", "irq", "scan_in*", "scan_en", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "csirx_slice"
+lef   = "build/slice/csirx_slice.lef"
+gds   = "build/slice/results/asap7/slice/base/6_final.gds"
+lib   = { slow = "build/slice/csirx_slice_slow.lib", typical = "build/slice/csirx_slice_typical.lib", fast = "build/slice/csirx_slice_fast.lib" }
+model = ["rtl/csirx_slice.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link.u_eb*.wr_gray", "u_link.u_eb*.rd_gray"]
+reason = "elastic buffer pointers in a cyclic Gray code, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2", "u_tw*_reset_sync.stage2", "u_pclk_reset_sync.stage2"]
+reason = "each side's synchronized reset, seen by the other side of its crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.*.req", "u_regs.*.ack", "u_regs.*.configured"]
+reason = "four-phase request and acknowledge of the configuration and event transfers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link.u_eb*.words", "u_regs.*.hold"]
+reason = "buffer words and held transfer words, read only after the synchronized pointer or request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tw0_rst_n", "tw1_rst_n", "tw2_rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tw0_rst_n", "tw1_rst_n", "tw2_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains during placement"

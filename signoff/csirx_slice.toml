@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# csirx_slice.toml  Sign-off configuration of the slice tile
+# ----------------------------------------------------------------------------
+include = "signoff/csirx_slice.limits.toml"
+design  = "designs/csirx_slice.json"
+
+[files]
+synth = "build/slice/results/asap7/slice/base/1_2_yosys.v"
+odb   = "build/slice/results/asap7/slice/base/6_final.odb"
+gds   = "build/slice/results/asap7/slice/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/csirx_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csirx_slice.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The top's strip registers launch and capture every tile port, so the tile
+# keeps 40% of the period inside and leaves 60% outside, in both modes.
+[[timing.port]]
+name       = ["cw_*", "cfg_*", "core_rst_n", "scan_in*", "po_*", "st_*", "scan_out*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_pct = [0, 60]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains during placement"
