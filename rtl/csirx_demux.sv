@@ -44,7 +44,9 @@ module csirx_demux (
 
     assign beat_here = lk_beat_valid && (beat_count[4:3] == 2'(s));
 
-    csirx_demux_slice u_slice (
+    csirx_demux_slice #(
+      .DATA_SKID (s == 0)
+    ) u_slice (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
       .frame_start   (lk_frame_start),

@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 module csirx_demux_slice
   import csirx_pkg::*;
-(
+#(
+  parameter bit DATA_SKID = 1'b1
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -123,7 +125,7 @@ module csirx_demux_slice
 
   assign item_a_valid = word_go || frame_go || line_go || chunk_refused || line_close;
   assign item_a_mark  = !word_go;
-  assign item_a_data  = (line_open && beat_valid) ? beat_data : raw_word;
+  assign item_a_data  = beat_valid ? beat_data : raw_word;
   assign item_b_valid = line_close && word_go;
 
   always_comb begin
@@ -220,61 +222,16 @@ module csirx_demux_slice
   // The port register takes one item a cycle, and the skid register holds
   // the second. Only a RAW flush brings two items, and the line's first
   // group always empties the skid before it, so a B item never finds the skid
-  // full.
+  // full. A word can meet a full skid only when a compressed line's first
+  // beat follows markers left from a RAW flush, and that beat always goes to
+  // tile 0, so only tile 0 has a data skid.
   logic        skid_valid;
   logic        skid_mark;
   logic        skid_last;
   logic [2:0]  skid_code;
   logic [63:0] skid_data;
-
-  logic        port_valid;
-  logic        port_mark;
-  logic        port_last;
-  logic [2:0]  port_code;
-  logic [63:0] port_data;
-
-  always_comb begin
-    if (skid_valid) begin
-      port_valid = 1'b1;
-      port_mark  = skid_mark;
-      port_last  = skid_last;
-      port_code  = skid_code;
-      port_data  = skid_data;
-    end else begin
-      port_valid = item_a_valid;
-      port_mark  = item_a_mark;
-      port_last  = word_last;
-      port_code  = item_a_code;
-      port_data  = item_a_data;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      cw_valid      <= 1'b0;
-      cw_mark_valid <= 1'b0;
-    end else begin
-      cw_valid      <= port_valid && !port_mark;
-      cw_mark_valid <= port_valid && port_mark;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (port_valid) begin
-      cw_last <= port_last && !port_mark;
-      cw_mark <= port_code;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (port_valid && !port_mark) begin
-      cw_data <= port_data;
-    end
-  end
-
-  // Skid register
-  logic skid_load_a;
-  logic skid_load_b;
+  logic        skid_load_a;
+  logic        skid_load_b;
 
   assign skid_load_a = skid_valid && item_a_valid;
   assign skid_load_b = !skid_valid && item_b_valid;
@@ -299,9 +256,52 @@ module csirx_demux_slice
     end
   end
 
+  if (DATA_SKID) begin : gen_data_skid
+    always_ff @(posedge core_clk) begin
+      if (skid_valid && beat_valid) begin
+        skid_data <= beat_data;
+      end
+    end
+  end else begin : gen_no_data_skid
+    assign skid_data = item_a_data;
+  end
+
+  // Port register
+  logic       port_valid;
+  logic       port_mark;
+  logic       port_last;
+  logic [2:0] port_code;
+  logic       data_load;
+
+  assign port_valid = skid_valid || item_a_valid;
+  assign port_mark  = skid_valid ? skid_mark : item_a_mark;
+  assign port_last  = skid_valid ? skid_last : word_last;
+  assign port_code  = skid_valid ? skid_code : item_a_code;
+
   always_ff @(posedge core_clk) begin
-    if (skid_load_a && !item_a_mark) begin
-      skid_data <= item_a_data;
+    if (!core_rst_n) begin
+      cw_valid      <= 1'b0;
+      cw_mark_valid <= 1'b0;
+    end else begin
+      cw_valid      <= port_valid && !port_mark;
+      cw_mark_valid <= port_valid && port_mark;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (port_valid) begin
+      cw_last <= port_last && !port_mark;
+      cw_mark <= port_code;
+    end
+  end
+
+  // The data enable is taken straight from the inputs for timing, so the word
+  // register also loads in cycles that write no word.
+  assign data_load = skid_valid || beat_valid || group_valid || line_end || line_cut;
+
+  always_ff @(posedge core_clk) begin
+    if (data_load) begin
+      cw_data <= skid_valid ? skid_data : item_a_data;
     end
   end
 
