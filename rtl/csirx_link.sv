@@ -111,30 +111,135 @@ module csirx_link #(
     .q   (trio_up[2])
   );
 
-  // Drain until the packet path is in place
-  assign eb_read = eb_ready;
+  // Alignment and header agreement
+  logic        gear_room;
+  logic        gear_busy;
+  logic        gear_load;
+  logic        gear_flush;
+  logic        read_valid;
+  logic        read_last;
+  logic [95:0] read_data;
+  logic        hdr_valid;
+  logic [5:0]  hdr_dt;
+  logic [3:0]  hdr_vc;
+  logic [15:0] hdr_wc;
+  logic [15:0] pkt_crc;
+  logic        pkt_abort;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      lk_frame_start <= 1'b0;
-      lk_frame_end   <= 1'b0;
-      lk_line_start  <= 1'b0;
-      lk_line_raw    <= 1'b0;
-      lk_beat_valid  <= 1'b0;
-      lk_beat_data   <= '0;
-      lk_group_valid <= 1'b0;
-      lk_group_data  <= '0;
-      lk_line_end    <= 1'b0;
-      lk_line_cut    <= 1'b0;
-      ev_hdr_fix     <= 1'b0;
-      ev_hdr_err     <= 1'b0;
-      ev_hdr_mis     <= 1'b0;
-      ev_crc_err     <= 1'b0;
-      ev_len_err     <= 1'b0;
-      ev_overflow    <= 1'b0;
-      ev_line        <= 1'b0;
-      ev_frame       <= 1'b0;
-    end
-  end
+  csirx_align u_align (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .cfg_enable  (cfg_enable),
+    .trio_up     (trio_up),
+    .eb_ready    (eb_ready),
+    .eb_word0    (eb_word0),
+    .eb_word1    (eb_word1),
+    .eb_word2    (eb_word2),
+    .eb_read     (eb_read),
+    .gear_room   (gear_room),
+    .gear_busy   (gear_busy),
+    .gear_load   (gear_load),
+    .gear_flush  (gear_flush),
+    .read_valid  (read_valid),
+    .read_last   (read_last),
+    .read_data   (read_data),
+    .hdr_valid   (hdr_valid),
+    .hdr_dt      (hdr_dt),
+    .hdr_vc      (hdr_vc),
+    .hdr_wc      (hdr_wc),
+    .pkt_crc     (pkt_crc),
+    .pkt_abort   (pkt_abort),
+    .ev_hdr_fix  (ev_hdr_fix),
+    .ev_hdr_err  (ev_hdr_err),
+    .ev_hdr_mis  (ev_hdr_mis),
+    .ev_overflow (ev_overflow)
+  );
+
+  // Payload beats
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [1:0]  beat_size;
+  logic        pkt_done;
+
+  csirx_link_gearbox u_gearbox (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .load       (gear_load),
+    .load_wc    (hdr_wc),
+    .flush      (gear_flush),
+    .read_valid (read_valid),
+    .read_last  (read_last),
+    .read_data  (read_data),
+    .room       (gear_room),
+    .busy       (gear_busy),
+    .beat_valid (beat_valid),
+    .beat_data  (beat_data),
+    .beat_size  (beat_size),
+    .done       (pkt_done)
+  );
+
+  // Packet layer
+  logic       crc_check;
+  logic       unpack_clear;
+  logic       unpack_beat;
+  logic [1:0] unpack_mode;
+  logic       unpack_residual;
+
+  csirx_packet u_packet (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .cfg_enable      (cfg_enable),
+    .cfg_vc          (cfg_vc),
+    .cfg_dt          (cfg_dt),
+    .hdr_valid       (hdr_valid),
+    .hdr_dt          (hdr_dt),
+    .hdr_vc          (hdr_vc),
+    .hdr_wc          (hdr_wc),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .done            (pkt_done),
+    .abort           (pkt_abort),
+    .unpack_residual (unpack_residual),
+    .crc_check       (crc_check),
+    .unpack_clear    (unpack_clear),
+    .unpack_beat     (unpack_beat),
+    .unpack_mode     (unpack_mode),
+    .lk_frame_start  (lk_frame_start),
+    .lk_frame_end    (lk_frame_end),
+    .lk_line_start   (lk_line_start),
+    .lk_line_raw     (lk_line_raw),
+    .lk_beat_valid   (lk_beat_valid),
+    .lk_beat_data    (lk_beat_data),
+    .lk_line_end     (lk_line_end),
+    .lk_line_cut     (lk_line_cut),
+    .ev_len_err      (ev_len_err),
+    .ev_line         (ev_line),
+    .ev_frame        (ev_frame)
+  );
+
+  csirx_payload_crc u_payload_crc (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .start       (hdr_valid),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_size   (beat_size),
+    .check_valid (crc_check),
+    .check_crc   (pkt_crc),
+    .crc_error   (ev_crc_err)
+  );
+
+  csirx_unpack u_unpack (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .mode        (unpack_mode),
+    .clear       (unpack_clear),
+    .beat_valid  (unpack_beat),
+    .beat_data   (beat_data),
+    .beat_size   (beat_size),
+    .residual    (unpack_residual),
+    .group_valid (lk_group_valid),
+    .group_data  (lk_group_data)
+  );
 
 endmodule

@@ -1,0 +1,319 @@
+// ----------------------------------------------------------------------------
+// csirx_align.sv  Lockstep trio reads and packet header agreement
+// ----------------------------------------------------------------------------
+module csirx_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_enable,
+  input  logic [2:0]  trio_up,
+  input  logic [2:0]  eb_ready,
+  input  logic [33:0] eb_word0,
+  input  logic [33:0] eb_word1,
+  input  logic [33:0] eb_word2,
+  output logic [2:0]  eb_read,
+  input  logic        gear_room,
+  input  logic        gear_busy,
+  output logic        gear_load,
+  output logic        gear_flush,
+  output logic        read_valid,
+  output logic        read_last,
+  output logic [95:0] read_data,
+  output logic        hdr_valid,
+  output logic [5:0]  hdr_dt,
+  output logic [3:0]  hdr_vc,
+  output logic [15:0] hdr_wc,
+  output logic [15:0] pkt_crc,
+  output logic        pkt_abort,
+  output logic        ev_hdr_fix,
+  output logic        ev_hdr_err,
+  output logic        ev_hdr_mis,
+  output logic        ev_overflow
+);
+
+  typedef enum logic [2:0] {
+    SEARCH,
+    HEADER,
+    CHECK,
+    DECIDE,
+    PAYLOAD
+  } state_t;
+
+  state_t state;
+
+  // Heads of the three buffers
+  logic [2:0] start_flag;
+  logic [2:0] overflow_flag;
+  logic       link_up;
+  logic       all_ready;
+  logic       all_start;
+  logic       any_flag;
+
+  assign start_flag    = eb_ready & {eb_word2[32], eb_word1[32], eb_word0[32]};
+  assign overflow_flag = eb_ready & {eb_word2[33], eb_word1[33], eb_word0[33]};
+  assign link_up       = cfg_enable & (&trio_up);
+  assign all_ready     = &eb_ready;
+  assign all_start     = &start_flag;
+  assign any_flag      = |(start_flag | overflow_flag);
+
+  // Read decision
+  logic       take_start;
+  logic       take;
+  logic       abort_now;
+  logic [2:0] discard;
+
+  assign take_start = (state == SEARCH) & link_up & all_start & ~gear_busy;
+  assign discard    = (state == SEARCH) ? eb_ready & ~(start_flag & {3{cfg_enable}}) : 3'b000;
+
+  always_comb begin
+    take      = 1'b0;
+    abort_now = 1'b0;
+    case (state)
+      HEADER: begin
+        take      = link_up & all_ready & ~any_flag;
+        abort_now = ~link_up | any_flag;
+      end
+      CHECK, DECIDE: begin
+        abort_now = ~link_up;
+      end
+      PAYLOAD: begin
+        take      = link_up & all_ready & ~any_flag & gear_room;
+        abort_now = ~link_up | any_flag;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign eb_read = discard | {3{take_start | take}};
+
+  // Header decision
+  logic [2:0]  header_good;
+  logic [2:0]  header_fixed;
+  logic [25:0] header0;
+  logic [25:0] header1;
+  logic [25:0] header2;
+  logic        header_error;
+  logic        header_mismatch;
+  logic        header_accept;
+  logic        long_packet;
+  logic        even_length;
+
+  assign header_error    = ~(&header_good);
+  assign header_mismatch = ~header_error & ((header0 != header1) | (header0 != header2));
+  assign header_accept   = ~header_error & ~header_mismatch;
+  assign long_packet     = header0[5:4] != 2'b00;
+  assign even_length     = ~header0[10];
+
+  // Sequence
+  logic [1:0]  header_count;
+  logic [14:0] words_left;
+  logic        last_take;
+  logic [2:0]  crc_position;
+
+  assign last_take = words_left < 15'd6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= SEARCH;
+      header_count <= 2'd0;
+    end else begin
+      case (state)
+        SEARCH: begin
+          if (take_start) begin
+            state        <= HEADER;
+            header_count <= 2'd1;
+          end
+        end
+        HEADER: begin
+          if (abort_now) begin
+            state <= SEARCH;
+          end else if (take) begin
+            header_count <= header_count + 2'd1;
+            if (header_count == 2'd2) begin
+              state <= CHECK;
+            end
+          end
+        end
+        CHECK: begin
+          if (abort_now) begin
+            state <= SEARCH;
+          end else begin
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (!abort_now && header_accept && long_packet && even_length) begin
+            state <= PAYLOAD;
+          end else begin
+            state <= SEARCH;
+          end
+        end
+        PAYLOAD: begin
+          if (abort_now || (take && last_take)) begin
+            state <= SEARCH;
+          end
+        end
+        default: begin
+          state <= SEARCH;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      words_left <= header0[25:11];
+    end else if (take && state == PAYLOAD) begin
+      words_left <= words_left - 15'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && state == PAYLOAD && last_take) begin
+      crc_position <= words_left[2:0];
+    end
+  end
+
+  // Registered read of the three heads
+  logic       header_word_valid;
+  logic [1:0] header_word_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_word_valid <= 1'b0;
+      read_valid        <= 1'b0;
+      read_last         <= 1'b0;
+    end else begin
+      header_word_valid <= take_start | (take & (state == HEADER));
+      read_valid        <= take & (state == PAYLOAD);
+      read_last         <= take & (state == PAYLOAD) & last_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_start) begin
+      header_word_index <= 2'd0;
+    end else if (take && state == HEADER) begin
+      header_word_index <= header_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_start || take) begin
+      read_data <= {eb_word2[31:0], eb_word1[31:0], eb_word0[31:0]};
+    end
+  end
+
+  // Header checks
+  csirx_header_check u_header_check0 (
+    .clk          (clk),
+    .word_valid   (header_word_valid),
+    .word_index   (header_word_index),
+    .word         (read_data[31:0]),
+    .header_good  (header_good[0]),
+    .header_fixed (header_fixed[0]),
+    .header       (header0)
+  );
+
+  csirx_header_check u_header_check1 (
+    .clk          (clk),
+    .word_valid   (header_word_valid),
+    .word_index   (header_word_index),
+    .word         (read_data[63:32]),
+    .header_good  (header_good[1]),
+    .header_fixed (header_fixed[1]),
+    .header       (header1)
+  );
+
+  csirx_header_check u_header_check2 (
+    .clk          (clk),
+    .word_valid   (header_word_valid),
+    .word_index   (header_word_index),
+    .word         (read_data[95:64]),
+    .header_good  (header_good[2]),
+    .header_fixed (header_fixed[2]),
+    .header       (header2)
+  );
+
+  // Accepted header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_valid <= 1'b0;
+      gear_load <= 1'b0;
+    end else begin
+      hdr_valid <= (state == DECIDE) & ~abort_now & header_accept;
+      gear_load <= (state == DECIDE) & ~abort_now & header_accept & long_packet & even_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      hdr_dt <= header0[5:0];
+      hdr_vc <= header0[9:6];
+      hdr_wc <= header0[25:10];
+    end
+  end
+
+  // Received payload CRC, 16-bit words in the order of the payload
+  logic [5:0][15:0] read_words;
+
+  assign read_words = {read_data[95:80], read_data[63:48], read_data[31:16],
+                       read_data[79:64], read_data[47:32], read_data[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_last) begin
+      pkt_crc <= read_words[crc_position];
+    end
+  end
+
+  // The abort waits one cycle behind the flush, so that it never meets the
+  // beat that the gearbox emits in the cycle of the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gear_flush <= 1'b0;
+      pkt_abort  <= 1'b0;
+    end else begin
+      gear_flush <= (state == PAYLOAD) & abort_now;
+      pkt_abort  <= gear_flush;
+    end
+  end
+
+  // Events
+  logic [1:0] fix_count;
+  logic [1:0] fix_pending;
+  logic [1:0] overflow_count;
+  logic [2:0] overflow_pending;
+  logic [2:0] overflow_read;
+  logic [3:0] overflow_sum;
+
+  assign overflow_read = eb_read & overflow_flag;
+
+  function automatic logic [1:0] ones(input logic [2:0] flags);
+    return 2'(flags[0]) + 2'(flags[1]) + 2'(flags[2]);
+  endfunction
+
+  assign fix_count      = (state == DECIDE && !abort_now) ? ones(header_fixed) : 2'd0;
+  assign overflow_count = ones(overflow_read);
+  assign overflow_sum   = 4'(overflow_pending) + 4'(overflow_count) - 4'(overflow_pending != 3'd0);
+
+  // Several trios can report in one cycle, so each event keeps a count and
+  // pulses once per cycle until it is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_pending      <= 2'd0;
+      overflow_pending <= 3'd0;
+      ev_hdr_fix       <= 1'b0;
+      ev_hdr_err       <= 1'b0;
+      ev_hdr_mis       <= 1'b0;
+      ev_overflow      <= 1'b0;
+    end else begin
+      fix_pending      <= fix_pending - 2'(fix_pending != 2'd0) + fix_count;
+      overflow_pending <= (overflow_sum > 4'd7) ? 3'd7 : overflow_sum[2:0];
+      ev_hdr_fix       <= fix_pending != 2'd0;
+      ev_hdr_err       <= (state == DECIDE) & ~abort_now & header_error;
+      ev_hdr_mis       <= (state == DECIDE) & ~abort_now & header_mismatch;
+      ev_overflow      <= overflow_pending != 3'd0;
+    end
+  end
+
+endmodule

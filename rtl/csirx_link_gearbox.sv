@@ -1,0 +1,150 @@
+// ----------------------------------------------------------------------------
+// csirx_link_gearbox.sv  Lockstep reads of 96 bits into 64-bit beats
+// ----------------------------------------------------------------------------
+module csirx_link_gearbox (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load,
+  input  logic [15:0] load_wc,
+  input  logic        flush,
+  input  logic        read_valid,
+  input  logic        read_last,
+  input  logic [95:0] read_data,
+  output logic        room,
+  output logic        busy,
+  output logic        beat_valid,
+  output logic [63:0] beat_data,
+  output logic [1:0]  beat_size,
+  output logic        done
+);
+
+  // Units of 32 bits in payload order
+  logic [2:0][31:0] read_units;
+
+  assign read_units = {{read_data[95:80], read_data[63:48]},
+                       {read_data[31:16], read_data[79:64]},
+                       {read_data[47:32], read_data[15:0]}};
+
+  // Held units, beat count and last beat size
+  logic [3:0][31:0] held;
+  logic [2:0]       fill;
+  logic [13:0]      beats_left;
+  logic [1:0]       last_size;
+  logic             draining;
+
+  // Held units followed by the new read
+  logic [5:0][31:0] joined;
+  logic [2:0]       count;
+  logic             last_beat;
+  logic [2:0]       need;
+  logic             emit;
+  logic [2:0]       fill_next;
+
+  assign count     = fill + (read_valid ? 3'd3 : 3'd0);
+  assign last_beat = beats_left == 14'd1;
+  assign need      = (last_beat && last_size < 2'd2) ? 3'd1 : 3'd2;
+  assign emit      = ~flush & (beats_left != 14'd0) & (count >= need);
+
+  function automatic logic [5:0][31:0] join_units(input logic [3:0][31:0] first,
+                                                  input logic [2:0][31:0] second,
+                                                  input logic [2:0]       first_count);
+    logic [5:0][31:0] result;
+    for (int p = 0; p < 6; p++) begin
+      result[p] = (p < 4) ? first[p] : second[0];
+      for (int s = 0; s < 5; s++) begin
+        if (first_count == 3'(s) && p >= s && p < s + 3) begin
+          result[p] = second[p-s];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  assign joined = join_units(held, read_units, fill);
+
+  // Units after the payload are the CRC and filler, and are dropped
+  always_comb begin
+    if (flush || beats_left == 14'd0 || (emit && last_beat)) begin
+      fill_next = 3'd0;
+    end else if (emit) begin
+      fill_next = count - 3'd2;
+    end else begin
+      fill_next = count;
+    end
+  end
+
+  assign room = fill_next <= 3'd3;
+  assign busy = draining | read_valid | flush | (beats_left != 14'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 3'd0;
+    end else begin
+      fill <= fill_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (emit) begin
+        held[q] <= joined[q+2];
+      end else if (read_valid) begin
+        held[q] <= joined[q];
+      end
+    end
+  end
+
+  // Beat count from the word count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_left <= 14'd0;
+    end else if (flush) begin
+      beats_left <= 14'd0;
+    end else if (load) begin
+      beats_left <= {1'b0, load_wc[15:3]} + 14'(load_wc[2:0] != 3'd0);
+    end else if (emit) begin
+      beats_left <= beats_left - 14'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      last_size <= load_wc[2:1] - 2'd1;
+    end
+  end
+
+  // Done follows the last beat in a cycle of its own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      done     <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (flush) begin
+        draining <= 1'b0;
+      end else if (read_valid && read_last) begin
+        draining <= 1'b1;
+      end else if (draining && beats_left == 14'd0) begin
+        draining <= 1'b0;
+        done     <= 1'b1;
+      end
+    end
+  end
+
+  // Beat output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      beat_data <= {joined[1], joined[0]};
+      beat_size <= last_beat ? last_size : 2'd3;
+    end
+  end
+
+endmodule
