@@ -19,7 +19,7 @@
   ],
   "bench": {
     "top": "csirx_tb",
-    "files": ["tb/csirx_tb.sv"],
+    "files": ["tb/csirx_tb_pkg.sv", "tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=linerate", "+test=predictor", "+test=errors", "+test=raw", "+test=frames",
