@@ -5,8 +5,11 @@ module csirx_slice (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
+  // Scan is inserted after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out,
 
   input  logic        cw_valid,
@@ -31,13 +34,238 @@ module csirx_slice (
   output logic        st_line_cut
 );
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = 2'b00;
+  // ==========================================================================
+  // Reset and configuration capture
+  // ==========================================================================
+
+  logic       reset_n;
+  logic [1:0] depth;
+  logic [7:0] last_block;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      cw_slot_free   <= 1'b0;
-      cw_entry_free  <= 1'b0;
+    reset_n    <= core_rst_n;
+    depth      <= cfg_depth;
+    last_block <= cfg_last_block;
+  end
+
+  assign scan_out = 2'b00;
+
+  // ==========================================================================
+  // Chunk buffer
+  // ==========================================================================
+
+  logic        skip_request;
+  logic        skip_parity;
+  logic        decoder_parity;
+  logic [2:0]  window_pop;
+  logic        item_valid;
+  logic [2:0]  item_kind;
+  logic [63:0] item_data;
+
+  csirx_chunk_buffer u_chunk_buffer (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .cw_valid       (cw_valid),
+    .cw_data        (cw_data),
+    .cw_last        (cw_last),
+    .cw_mark_valid  (cw_mark_valid),
+    .cw_mark        (cw_mark),
+    .cw_slot_free   (cw_slot_free),
+    .cw_entry_free  (cw_entry_free),
+    .skip_request   (skip_request),
+    .skip_parity    (skip_parity),
+    .decoder_parity (decoder_parity),
+    .window_pop     (window_pop),
+    .item_valid     (item_valid),
+    .item_kind      (item_kind),
+    .item_data      (item_data)
+  );
+
+  // ==========================================================================
+  // Bit parser and slice control
+  // ==========================================================================
+
+  logic        line_active;
+  logic        open_line;
+  logic        pop_item;
+  logic        drop_words;
+  logic        load_block;
+  logic        head_valid;
+  logic [2:0]  head_kind;
+  logic [63:0] head_data;
+  logic        block_ready;
+  logic        block_short;
+  logic        block_bad;
+  logic        pair_busy;
+  logic [1:0]  pair_index;
+  logic [1:0]  pair_predictor;
+  logic [14:0] pair_residual0;
+  logic [14:0] pair_residual1;
+
+  csirx_bit_parser u_bit_parser (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .item_valid     (item_valid),
+    .item_kind      (item_kind),
+    .item_data      (item_data),
+    .window_pop     (window_pop),
+    .line_active    (line_active),
+    .open_line      (open_line),
+    .pop_item       (pop_item),
+    .drop_words     (drop_words),
+    .load_block     (load_block),
+    .head_valid     (head_valid),
+    .head_kind      (head_kind),
+    .head_data      (head_data),
+    .block_ready    (block_ready),
+    .block_short    (block_short),
+    .block_bad      (block_bad),
+    .pair_busy      (pair_busy),
+    .pair_index     (pair_index),
+    .pair_predictor (pair_predictor),
+    .pair_residual0 (pair_residual0),
+    .pair_residual1 (pair_residual1)
+  );
+
+  logic        above_ready;
+  logic        above_take;
+  logic        above_restart;
+  logic        above_restart_odd;
+  logic        slot_valid;
+  logic        slot_flat;
+  logic        slot_first;
+  logic        slot_top;
+  logic [1:0]  slot_pair;
+  logic [1:0]  slot_predictor;
+  logic [14:0] slot_residual0;
+  logic [14:0] slot_residual1;
+  logic        slot_ls;
+  logic        slot_le;
+  logic        slot_fs;
+  logic        slot_fe;
+  logic        slot_cut;
+  logic        slot_width_error;
+
+  csirx_slice_control u_slice_control (
+    .clk               (core_clk),
+    .reset_n           (reset_n),
+    .last_block        (last_block),
+    .head_valid        (head_valid),
+    .head_kind         (head_kind),
+    .head_data         (head_data),
+    .block_ready       (block_ready),
+    .block_short       (block_short),
+    .block_bad         (block_bad),
+    .pair_busy         (pair_busy),
+    .pair_index        (pair_index),
+    .pair_predictor    (pair_predictor),
+    .pair_residual0    (pair_residual0),
+    .pair_residual1    (pair_residual1),
+    .line_active       (line_active),
+    .open_line         (open_line),
+    .pop_item          (pop_item),
+    .drop_words        (drop_words),
+    .load_block        (load_block),
+    .skip_request      (skip_request),
+    .skip_parity       (skip_parity),
+    .decoder_parity    (decoder_parity),
+    .above_ready       (above_ready),
+    .above_take        (above_take),
+    .above_restart     (above_restart),
+    .above_restart_odd (above_restart_odd),
+    .slot_valid        (slot_valid),
+    .slot_flat         (slot_flat),
+    .slot_first        (slot_first),
+    .slot_top          (slot_top),
+    .slot_pair         (slot_pair),
+    .slot_predictor    (slot_predictor),
+    .slot_residual0    (slot_residual0),
+    .slot_residual1    (slot_residual1),
+    .slot_ls           (slot_ls),
+    .slot_le           (slot_le),
+    .slot_fs           (slot_fs),
+    .slot_fe           (slot_fe),
+    .slot_cut          (slot_cut),
+    .slot_width_error  (slot_width_error)
+  );
+
+  // ==========================================================================
+  // Predictor
+  // ==========================================================================
+
+  localparam int TAG_WIDTH = 10;
+
+  logic [TAG_WIDTH-1:0] slot_tag;
+  logic [TAG_WIDTH-1:0] pixel_tag;
+  logic [111:0]         above_word;
+  logic                 pixel_valid;
+  logic [13:0]          pixel0;
+  logic [13:0]          pixel1;
+
+  assign slot_tag = {slot_pair, slot_first, slot_flat, slot_width_error, slot_cut,
+                     slot_fe, slot_fs, slot_le, slot_ls};
+
+  csirx_predictor #(
+    .TAG_WIDTH (TAG_WIDTH)
+  ) u_predictor (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .depth          (depth),
+    .slot_valid     (slot_valid),
+    .slot_flat      (slot_flat),
+    .slot_first     (slot_first),
+    .slot_top       (slot_top),
+    .slot_pair      (slot_pair),
+    .slot_predictor (slot_predictor),
+    .slot_residual0 (slot_residual0),
+    .slot_residual1 (slot_residual1),
+    .slot_tag       (slot_tag),
+    .above_word     (above_word),
+    .pixel_valid    (pixel_valid),
+    .pixel0         (pixel0),
+    .pixel1         (pixel1),
+    .pixel_tag      (pixel_tag)
+  );
+
+  logic       pixel_ls;
+  logic       pixel_le;
+  logic       pixel_fs;
+  logic       pixel_fe;
+  logic       pixel_cut;
+  logic       pixel_width_error;
+  logic       pixel_flat;
+  logic       pixel_first;
+  logic [1:0] pixel_pair;
+
+  assign {pixel_pair, pixel_first, pixel_flat, pixel_width_error, pixel_cut,
+          pixel_fe, pixel_fs, pixel_le, pixel_ls} = pixel_tag;
+
+  // ==========================================================================
+  // Line store
+  // ==========================================================================
+
+  csirx_line_store u_line_store (
+    .clk               (core_clk),
+    .reset_n           (reset_n),
+    .last_block        (last_block),
+    .above_take        (above_take),
+    .above_restart     (above_restart),
+    .above_restart_odd (above_restart_odd),
+    .above_ready       (above_ready),
+    .above_word        (above_word),
+    .pixel_valid       (pixel_valid & ~pixel_flat),
+    .pixel_first       (pixel_first),
+    .pixel_pair        (pixel_pair),
+    .pixel0            (pixel0),
+    .pixel1            (pixel1)
+  );
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
       po_valid       <= 1'b0;
       po_data        <= 28'd0;
       po_fs          <= 1'b0;
@@ -47,16 +275,16 @@ module csirx_slice (
       st_width_error <= 1'b0;
       st_line_cut    <= 1'b0;
     end else begin
-      cw_slot_free   <= 1'b0;
-      cw_entry_free  <= 1'b0;
-      po_valid       <= 1'b0;
-      po_data        <= 28'd0;
-      po_fs          <= 1'b0;
-      po_fe          <= 1'b0;
-      po_ls          <= 1'b0;
-      po_le          <= 1'b0;
-      st_width_error <= 1'b0;
-      st_line_cut    <= 1'b0;
+      po_valid       <= pixel_valid;
+      po_fs          <= pixel_fs;
+      po_fe          <= pixel_fe;
+      po_ls          <= pixel_valid & pixel_ls;
+      po_le          <= pixel_valid & pixel_le;
+      st_width_error <= pixel_width_error;
+      st_line_cut    <= pixel_cut;
+      if (pixel_valid) begin
+        po_data <= {pixel1, pixel0};
+      end
     end
   end
 

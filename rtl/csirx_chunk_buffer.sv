@@ -1,0 +1,383 @@
+// ----------------------------------------------------------------------------
+// csirx_chunk_buffer.sv  Chunk slots, order queue and word fetch
+// ----------------------------------------------------------------------------
+module csirx_chunk_buffer
+  import csirx_pkg::*;
+  import csirx_slice_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        cw_valid,
+  input  logic [63:0] cw_data,
+  input  logic        cw_last,
+  input  logic        cw_mark_valid,
+  input  logic [2:0]  cw_mark,
+  output logic        cw_slot_free,
+  output logic        cw_entry_free,
+
+  input  logic        skip_request,
+  input  logic        skip_parity,
+  input  logic        decoder_parity,
+  input  logic [2:0]  window_pop,
+
+  output logic        item_valid,
+  output logic [2:0]  item_kind,
+  output logic [63:0] item_data
+);
+
+  localparam int          QUEUE_DEPTH  = 16;
+  localparam logic [2:0]  WINDOW_DEPTH = 3'd4;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  // Input capture
+  logic        in_valid;
+  logic        in_last;
+  logic        in_mark_valid;
+  logic [2:0]  in_mark;
+  logic [63:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_valid      <= 1'b0;
+      in_mark_valid <= 1'b0;
+    end else begin
+      in_valid      <= cw_valid;
+      in_mark_valid <= cw_mark_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cw_valid) begin
+      in_last <= cw_last;
+      in_data <= cw_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cw_mark_valid) begin
+      in_mark <= cw_mark;
+    end
+  end
+
+  // Slot ring
+  logic [2:0] write_slot;
+  logic [2:0] write_word;
+
+  // A marker drops a chunk whose last word has not arrived
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_slot <= 3'd0;
+      write_word <= 3'd0;
+    end else if (in_mark_valid) begin
+      write_word <= 3'd0;
+    end else if (in_valid) begin
+      if (in_last) begin
+        write_slot <= write_slot + 3'd1;
+        write_word <= 3'd0;
+      end else begin
+        write_word <= write_word + 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Order queue
+  // ==========================================================================
+
+  // An entry is a marker with its code, or a chunk with its slot and last word
+  logic [QUEUE_DEPTH-1:0]      queue_mark;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_code;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_last;
+  logic [3:0]                  queue_head;
+  logic [3:0]                  queue_tail;
+  logic [4:0]                  queue_count;
+  logic                        queue_push;
+  logic [1:0]                  queue_pops;
+
+  assign queue_push = (in_valid & in_last) | in_mark_valid;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && queue_tail == 4'(i)) begin
+        queue_mark[i] <= in_mark_valid;
+        queue_code[i] <= in_mark_valid ? in_mark : write_slot;
+        queue_last[i] <= write_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_head  <= 4'd0;
+      queue_tail  <= 4'd0;
+      queue_count <= 5'd0;
+    end else begin
+      queue_head  <= queue_head + 4'(queue_pops);
+      queue_tail  <= queue_tail + 4'(queue_push);
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pops);
+    end
+  end
+
+  // First entries of the queue
+  logic       entry0_mark;
+  logic [2:0] entry0_code;
+  logic [2:0] entry0_last;
+  logic       entry1_mark;
+  logic [2:0] entry1_code;
+  logic       entry2_mark;
+  logic       entry0_raw;
+  logic       entry0_end;
+  logic       entry1_raw;
+  logic       entry1_start;
+
+  assign entry0_mark  = queue_mark[queue_head];
+  assign entry0_code  = queue_code[queue_head];
+  assign entry0_last  = queue_last[queue_head];
+  assign entry1_mark  = queue_mark[queue_head + 4'd1];
+  assign entry1_code  = queue_code[queue_head + 4'd1];
+  assign entry2_mark  = queue_mark[queue_head + 4'd2];
+  assign entry0_raw   = entry0_code == MARK_LS_RAW;
+  assign entry0_end   = entry0_code == MARK_FE;
+  assign entry1_raw   = entry1_code == MARK_LS_RAW;
+  assign entry1_start = entry1_mark & (entry1_code == MARK_LS || entry1_raw);
+
+  // A line starts once two chunks are complete or its data has ended.
+  // The decoder then never waits for a slice's next chunk within a line
+  // at the workload's rate, because the link delivers chunks in bursts.
+  logic start0_ready;
+  logic start1_ready;
+
+  assign start0_ready = (queue_count >= 5'd3) | ((queue_count >= 5'd2) & entry1_mark);
+  assign start1_ready = (queue_count >= 5'd4) | ((queue_count >= 5'd3) & entry2_mark);
+
+  // ==========================================================================
+  // Word fetch
+  // ==========================================================================
+
+  logic       reading;
+  logic [2:0] read_slot;
+  logic [2:0] read_word;
+  logic [2:0] read_last;
+  logic       fetch_in_line;
+  logic       fetch_parity;
+  logic       skipping;
+  logic [2:0] credit;
+  logic [3:0] slot_pending;
+  logic [3:0] entry_pending;
+
+  logic       skip_now;
+  logic [2:0] credit_now;
+  logic       have_credit;
+  logic       parity_match;
+
+  logic       read_enable;
+  logic [5:0] read_address;
+  logic       issue;
+  logic [2:0] issue_kind;
+  logic [1:0] slot_release;
+
+  logic       reading_next;
+  logic [2:0] read_slot_next;
+  logic [2:0] read_word_next;
+  logic [2:0] read_last_next;
+  logic       fetch_in_line_next;
+  logic       fetch_parity_next;
+  logic       skipping_next;
+
+  // The skip applies only to the line that the decoder has finished
+  assign skip_now     = skipping | (skip_request & fetch_in_line & (skip_parity == fetch_parity));
+  assign credit_now   = credit + window_pop;
+  assign have_credit  = credit_now != 3'd0;
+  assign parity_match = fetch_parity == decoder_parity;
+
+  always_comb begin
+    read_enable        = 1'b0;
+    read_address       = {read_slot, read_word};
+    issue              = 1'b0;
+    issue_kind         = ITEM_WORD;
+    queue_pops         = 2'd0;
+    slot_release       = 2'd0;
+    reading_next       = reading;
+    read_slot_next     = read_slot;
+    read_word_next     = read_word;
+    read_last_next     = read_last;
+    fetch_in_line_next = fetch_in_line;
+    fetch_parity_next  = fetch_parity;
+    skipping_next      = skip_now;
+
+    if (reading && !skip_now) begin
+
+      // Next word of the current chunk
+      if (have_credit) begin
+        read_enable = 1'b1;
+        issue       = 1'b1;
+        if (read_word == read_last) begin
+          reading_next = 1'b0;
+          slot_release = 2'd1;
+        end else begin
+          read_word_next = read_word + 3'd1;
+        end
+      end
+
+    end else begin
+
+      // Abandon the rest of a finished line's chunk
+      if (reading) begin
+        reading_next = 1'b0;
+        slot_release = 2'd1;
+      end
+
+      if (queue_count != 5'd0) begin
+        if (!entry0_mark) begin
+
+          // Chunk entry
+          if (skip_now || !fetch_in_line) begin
+            queue_pops   = 2'd1;
+            slot_release = slot_release + 2'd1;
+          end else if (have_credit) begin
+            queue_pops   = 2'd1;
+            read_enable  = 1'b1;
+            read_address = {entry0_code, 3'd0};
+            issue        = 1'b1;
+            if (entry0_last == 3'd0) begin
+              slot_release = slot_release + 2'd1;
+            end else begin
+              reading_next   = 1'b1;
+              read_slot_next = entry0_code;
+              read_word_next = 3'd1;
+              read_last_next = entry0_last;
+            end
+          end
+
+        end else begin
+
+          // Marker entry
+          case (entry0_code)
+            MARK_LS, MARK_LS_RAW: begin
+              if (have_credit && parity_match && start0_ready) begin
+                queue_pops         = 2'd1;
+                issue              = 1'b1;
+                issue_kind         = entry0_raw ? ITEM_LS_RAW : ITEM_LS;
+                fetch_in_line_next = 1'b1;
+                fetch_parity_next  = ~fetch_parity;
+                skipping_next      = 1'b0;
+              end
+            end
+            MARK_LE, MARK_LE_CUT: begin
+              if (have_credit) begin
+                issue         = 1'b1;
+                skipping_next = 1'b0;
+                if (queue_count >= 5'd2 && entry1_start && parity_match && start1_ready) begin
+                  queue_pops         = 2'd2;
+                  issue_kind         = entry1_raw ? ITEM_LE_LS_RAW : ITEM_LE_LS;
+                  fetch_in_line_next = 1'b1;
+                  fetch_parity_next  = ~fetch_parity;
+                end else begin
+                  queue_pops         = 2'd1;
+                  issue_kind         = ITEM_LE;
+                  fetch_in_line_next = 1'b0;
+                end
+              end
+            end
+            MARK_FS, MARK_FE: begin
+              if (have_credit) begin
+                queue_pops         = 2'd1;
+                issue              = 1'b1;
+                issue_kind         = entry0_end ? ITEM_FE : ITEM_FS;
+                fetch_in_line_next = 1'b0;
+                skipping_next      = 1'b0;
+              end
+            end
+            default: begin
+              queue_pops = 2'd1;
+            end
+          endcase
+
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reading       <= 1'b0;
+      fetch_in_line <= 1'b0;
+      fetch_parity  <= 1'b0;
+      skipping      <= 1'b0;
+      credit        <= WINDOW_DEPTH;
+    end else begin
+      reading       <= reading_next;
+      fetch_in_line <= fetch_in_line_next;
+      fetch_parity  <= fetch_parity_next;
+      skipping      <= skipping_next;
+      credit        <= credit_now - 3'(issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading_next) begin
+      read_slot <= read_slot_next;
+      read_word <= read_word_next;
+      read_last <= read_last_next;
+    end
+  end
+
+  // ==========================================================================
+  // Credit pulses
+  // ==========================================================================
+
+  // Up to two slots or two entries are released in one cycle, and the
+  // demux takes one pulse a cycle, so the surplus waits in a count.
+  logic [3:0] slot_total;
+  logic [3:0] entry_total;
+
+  assign slot_total  = slot_pending + 4'(slot_release);
+  assign entry_total = entry_pending + 4'(queue_pops);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_pending  <= 4'd0;
+      entry_pending <= 4'd0;
+      cw_slot_free  <= 1'b0;
+      cw_entry_free <= 1'b0;
+    end else begin
+      slot_pending  <= slot_total - 4'(slot_total != 4'd0);
+      entry_pending <= entry_total - 4'(entry_total != 4'd0);
+      cw_slot_free  <= slot_total != 4'd0;
+      cw_entry_free <= entry_total != 4'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Chunk SRAM and item stage
+  // ==========================================================================
+
+  csirx_chunk_ram u_chunk_ram (
+    .clk           (clk),
+    .write_enable  (in_valid),
+    .write_address ({write_slot, write_word}),
+    .write_data    (in_data),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (item_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      item_valid <= 1'b0;
+    end else begin
+      item_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      item_kind <= issue_kind;
+    end
+  end
+
+endmodule

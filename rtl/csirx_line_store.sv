@@ -1,0 +1,197 @@
+// ----------------------------------------------------------------------------
+// csirx_line_store.sv  Two-row line store with above-row prefetch
+// ----------------------------------------------------------------------------
+module csirx_line_store (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic [7:0]   last_block,
+
+  input  logic         above_take,
+  input  logic         above_restart,
+  input  logic         above_restart_odd,
+  output logic         above_ready,
+  output logic [111:0] above_word,
+
+  input  logic         pixel_valid,
+  input  logic         pixel_first,
+  input  logic [1:0]   pixel_pair,
+  input  logic [13:0]  pixel0,
+  input  logic [13:0]  pixel1
+);
+
+  // ==========================================================================
+  // Block packing and write
+  // ==========================================================================
+
+  logic [111:0] pack;
+  logic         write_pending;
+  logic [7:0]   write_index;
+  logic         write_odd;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (pixel_valid && pixel_pair == 2'(i)) begin
+        pack[28 * i +: 28] <= {pixel1, pixel0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+      write_index   <= 8'd0;
+    end else begin
+      write_pending <= pixel_valid & (pixel_pair == 2'd3);
+      if (pixel_valid && pixel_first && pixel_pair == 2'd0) begin
+        write_index <= 8'd0;
+      end else if (write_pending) begin
+        write_index <= write_index + 8'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Blocks between above-row read and write
+  // ==========================================================================
+
+  // Each block is written back to the SRAM that held its above row. The
+  // queue keeps that SRAM for the two blocks that can be in flight.
+  logic [1:0] flight_count;
+  logic [1:0] flight_odd;
+  logic       take_odd;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flight_count <= 2'd0;
+    end else begin
+      flight_count <= flight_count + 2'(above_take) - 2'(write_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_pending) begin
+      flight_odd[0] <= flight_odd[1];
+    end
+    if (above_take) begin
+      if (write_pending ? flight_count == 2'd2 : flight_count == 2'd1) begin
+        flight_odd[1] <= take_odd;
+      end else begin
+        flight_odd[0] <= take_odd;
+      end
+    end
+  end
+
+  assign write_odd = flight_odd[0];
+
+  // ==========================================================================
+  // Above-row prefetch
+  // ==========================================================================
+
+  logic         read_odd;
+  logic [7:0]   read_index;
+  logic         in_flight;
+  logic         in_flight_odd;
+  logic         word_valid;
+  logic         word_odd;
+  logic [111:0] word0;
+  logic [111:0] word1;
+  logic         read_blocked;
+  logic         issue;
+
+  // Word 0 of a row may still be on its way to the SRAM from a short line
+  // two rows back, so it waits until no block of that SRAM is in flight.
+  assign read_blocked = (write_pending & (write_odd == read_odd))
+                      | ((read_index == 8'd0)
+                         & (((flight_count != 2'd0) & (flight_odd[0] == read_odd))
+                            | ((flight_count == 2'd2) & (flight_odd[1] == read_odd))));
+
+  assign issue       = (~word_valid | above_take) & ~in_flight & ~read_blocked & ~above_restart;
+  assign above_ready = word_valid | in_flight;
+  assign take_odd    = word_odd;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_odd   <= 1'b0;
+      read_index <= 8'd0;
+      in_flight  <= 1'b0;
+      word_valid <= 1'b0;
+    end else if (above_restart) begin
+      read_odd   <= above_restart_odd;
+      read_index <= 8'd0;
+      in_flight  <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      in_flight <= issue;
+      if (issue) begin
+        if (read_index == last_block) begin
+          read_index <= 8'd0;
+          read_odd   <= ~read_odd;
+        end else begin
+          read_index <= read_index + 8'd1;
+        end
+      end
+      if (in_flight) begin
+        word_valid <= 1'b1;
+      end else if (above_take) begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      in_flight_odd <= read_odd;
+    end
+    if (in_flight) begin
+      word_odd <= in_flight_odd;
+    end
+  end
+
+  // ==========================================================================
+  // SRAMs and their read registers
+  // ==========================================================================
+
+  logic [1:0]         bank_write;
+  logic [1:0]         bank_read;
+  logic [1:0][111:0]  bank_data;
+
+  assign bank_write[0] = write_pending & ~write_odd;
+  assign bank_write[1] = write_pending & write_odd;
+  assign bank_read[0]  = issue & ~read_odd;
+  assign bank_read[1]  = issue & read_odd;
+
+  csirx_line_ram u_line_ram0 (
+    .clk          (clk),
+    .enable       (bank_write[0] | bank_read[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_write[0] ? write_index : read_index),
+    .write_data   (pack),
+    .read_data    (bank_data[0])
+  );
+
+  csirx_line_ram u_line_ram1 (
+    .clk          (clk),
+    .enable       (bank_write[1] | bank_read[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_write[1] ? write_index : read_index),
+    .write_data   (pack),
+    .read_data    (bank_data[1])
+  );
+
+  // Read data is registered at each SRAM before it travels to the loops
+  always_ff @(posedge clk) begin
+    if (in_flight && !in_flight_odd) begin
+      word0 <= bank_data[0];
+    end
+    if (in_flight && in_flight_odd) begin
+      word1 <= bank_data[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (above_take) begin
+      above_word <= word_odd ? word1 : word0;
+    end
+  end
+
+endmodule
