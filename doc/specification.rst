@@ -49,7 +49,7 @@ core cycle. Each tile outputs one pixel pair a cycle, so the block peaks at
 *W*/2 cycles to decode. At 7 bits per pixel or more the link delivers a slice
 line in at least *W*/2 cycles, so the tiles keep up with the link. Below
 7 bits per pixel the link is faster than the tiles, and the chunk buffers
-absorb the difference within one line (section 5.3). RAW lines need at most
+absorb the difference within one line (section 12.3). RAW lines need at most
 4.84 pixels a cycle at RAW10, well below the output rate.
 
 2. Link and packets
@@ -264,7 +264,9 @@ A block width of 16 or more is a width error. No pixel of that block is
 output. The tile stops decoding the line, ends it at once (section 5.4),
 discards the line's remaining chunks and starts again at the next line.
 
-A block is decoded only when all its bits have arrived, so a line whose data
+A tile starts a compressed line once two of its chunks, or its LE marker,
+are in the buffer, so that the line's first blocks never wait for the second
+chunk. A block is decoded only when all its bits have arrived, so a line whose data
 ends early ends after its last whole block. Line-store words that a cut line
 did not reach keep their old contents, so later rows of the same frame may
 predict from stale pixels. The next frame decodes correctly.
@@ -351,6 +353,9 @@ width error) is ended at once: the tile outputs one pair of value 0 with
 ``px_le``, counts a cut line, and moves on. A cut line is therefore shorter
 than configured, and it costs no more than that line, because the tile does
 not spend the rest of the line's cycles on padding.
+
+A RAW line that is aborted ends the same way, after the pairs that arrived,
+with one pad pair carrying ``px_le``.
 
 An LS with a line still open ends the open line as a cut line first. An FS
 ends an open line the same way and then restarts the row count, so the next
@@ -600,7 +605,10 @@ sum wraps and clips to the wrong rail.
 
 With uniform content and the link at full rate, a slice's backlog peaks at
 *C* (1 - *C*/24) chunks for *C* chunks a slice per line, which is 6 to 7 chunks
-at *C* = 12. Eight slots hold that peak. The sensor's rate control must keep
+at *C* = 12. The formula leaves out the chunk being parsed and the padding
+chunks that a slice holds until its line ends, so at about 3 bits per pixel
+the peak reaches all eight slots. Eight slots are therefore the least that
+serves. The sensor's rate control must keep
 the backlog within eight chunks, and lines must start at least *W*/2 cycles
 apart. At 7 bits per pixel or more the link ensures both by itself.
 
