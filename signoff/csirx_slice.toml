@@ -23,6 +23,12 @@ sdc  = ["constraints/csirx_slice.sdc"]
 # ============================================================================
 # Port budgets
 # ============================================================================
+# Every tile port is driven and loaded as the top's ports are.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 # The top's strip registers launch and capture every tile port, so the tile
 # keeps 40% of the period inside and leaves 60% outside, in both modes.
 [[timing.port]]
@@ -31,8 +37,8 @@ input_pct  = [0, 60]
 output_pct = [0, 60]
 
 [[timing.port]]
-name     = ["scan_en"]
-modes    = ["shift"]
+name      = ["scan_en"]
+modes     = ["shift"]
 input_pct = [0, 60]
 
 # ============================================================================
