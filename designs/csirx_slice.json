@@ -1,6 +1,7 @@
 {
   "top": "csirx_slice",
-  "files": ["rtl/csirx_pkg.sv", "rtl/csirx_slice.sv"],
+  "files": ["rtl/csirx_pkg.sv", "rtl/csirx_slice_pkg.sv", "rtl/csirx_chunk_ram.sv", "rtl/csirx_chunk_buffer.sv", "rtl/csirx_bit_parser.sv", "rtl/csirx_predictor_lane.sv",
+            "rtl/csirx_predictor.sv", "rtl/csirx_line_ram.sv", "rtl/csirx_line_store.sv", "rtl/csirx_slice_control.sv", "rtl/csirx_slice.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},

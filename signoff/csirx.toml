@@ -46,7 +46,9 @@ name  = "csirx_slice"
 lef   = "build/slice/csirx_slice.lef"
 gds   = "build/slice/results/asap7/slice/base/6_final.gds"
 lib   = { slow = "build/slice/csirx_slice_slow.lib", typical = "build/slice/csirx_slice_typical.lib", fast = "build/slice/csirx_slice_fast.lib" }
-model = ["rtl/csirx_slice.sv"]
+model = ["rtl/csirx_pkg.sv", "rtl/csirx_slice_pkg.sv", "rtl/csirx_chunk_ram.sv", "rtl/csirx_chunk_buffer.sv",
+         "rtl/csirx_bit_parser.sv", "rtl/csirx_predictor_lane.sv", "rtl/csirx_predictor.sv", "rtl/csirx_line_ram.sv",
+         "rtl/csirx_line_store.sv", "rtl/csirx_slice_control.sv", "rtl/csirx_slice.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -59,9 +61,11 @@ model = ["sim/fakeregfile_64x64.sv"]
 # ============================================================================
 # Crossings
 # ============================================================================
+# The Gray code's top bit equals the binary pointer's, and synthesis keeps
+# one register for both, so that bit leaves from wr_ptr or rd_ptr.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_link.u_eb*.wr_gray", "u_link.u_eb*.rd_gray"]
+from   = ["u_link.u_eb*.wr_gray", "u_link.u_eb*.rd_gray", "u_link.u_eb*.wr_ptr", "u_link.u_eb*.rd_ptr"]
 reason = "elastic buffer pointers in a cyclic Gray code, one bit changes a step"
 
 [[crossing]]
