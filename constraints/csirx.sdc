@@ -126,15 +126,10 @@ if {$timing_mode eq "shift"} {
   # Test ports
   # ==========================================================================
   # Each chain's ends are timed on the clock of its own domain, with the same
-  # 40% outside share as in shift. Chains 0 to 11 are core_clk, 12 to 14 the
-  # trios and 15 pclk.
-  set chain_domain {}
-  for {set chain 0} {$chain < 12} {incr chain} {
-    lappend chain_domain $chain core
-  }
-  lappend chain_domain 12 tw0 13 tw1 14 tw2 15 pclk
-
-  foreach {chain domain} $chain_domain {
+  # 40% outside share as in shift.
+  set chain_domains {core core core core core core core core core core core core tw0 tw1 tw2 pclk}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set domain      [lindex $chain_domains $chain]
     set chain_share [expr {round(0.4 * $domain_period($domain))}]
     set_input_delay  {*}$outside($domain) -max $chain_share [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$outside($domain) -min 0            [get_ports "scan_in\[$chain\]"]
@@ -160,7 +155,8 @@ if {$timing_mode eq "shift"} {
 # are bounded by one core period, as the crossings are.
 set reset_ports [get_ports {core_rst_n tw0_rst_n tw1_rst_n tw2_rst_n presetn}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
-# Assertion is asynchronous and release waits two edges, so no hold applies
+# A release may leave a first stage metastable and the second stage resolves
+# it, so the pins carry no hold or removal check
 set_false_path -hold -from $reset_ports
 
 # ============================================================================

@@ -66,10 +66,10 @@ set ::sta_crpr_enabled 1
 # The top drives and captures every tile port with a register in the strip
 # above the tile, a few microns from the pin. The tile keeps 40% of the
 # period between its pin and its own register, and the top gets the other
-# 60% for its register, the strip wiring and the tile's clock offset.
+# 60% for its register, the strip wiring and the clock skew between levels.
 source /opt/signoff/sdc.tcl
-set outside     [at_mean_arrival $tile_clock]
-set top_share   [expr {round(0.6 * $tile_period)}]
+set outside   [at_mean_arrival $tile_clock]
+set top_share [expr {round(0.6 * $tile_period)}]
 
 # Chunk write
 set_input_delay  {*}$outside -max $top_share [get_ports {cw_valid cw_data[*] cw_last cw_mark_valid cw_mark[*]}]
