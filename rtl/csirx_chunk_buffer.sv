@@ -130,7 +130,7 @@ module csirx_chunk_buffer
   logic [2:0] entry1_code;
   logic       entry2_mark;
   logic       entry0_raw;
-  logic       entry0_end;
+  logic       entry0_frame_end;
   logic       entry1_raw;
   logic       entry1_start;
 
@@ -141,7 +141,7 @@ module csirx_chunk_buffer
   assign entry1_code  = queue_code[queue_head + 4'd1];
   assign entry2_mark  = queue_mark[queue_head + 4'd2];
   assign entry0_raw   = entry0_code == MARK_LS_RAW;
-  assign entry0_end   = entry0_code == MARK_FE;
+  assign entry0_frame_end   = entry0_code == MARK_FE;
   assign entry1_raw   = entry1_code == MARK_LS_RAW;
   assign entry1_start = entry1_mark & (entry1_code == MARK_LS || entry1_raw);
 
@@ -287,7 +287,7 @@ module csirx_chunk_buffer
               if (have_credit) begin
                 queue_pops         = 2'd1;
                 issue              = 1'b1;
-                issue_kind         = entry0_end ? ITEM_FE : ITEM_FS;
+                issue_kind         = entry0_frame_end ? ITEM_FE : ITEM_FS;
                 fetch_in_line_next = 1'b0;
                 skipping_next      = 1'b0;
               end

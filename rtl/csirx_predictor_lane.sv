@@ -41,6 +41,7 @@ module csirx_predictor_lane
   logic [13:0] base;
   logic [17:0] above_sum;
   logic [13:0] above_clip;
+  logic [17:0] offset;
   logic [17:0] term;
 
   assign residual   = 18'($signed(slot_residual));
@@ -49,8 +50,8 @@ module csirx_predictor_lane
   assign above_clip = slot_flat ? slot_residual[13:0] : clip(above_sum, over_mask, pixel_max);
 
   // Median edge adds b - c + r, average adds b + 2r
-  assign term = slot_median ? 18'(slot_above) - 18'(above_left) + residual
-                            : 18'(slot_above) + {residual[16:0], 1'b0};
+  assign offset = slot_median ? residual - 18'(above_left) : {residual[16:0], 1'b0};
+  assign term   = 18'(slot_above) + offset;
 
   // Above-left is the above pixel of the lane's previous pair
   always_ff @(posedge clk) begin
