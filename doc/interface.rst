@@ -140,7 +140,8 @@ configuration, and STATUS.CONFIG_BUSY is 1 while a transfer is in flight.
 
 Counters saturate at 0xFFFF. "RC" means that a read returns the count and a
 write of any value clears it. A line is counted when its packet passes the
-filter, a frame when its frame end packet does.
+filter, even if it is then dropped for a length error, and a frame when its
+frame end packet passes the filter.
 
 The events, in the same bit order in IRQ_STATUS and IRQ_ENABLE, are shown in
 the following table. A status bit is set when its event has crossed to
