@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# top.mk  Synthesis, floorplan and placement of the top level
+# ----------------------------------------------------------------------------
+TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK   := $(TOP_ROOT)/build/top
+FLOW_HOME  ?= /opt/orfs/flow
+
+# The tile flow runs on 8 cores beside this one, so the top keeps to 4.
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+# DFFHQx4 is barred since it has no scan twin.
+TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+                PROJECT_ROOT=$(TOP_ROOT) \
+                WORK_HOME=$(TOP_WORK) \
+                NUM_CORES=4 \
+                DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
+
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+
+top-check: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/check_floorplan_top.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_top
+
+top-report: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place
+
+top-picture: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture

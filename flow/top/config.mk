@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the top level csirx
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = csirx
+export DESIGN_NICKNAME = csirx
+
+export PROJECT_ROOT   ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_HOOKS       = $(PROJECT_ROOT)/flow/top
+COMMON_HOOKS           = $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Sources and tile views
+# ============================================================================
+# The tile is a hard macro here, and its Liberty view stands for its RTL.
+# Read as a black box, the tile's RTL would hand its localparams to the
+# instances as parameters, which the view does not have.
+export TILE_VIEWS        ?= $(PROJECT_ROOT)/build/slice
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(filter-out %/csirx_slice.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE          ?= $(PROJECT_ROOT)/constraints/csirx.sdc
+
+# The parser reads every module, so the SRAM views resolve the tile's SRAM
+# wrappers although nothing at the top instantiates them.
+export ADDITIONAL_LEFS    = $(TILE_VIEWS)/csirx_slice.lef
+export ADDITIONAL_LIBS    = $(TILE_VIEWS)/csirx_slice_slow.lib \
+                            $(LIB_DIR)/fakeram_256x128.lib \
+                            $(LIB_DIR)/fakeregfile_64x64.lib
+
+# ============================================================================
+# Corners and threshold voltages
+# ============================================================================
+export ASAP7_USE_VT       = LVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/csirx_slice_slow.lib
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/csirx_slice_fast.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export SYNTH_SCRIPT            = $(COMMON_HOOKS)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_KEEP_MODULES      = csirx_sync csirx_reset_sync csirx_clock_mux
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# 2.5:1 with the long side north, at the flat utilization of 53%
+export DIE_AREA            = 0 0 300 120
+export CORE_AREA           = 1.08 1.08 298.92 118.92
+
+export TILE_HALO           = 1.08
+export MACRO_PLACE_HALO    = $(TILE_HALO) $(TILE_HALO)
+export MACRO_ROWS_HALO_X   = $(TILE_HALO)
+export MACRO_ROWS_HALO_Y   = $(TILE_HALO)
+
+export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
+export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
+
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_HOOKS)/scan_chains.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+# Signals stay on M1 to M7. M8 and M9 carry only the supply straps.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Reports
+# ============================================================================
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl

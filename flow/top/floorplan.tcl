@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Tile row and pins of the top level
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set row   [lindex [$block getRows] 0]
+set site  [[$row getSite] getWidth]
+
+# Tiles by index
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  if {![regexp {u_slice([0-3])$} [$inst getName] -> index]} {
+    utl::error FLW 101 "Unexpected block [$inst getName] at the top level"
+  }
+  dict set tiles $index $inst
+}
+if {[dict size $tiles] != 4} {
+  utl::error FLW 102 "Found [dict size $tiles] slice tiles, expected 4"
+}
+
+set master [[dict get $tiles 0] getMaster]
+set width  [$master getWidth]
+set height [$master getHeight]
+set halo   [expr {round($::env(TILE_HALO) * $dbu)}]
+
+# Row of tiles
+# Tiles stand flush with the core's south and east edges, east to west, each
+# snapped down to the site grid. Two halos between neighbours cut the channel's
+# rows away completely, so no sliver of row is left between tiles.
+set x [expr {[$core xMax] - $width}]
+for {set index 3} {$index >= 0} {incr index -1} {
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  dict set origin $index $x
+  set x [expr {$x - 2 * $halo - $width}]
+}
+
+foreach index {0 1 2 3} {
+  set inst [dict get $tiles $index]
+  set ox   [expr {double([dict get $origin $index]) / $dbu}]
+  set oy   [expr {double([$core yMin]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list $ox $oy] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 103 [format "%s at (%.3f %.3f) to (%.3f %.3f)" [$inst getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Regions
+set west_edge  [expr {[[[dict get $tiles 0] getBBox] xMin] - $halo}]
+set strip_edge [expr {[[[dict get $tiles 0] getBBox] yMax]}]
+utl::info FLW 104 [format "West region %.2f um wide, north strip %.2f um high" \
+  [expr {double($west_edge - [$core xMin]) / $dbu}] \
+  [expr {double([$core yMax] - $strip_edge) / $dbu}]]
+
+source $::env(TOP_HOOKS)/pins.tcl
