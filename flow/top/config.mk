@@ -21,9 +21,10 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES     ?= $(filter-out %/csirx_slice.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE          ?= $(PROJECT_ROOT)/constraints/csirx.sdc
 
+export ADDITIONAL_LEFS    = $(TILE_VIEWS)/csirx_slice.lef
+
 # The parser reads every module, so the SRAM views resolve the tile's SRAM
 # wrappers although nothing at the top instantiates them.
-export ADDITIONAL_LEFS    = $(TILE_VIEWS)/csirx_slice.lef
 export ADDITIONAL_LIBS    = $(TILE_VIEWS)/csirx_slice_slow.lib \
                             $(LIB_DIR)/fakeram_256x128.lib \
                             $(LIB_DIR)/fakeregfile_64x64.lib
