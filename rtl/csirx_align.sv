@@ -40,7 +40,51 @@ module csirx_align (
 
   state_t state;
 
-  // Heads of the three buffers
+  // Read-ahead of each buffer, so that a leading trio frees its buffer
+  // before the other trios' words of the same read have arrived
+  logic [2:0]  head_valid;
+  logic [33:0] head0;
+  logic [33:0] head1;
+  logic [33:0] head2;
+  logic [2:0]  pop;
+
+  csirx_link_front u_front0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (~trio_up[0]),
+    .eb_ready   (eb_ready[0]),
+    .eb_word    (eb_word0),
+    .eb_read    (eb_read[0]),
+    .head_valid (head_valid[0]),
+    .head_word  (head0),
+    .pop        (pop[0])
+  );
+
+  csirx_link_front u_front1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (~trio_up[1]),
+    .eb_ready   (eb_ready[1]),
+    .eb_word    (eb_word1),
+    .eb_read    (eb_read[1]),
+    .head_valid (head_valid[1]),
+    .head_word  (head1),
+    .pop        (pop[1])
+  );
+
+  csirx_link_front u_front2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (~trio_up[2]),
+    .eb_ready   (eb_ready[2]),
+    .eb_word    (eb_word2),
+    .eb_read    (eb_read[2]),
+    .head_valid (head_valid[2]),
+    .head_word  (head2),
+    .pop        (pop[2])
+  );
+
+  // Heads of the three trios
   logic [2:0] start_flag;
   logic [2:0] overflow_flag;
   logic       link_up;
@@ -48,10 +92,10 @@ module csirx_align (
   logic       all_start;
   logic       any_flag;
 
-  assign start_flag    = eb_ready & {eb_word2[32], eb_word1[32], eb_word0[32]};
-  assign overflow_flag = eb_ready & {eb_word2[33], eb_word1[33], eb_word0[33]};
+  assign start_flag    = head_valid & {head2[32], head1[32], head0[32]};
+  assign overflow_flag = head_valid & {head2[33], head1[33], head0[33]};
   assign link_up       = cfg_enable & (&trio_up);
-  assign all_ready     = &eb_ready;
+  assign all_ready     = &head_valid;
   assign all_start     = &start_flag;
   assign any_flag      = |(start_flag | overflow_flag);
 
@@ -61,8 +105,8 @@ module csirx_align (
   logic       abort_now;
   logic [2:0] discard;
 
-  assign take_start = (state == SEARCH) & link_up & all_start & ~gear_busy;
-  assign discard    = (state == SEARCH) ? eb_ready & ~(start_flag & {3{cfg_enable}}) : 3'b000;
+  assign take_start = (state == SEARCH) & link_up & all_start;
+  assign discard    = (state == SEARCH) ? head_valid & ~(start_flag & {3{cfg_enable}}) : 3'b000;
 
   always_comb begin
     take      = 1'b0;
@@ -84,9 +128,10 @@ module csirx_align (
     endcase
   end
 
-  assign eb_read = discard | {3{take_start | take}};
+  assign pop = discard | {3{take_start | take}};
 
-  // Header decision
+  // Header decision, held while the previous packet's last beats drain
+  logic        decide;
   logic [2:0]  header_good;
   logic [2:0]  header_fixed;
   logic [25:0] header0;
@@ -103,6 +148,7 @@ module csirx_align (
   assign header_accept   = ~header_error & ~header_mismatch;
   assign long_packet     = header0[5:4] != 2'b00;
   assign even_length     = ~header0[10];
+  assign decide          = (state == DECIDE) & ~abort_now & ~gear_busy;
 
   // Sequence
   logic [1:0]  header_count;
@@ -142,10 +188,14 @@ module csirx_align (
           end
         end
         DECIDE: begin
-          if (!abort_now && header_accept && long_packet && even_length) begin
-            state <= PAYLOAD;
-          end else begin
+          if (abort_now) begin
             state <= SEARCH;
+          end else if (!gear_busy) begin
+            if (header_accept && long_packet && even_length) begin
+              state <= PAYLOAD;
+            end else begin
+              state <= SEARCH;
+            end
           end
         end
         PAYLOAD: begin
@@ -161,7 +211,7 @@ module csirx_align (
   end
 
   always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
+    if (decide) begin
       words_left <= header0[25:11];
     end else if (take && state == PAYLOAD) begin
       words_left <= words_left - 15'd6;
@@ -200,7 +250,7 @@ module csirx_align (
 
   always_ff @(posedge clk) begin
     if (take_start || take) begin
-      read_data <= {eb_word2[31:0], eb_word1[31:0], eb_word0[31:0]};
+      read_data <= {head2[31:0], head1[31:0], head0[31:0]};
     end
   end
 
@@ -241,13 +291,13 @@ module csirx_align (
       hdr_valid <= 1'b0;
       gear_load <= 1'b0;
     end else begin
-      hdr_valid <= (state == DECIDE) & ~abort_now & header_accept;
-      gear_load <= (state == DECIDE) & ~abort_now & header_accept & long_packet & even_length;
+      hdr_valid <= decide & header_accept;
+      gear_load <= decide & header_accept & long_packet & even_length;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
+    if (decide) begin
       hdr_dt <= header0[5:0];
       hdr_vc <= header0[9:6];
       hdr_wc <= header0[25:10];
@@ -286,13 +336,13 @@ module csirx_align (
   logic [2:0] overflow_read;
   logic [3:0] overflow_sum;
 
-  assign overflow_read = eb_read & overflow_flag;
+  assign overflow_read = pop & overflow_flag;
 
   function automatic logic [1:0] ones(input logic [2:0] flags);
     return 2'(flags[0]) + 2'(flags[1]) + 2'(flags[2]);
   endfunction
 
-  assign fix_count      = (state == DECIDE && !abort_now) ? ones(header_fixed) : 2'd0;
+  assign fix_count      = decide ? ones(header_fixed) : 2'd0;
   assign overflow_count = ones(overflow_read);
   assign overflow_sum   = 4'(overflow_pending) + 4'(overflow_count) - 4'(overflow_pending != 3'd0);
 
@@ -310,8 +360,8 @@ module csirx_align (
       fix_pending      <= fix_pending - 2'(fix_pending != 2'd0) + fix_count;
       overflow_pending <= (overflow_sum > 4'd7) ? 3'd7 : overflow_sum[2:0];
       ev_hdr_fix       <= fix_pending != 2'd0;
-      ev_hdr_err       <= (state == DECIDE) & ~abort_now & header_error;
-      ev_hdr_mis       <= (state == DECIDE) & ~abort_now & header_mismatch;
+      ev_hdr_err       <= decide & header_error;
+      ev_hdr_mis       <= decide & header_mismatch;
       ev_overflow      <= overflow_pending != 3'd0;
     end
   end

@@ -83,43 +83,23 @@ module csirx_elastic_buffer #(
   // Write pointer and slot
   logic [PTR_BITS-1:0] wr_ptr;
   logic [EB_DEPTH-1:0] wr_slot;
-  logic [EB_DEPTH-1:0] wr_armed;
-  logic                wr_open;
+  logic [PTR_BITS-1:0] rd_ptr_seen;
   logic                wr_room;
-  logic                wr_allow;
+  logic                wr_open;
+  logic [EB_DEPTH-1:0] wr_armed;
   logic                wr_overflow;
   logic                wr_valid_prev;
   logic                write;
   logic                lost;
 
-  assign write = wr_valid & wr_rst_n & wr_allow;
-  assign lost  = wr_valid & wr_rst_n & wr_open & ~wr_room;
-
-  // Room for the next edge, precomputed for each case of this edge
-  logic [PTR_BITS-1:0] rd_ptr_seen;
-  logic [PTR_BITS:0]   used_hold;
-  logic [PTR_BITS:0]   used_reset;
-  logic                room_next;
-  logic [EB_DEPTH-1:0] slot_next;
-  logic [EB_DEPTH-1:0] slot_turned;
-
+  // Room and slot come from registers early in the cycle, so that the late
+  // PPI valid meets them in a single AND in front of each word register.
   assign rd_ptr_seen = from_gray(rd_gray_seen);
-  assign used_hold   = used(wr_ptr, rd_ptr_seen);
-  assign used_reset  = used(PTR_FIRST, rd_ptr_seen);
-  assign slot_turned = {wr_slot[EB_DEPTH-2:0], wr_slot[EB_DEPTH-1]};
-
-  always_comb begin
-    if (!wr_rst_n) begin
-      room_next = used_reset < PTR_DEPTH;
-      slot_next = EB_DEPTH'(1);
-    end else if (write) begin
-      room_next = used_hold < PTR_DEPTH - 1'b1;
-      slot_next = slot_turned;
-    end else begin
-      room_next = used_hold < PTR_DEPTH;
-      slot_next = wr_slot;
-    end
-  end
+  assign wr_room     = used(wr_ptr, rd_ptr_seen) < PTR_DEPTH;
+  assign wr_open     = wr_rst_n & core_up_seen;
+  assign wr_armed    = wr_slot & {EB_DEPTH{wr_open & wr_room}};
+  assign write       = wr_valid & wr_open & wr_room;
+  assign lost        = wr_valid & wr_open & ~wr_room;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
@@ -129,22 +109,13 @@ module csirx_elastic_buffer #(
     end else if (write) begin
       wr_ptr  <= step(wr_ptr);
       wr_gray <= to_gray(step(wr_ptr));
-      wr_slot <= slot_next;
+      wr_slot <= {wr_slot[EB_DEPTH-2:0], wr_slot[EB_DEPTH-1]};
     end
-  end
-
-  // The enables run one edge ahead without a reset branch, so that the first
-  // word after the trio's own release is already taken.
-  always_ff @(posedge wr_clk) begin
-    wr_open  <= core_up_seen;
-    wr_room  <= room_next;
-    wr_allow <= core_up_seen & room_next;
-    wr_armed <= slot_next & {EB_DEPTH{core_up_seen & room_next}};
   end
 
   // Overflow flag for the next word written
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n || !wr_open) begin
+    if (!wr_open) begin
       wr_overflow <= 1'b0;
     end else if (lost) begin
       wr_overflow <= 1'b1;
@@ -160,7 +131,7 @@ module csirx_elastic_buffer #(
   // Word registers, written straight from the PPI pins
   always_ff @(posedge wr_clk) begin
     for (int s = 0; s < EB_DEPTH; s++) begin
-      if (wr_valid & wr_rst_n & wr_armed[s]) begin
+      if (wr_valid & wr_armed[s]) begin
         words[s] <= {wr_overflow, ~wr_valid_prev, wr_data};
       end
     end
