@@ -145,14 +145,14 @@ module csirx_chunk_buffer
   assign entry1_raw   = entry1_code == MARK_LS_RAW;
   assign entry1_start = entry1_mark & (entry1_code == MARK_LS || entry1_raw);
 
-  // A line starts once two chunks are complete or its data has ended.
-  // The decoder then never waits for a slice's next chunk within a line
-  // at the workload's rate, because the link delivers chunks in bursts.
+  // A compressed line starts once two chunks are complete or its data has
+  // ended. The decoder then never waits for a slice's next chunk within a
+  // line at the workload's rate, because the link delivers chunks in bursts.
   logic start0_ready;
   logic start1_ready;
 
-  assign start0_ready = (queue_count >= 5'd3) | ((queue_count >= 5'd2) & entry1_mark);
-  assign start1_ready = (queue_count >= 5'd4) | ((queue_count >= 5'd3) & entry2_mark);
+  assign start0_ready = entry0_raw | (queue_count >= 5'd3) | ((queue_count >= 5'd2) & entry1_mark);
+  assign start1_ready = entry1_raw | (queue_count >= 5'd4) | ((queue_count >= 5'd3) & entry2_mark);
 
   // ==========================================================================
   // Word fetch
