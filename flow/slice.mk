@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# slice.mk  Make targets of the slice tile flow
+# ----------------------------------------------------------------------------
+SLICE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_WORK    := $(SLICE_ROOT)/build/slice
+FLOW_HOME     ?= /opt/orfs/flow
+
+# Runs repeat exactly only at a fixed thread count: 8 for a full run, 4 in CI.
+SLICE_CORES   ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
+  PROJECT_ROOT=$(SLICE_ROOT) \
+  WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=$(SLICE_CORES) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/slice/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-clean
+
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan:
+	$(SLICE_FLOW) floorplan
+
+slice-place:
+	$(SLICE_FLOW) place
+
+slice-check: slice-place
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+
+# One corner a session: with both loaded, the fast view gets the slow
+# clock-to-output.
+slice-abstract: slice-place
+	$(SLICE_FLOW) do-generate_abstract CORNERS=slow
+	$(SLICE_FLOW) do-generate_abstract CORNERS=fast
+	cp $(SLICE_RESULTS)/csirx_slice.lef $(SLICE_RESULTS)/csirx_slice_slow.lib \
+	  $(SLICE_RESULTS)/csirx_slice_fast.lib $(SLICE_WORK)/
+
+slice-clean:
+	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the slice tile
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = csirx_slice
+export DESIGN_NICKNAME = slice
+
+export PROJECT_ROOT   ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_HOOKS            = $(PROJECT_ROOT)/flow/slice
+COMMON_HOOKS           = $(PROJECT_ROOT)/flow/common
+
+# ============================================================================
+# Sources
+# ============================================================================
+TILE_SOURCES = csirx_pkg csirx_slice_pkg csirx_chunk_ram csirx_chunk_buffer \
+               csirx_bit_parser csirx_predictor_lane csirx_predictor csirx_line_ram \
+               csirx_line_store csirx_slice_control csirx_slice
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(foreach source,$(TILE_SOURCES),$(PROJECT_ROOT)/rtl/$(source).sv)
+export SDC_FILE          ?= $(PROJECT_ROOT)/constraints/csirx_slice.sdc
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS    = $(LIB_DIR)/fakeram_256x128.lib \
+                            $(LIB_DIR)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY    = fake.*
+
+# ============================================================================
+# Corners and threshold voltages
+# ============================================================================
+# LVT comes first, so flops, clock buffers and the whole mapped netlist are
+# LVT. SLVT is only reached through the resizer's swaps on failing paths.
+export ASAP7_USE_VT       = LVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Every module is kept, so cells carry their unit's name and the units are
+# mapped apart. The stock adder map (FAx1, HAxp5) and the coarse ABC pass
+# give slow arithmetic at SS, so both are left out and the final ABC pass
+# maps the adders for delay.
+export SYNTH_SCRIPT            = $(COMMON_HOOKS)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_KEEP_MODULES      = csirx_chunk_ram csirx_line_ram csirx_sync csirx_reset_sync
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
+
+# The SDC sets its period through a variable, which the flow cannot read
+export ABC_CLOCK_PERIOD_IN_PS  = 1176
+
+# An ICGx1 has the area of about three enable muxes, so groups of four
+# flops and more are gated.
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# ============================================================================
+# Scan
+# ============================================================================
+export SCAN_EXCLUDED_MODULES = csirx_sync csirx_reset_sync
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline is sized in the PRE_FLOORPLAN hook from the scan netlist's
+# cell area, so DIE_AREA and CORE_AREA are not set here.
+# Placement repair is allowed 4% of the cell area.
+export TILE_UTILIZATION   = 65
+export TILE_ASPECT        = 0.65
+export TILE_PLACE_GROWTH  = 1.04
+export TILE_NORTH_MARGIN  = 0.54
+export TILE_SOUTH_MARGIN  = 2.16
+export TILE_PIN_LAYER     = M5
+
+export PRE_FLOORPLAN_TCL   = $(SLICE_HOOKS)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(SLICE_HOOKS)/scan_insert.tcl
+export FOOTPRINT_TCL       = $(SLICE_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)/macros.tcl
+export PDN_TCL             = $(SLICE_HOOKS)/pdn.tcl
+
+# Rows are cut 2.16 um from the SRAMs' sides (40 sites, room for the pin
+# vias on the pin edge) and 1.08 um from their ends (4 rows).
+export MACRO_PLACE_HALO   = 2.16 1.08
+export MACRO_ROWS_HALO_X  = 2.16
+export MACRO_ROWS_HALO_Y  = 1.08
+
+# ============================================================================
+# Placement
+# ============================================================================
+# The cells take about 44% of the rows beside the SRAMs. A target
+# density of 0.60 keeps the logic packed near the pins and the column while
+# leaving room for the clock tree and hold buffers.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_HOOKS)/scan_chains.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ============================================================================
+# Abstract
+# ============================================================================
+export ABSTRACT_SOURCE = 3_place
