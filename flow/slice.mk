@@ -2,7 +2,7 @@
 # slice.mk  Make targets of the slice tile flow
 # ----------------------------------------------------------------------------
 SLICE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SLICE_WORK    := $(SLICE_ROOT)/build/slice
+SLICE_WORK    ?= $(SLICE_ROOT)/build/slice
 FLOW_HOME     ?= /opt/orfs/flow
 
 # Runs repeat exactly only at a fixed thread count: 8 for a full run, 4 in CI.
@@ -21,7 +21,8 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/slice/base
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-abstract slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-report slice-picture \
+        slice-abstract slice-clean
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -35,6 +36,21 @@ slice-place:
 slice-check: slice-place
 	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
+
+slice-report: slice-place
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place
+
+SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeregfile_64x64.lef)
+
+slice-picture: slice-place
+	echo "read_db $(SLICE_RESULTS)/3_place.odb; write_def $(SLICE_WORK)/3_place.def" \
+	  > $(SLICE_WORK)/write_def.tcl
+	openroad -no_init -exit $(SLICE_WORK)/write_def.tcl
+	$${PYTHON_EXE:-python3} $(SLICE_ROOT)/flow/common/layout_picture.py \
+	  $(SLICE_WORK)/3_place.def $(SLICE_WORK)/3_place.png $(addprefix --lef ,$(SLICE_LEFS))
 
 # One corner a session: with both loaded, the fast view gets the slow
 # clock-to-output.
