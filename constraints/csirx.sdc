@@ -125,22 +125,24 @@ if {$timing_mode eq "shift"} {
   # ==========================================================================
   # Test ports
   # ==========================================================================
-  # Each chain's ends are timed on the clock of its own domain, with the same
-  # 40% outside share as in shift.
+  # Outside shift the chain ends carry no data, so they get a nominal 10%
+  # outside share against their own domain's clock, and their real budget is
+  # the shift one. A larger share would have a far tile's chain input miss a
+  # core period by the wire across the die.
   set chain_domains {core core core core core core core core core core core core tw0 tw1 tw2 pclk}
   for {set chain 0} {$chain < 16} {incr chain} {
     set domain      [lindex $chain_domains $chain]
-    set chain_share [expr {round(0.4 * $domain_period($domain))}]
+    set chain_share [expr {round(0.1 * $domain_period($domain))}]
     set_input_delay  {*}$outside($domain) -max $chain_share [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$outside($domain) -min 0            [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside($domain) -max $chain_share [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside($domain) -min 0            [get_ports "scan_out\[$chain\]"]
   }
 
-  # The flow leaves scan_en free, so it is timed into every domain
+  # The flow leaves scan_en free, so it is timed into every domain alike
   if {$timing_mode eq "flow"} {
     foreach domain {core tw0 tw1 tw2 pclk} {
-      set enable_share [expr {round(0.4 * $domain_period($domain))}]
+      set enable_share [expr {round(0.1 * $domain_period($domain))}]
       set_input_delay {*}$outside($domain) -max $enable_share -add_delay [get_ports scan_en]
       set_input_delay {*}$outside($domain) -min 0             -add_delay [get_ports scan_en]
     }

@@ -23,14 +23,14 @@ sdc  = ["constraints/csirx.sdc"]
 # ============================================================================
 # Test port budgets
 # ============================================================================
-# The tester takes 40% of the period outside the block on each side. In func
-# each chain's ends are timed on its own domain's clock, in shift every port
-# on scan_clk.
+# In func each chain's ends get a nominal 10% of their own domain's period
+# outside the block. In shift the tester takes 40% of the period outside the
+# block on each side of every port.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name       = ["ppi*", "apb_*", "px*", "irq", "scan_in*", "scan_en", "scan_out*"]
