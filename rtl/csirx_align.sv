@@ -100,33 +100,17 @@ module csirx_align (
   assign any_flag      = |(start_flag | overflow_flag);
 
   // Read decision
+  logic       reading;
   logic       take_start;
   logic       take;
   logic       abort_now;
   logic [2:0] discard;
 
+  assign reading    = (state == HEADER) | (state == PAYLOAD);
   assign take_start = (state == SEARCH) & link_up & all_start;
+  assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
+  assign abort_now  = ~link_up | (reading & any_flag);
   assign discard    = (state == SEARCH) ? head_valid & ~(start_flag & {3{cfg_enable}}) : 3'b000;
-
-  always_comb begin
-    take      = 1'b0;
-    abort_now = 1'b0;
-    case (state)
-      HEADER: begin
-        take      = link_up & all_ready & ~any_flag;
-        abort_now = ~link_up | any_flag;
-      end
-      CHECK, DECIDE: begin
-        abort_now = ~link_up;
-      end
-      PAYLOAD: begin
-        take      = link_up & all_ready & ~any_flag & gear_room;
-        abort_now = ~link_up | any_flag;
-      end
-      default: begin
-      end
-    endcase
-  end
 
   assign pop = discard | {3{take_start | take}};
 

@@ -101,8 +101,6 @@ module csirx_packet (
   logic        line_end_1;
   logic        line_cut_1;
   logic        length_error_1;
-  logic        beat_1;
-  logic [63:0] beat_data_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,7 +111,6 @@ module csirx_packet (
       line_end_1     <= 1'b0;
       line_cut_1     <= 1'b0;
       length_error_1 <= 1'b0;
-      beat_1         <= 1'b0;
     end else begin
       frame_start_1  <= hdr_valid & pass & short_packet & (hdr_dt == DT_FRAME_START);
       frame_end_1    <= hdr_valid & pass & short_packet & (hdr_dt == DT_FRAME_END);
@@ -122,13 +119,6 @@ module csirx_packet (
       line_end_1     <= done & line_open;
       line_cut_1     <= abort & line_open;
       length_error_1 <= (hdr_valid & length_error) | (done & line_raw & unpack_residual);
-      beat_1         <= beat_valid & line_compressed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid && line_compressed) begin
-      beat_data_1 <= beat_data;
     end
   end
 
@@ -152,7 +142,7 @@ module csirx_packet (
       lk_line_raw    <= line_raw_1;
       lk_line_end    <= line_end_1;
       lk_line_cut    <= line_cut_1;
-      lk_beat_valid  <= beat_1;
+      lk_beat_valid  <= beat_valid & line_compressed;
       ev_len_err     <= length_error_1;
       ev_line        <= line_start_1;
       ev_frame       <= frame_end_1;
@@ -160,8 +150,8 @@ module csirx_packet (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_1) begin
-      lk_beat_data <= beat_data_1;
+    if (beat_valid && line_compressed) begin
+      lk_beat_data <= beat_data;
     end
   end
 

@@ -82,30 +82,12 @@ module csirx_unpack (
     end
   end
 
-  // Stage 1: the group's bytes
-  logic         group_1_valid;
-  logic [111:0] group_1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_1_valid <= 1'b0;
-    end else begin
-      group_1_valid <= beat_valid & complete;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid && complete) begin
-      group_1 <= joined[6:0];
-    end
-  end
-
-  // Stage 2: pixels, right-aligned in 14 bits
+  // Pixels of a complete group, right-aligned in 14 bits
   logic [13:0][7:0] bytes;
   logic [1:0][23:0] low_bits;
   logic [7:0][13:0] pixels;
 
-  assign bytes       = group_1;
+  assign bytes       = joined[6:0];
   assign low_bits[0] = {bytes[6], bytes[5], bytes[4]};
   assign low_bits[1] = {bytes[13], bytes[12], bytes[11]};
 
@@ -135,12 +117,12 @@ module csirx_unpack (
     if (!rst_n) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= group_1_valid;
+      group_valid <= beat_valid & complete;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_1_valid) begin
+    if (beat_valid && complete) begin
       group_data <= pixels;
     end
   end
