@@ -401,9 +401,11 @@ Reset          Effect
 ============== =================================================================
 ``core_rst_n`` The core domain and all tiles return to reset, and every stream
                is idle with its outputs at 0. Each elastic buffer's read pointer
-               is loaded from the synchronized write pointer during the reset,
-               and the write pointer is not cleared, so no word that was in a
-               buffer is read afterwards. While the trio side sees the core in
+               steps, one state a cycle, up to the synchronized write pointer
+               and discards the words it passes, and the write pointer is not
+               cleared, so no word that was in a buffer is read afterwards.
+               Stepping keeps the read pointer's Gray code single-step, and
+               may go on for up to ``EB_DEPTH`` cycles after the release. While the trio side sees the core in
                reset, its words are discarded. After the release the core side
                takes its configuration again from the APB registers, and reads
                from the next packet start.

@@ -101,6 +101,7 @@ module csirx_packet (
   logic        line_end_1;
   logic        line_cut_1;
   logic        length_error_1;
+  logic        line_packet_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,6 +112,7 @@ module csirx_packet (
       line_end_1     <= 1'b0;
       line_cut_1     <= 1'b0;
       length_error_1 <= 1'b0;
+      line_packet_1  <= 1'b0;
     end else begin
       frame_start_1  <= hdr_valid & pass & short_packet & (hdr_dt == DT_FRAME_START);
       frame_end_1    <= hdr_valid & pass & short_packet & (hdr_dt == DT_FRAME_END);
@@ -119,6 +121,7 @@ module csirx_packet (
       line_end_1     <= done & line_open;
       line_cut_1     <= abort & line_open;
       length_error_1 <= (hdr_valid & length_error) | (done & line_raw & unpack_residual);
+      line_packet_1  <= hdr_valid & pass & (raw_type | compressed_type);
     end
   end
 
@@ -144,7 +147,7 @@ module csirx_packet (
       lk_line_cut    <= line_cut_1;
       lk_beat_valid  <= beat_valid & line_compressed;
       ev_len_err     <= length_error_1;
-      ev_line        <= line_start_1;
+      ev_line        <= line_packet_1;
       ev_frame       <= frame_end_1;
     end
   end
