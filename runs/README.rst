@@ -10,11 +10,15 @@ Every run of the physical flow that decided something is listed below, with
 a record of its own beside this table. Slack is setup at SS and hold at FF in
 the func mode, with the 5% derates. Overflow is that of global routing, or of
 a trial global route where a run stopped at placement. Area is standard-cell
-area without taps and fill. A figure that rests on a stand-in or an abstract
-view is marked as an estimate in its record.
+area without taps and fill. Instances are those placed, without taps, fill
+and SRAMs, or the synthesized cells for a run recorded at synthesis. A figure
+that rests on a stand-in or an abstract view is marked as an estimate in its
+record.
 
-===== ======= =========== ======= ======= ======= ======== ===== ========== ================================
-Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Record
-===== ======= =========== ======= ======= ======= ======== ===== ========== ================================
-0001  top     placement   +228.1  0.0     -5.5    0        n/a   2,978      ``0001-top-standin.rst``
-===== ======= =========== ======= ======= ======= ======== ===== ========== ================================
+===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
+Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Instances Record
+===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
+0001  top     placement   +228.1  0.0     -5.5    0        n/a   2,978      19,399    ``0001-top-standin.rst``
+0002  tile    synthesis   n/a     n/a     n/a     n/a      n/a   1,458      11,830    ``0002-slice-first-synthesis.rst``
+0003  tile    placement   +165.7  0.0     -11.7   0        n/a   1,518      11,521    ``0003-slice-placed.rst``
+===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

@@ -49,6 +49,18 @@ foreach {corner kind} {slow max slow min fast min} {
     $corner $slack]
 }
 puts $out [format "setup TNS at slow  %.1f ps" [total_negative_slack -corner slow -max]]
+
+# Predictor loop
+# The loop is the lane's own pixel register back to itself, and its logic
+# has 750 ps at SS.
+set loop [get_cells -quiet u_predictor/u_lane*/pixel*]
+if { [llength $loop] > 0 } {
+  set path [find_timing_paths -from $loop -to $loop -path_delay max -corner slow \
+    -sort_by_slack -group_path_count 1]
+  set arrival [sta::time_sta_ui [[lindex $path 0] data_arrival_time]]
+  puts $out [format "predictor loop     %.1f ps from clock to D, slack %.1f ps" $arrival \
+    [get_property [lindex $path 0] slack]]
+}
 close $out
 
 # Worst setup paths
@@ -56,4 +68,14 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
   -fields {slew cap fanout} -format end >> $report
 report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew cap fanout} >> $report
+if { [llength $loop] > 0 } {
+  report_checks -from $loop -to $loop -path_delay max -corner slow -fields {slew cap fanout} >> $report
+}
 puts [exec cat $report]
+
+# Trial global route
+# The database is not written back, so the flow's own route stage is not
+# affected by this one.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
