@@ -156,9 +156,10 @@ there, and then reads the three elastic buffers together, one PPI word from
 each, whenever all three hold a word. A word that arrives while alignment
 searches for a packet start and is not a start is discarded.
 
-With ``EB_DEPTH`` = 12 the tolerated trio-to-trio skew is 8 words (18.7 ns).
-The leading trio's buffer fills while the last trio's first word is awaited,
-and the lockstep reads drain it at up to twice the write rate.
+With ``EB_DEPTH`` = 8, as built, the tolerated trio-to-trio skew is 5 words
+(11.7 ns), and at a depth of 12 it is 9 words. The leading trio's buffer fills
+while the last trio's first word is awaited, and the lockstep reads drain it
+at up to twice the write rate.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line
@@ -167,13 +168,15 @@ is ended at once in every stream (section 5.4).
 2.7 Elastic buffer
 ------------------
 
-Each trio has an elastic buffer of ``EB_DEPTH`` words (8 to 24, 12 as built)
-of 34 bits: the PPI word, a packet-start flag and an overflow flag. Its write
+Each trio has an elastic buffer of ``EB_DEPTH`` words (8 to 24)
+of 34 bits: the PPI word, a packet-start flag and an overflow flag. The
+depth is set to 8, the value nearest to the planned instance count (section
+12.1). Its write
 and read pointers count through 2 x ``EB_DEPTH`` states in a cyclic Gray
 code that changes exactly one bit on every step, wrap included. For
 ``EB_DEPTH`` = *D* and *k* = ceil(log2(2 *D*)) the states are the reflected
 Gray codes of the binary values 2^(*k*-1) - *D* to 2^(*k*-1) + *D* - 1. For
-*D* = 12 these are the codes of 4 to 27. Each pointer is registered in Gray
+*D* = 8 these are the codes of 0 to 15, and for *D* = 12 the codes of 4 to 27. Each pointer is registered in Gray
 form in its own domain before it crosses.
 
 A word that arrives to a full buffer is lost, and the next word written
@@ -405,8 +408,9 @@ Reset          Effect
                and discards the words it passes, and the write pointer is not
                cleared, so no word that was in a buffer is read afterwards.
                Stepping keeps the read pointer's Gray code single-step, and
-               may go on for up to ``EB_DEPTH`` cycles after the release. While the trio side sees the core in
-               reset, its words are discarded. After the release the core side
+               may go on for up to ``EB_DEPTH`` cycles after the release.
+               While the trio side sees the core in reset, its words are
+               discarded. After the release the core side
                takes its configuration again from the APB registers, and reads
                from the next packet start.
 ``tw``\ *n*    The trio's write pointer returns to zero, and its words are
@@ -619,8 +623,9 @@ apart. At 7 bits per pixel or more the link ensures both by itself.
 
 The tolerated trio skew is about two thirds of ``EB_DEPTH`` in words, because
 the leading trio's buffer fills at the write rate while alignment waits, and
-the lockstep reads then drain it at up to twice that rate. At a depth of 12
-this is 8 words, 18.7 ns.
+the lockstep reads then drain it at up to twice that rate. A two-word
+read-ahead for each trio frees the leading buffer early. Measured on the link
+alone, 5 words (11.7 ns) pass at a depth of 8 and 9 words at a depth of 12.
 
 12.5 Throughput
 ---------------

@@ -2,7 +2,7 @@
 // csirx.sv  Settat-CSIRX top level
 // ----------------------------------------------------------------------------
 module csirx #(
-  parameter int EB_DEPTH = 12
+  parameter int EB_DEPTH = 8
 ) (
   input  logic        tw0_clk,
   input  logic        tw0_rst_n,
