@@ -149,6 +149,9 @@ proc scan_connect_clock_gates { enable_port } {
 proc scan_clock_root { inst } {
   set net [[$inst findITerm CLK] getNet]
   while { 1 } {
+    if { $net eq "NULL" } {
+      return ""
+    }
     if { [llength [$net getBTerms]] > 0 } {
       return [$net getName]
     }

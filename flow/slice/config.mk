@@ -12,12 +12,12 @@ COMMON_HOOKS           = $(PROJECT_ROOT)/flow/common
 # ============================================================================
 # Sources
 # ============================================================================
-TILE_SOURCES = csirx_pkg csirx_slice_pkg csirx_chunk_ram csirx_chunk_buffer \
-               csirx_bit_parser csirx_predictor_lane csirx_predictor csirx_line_ram \
-               csirx_line_store csirx_slice_control csirx_slice
+# The tile's sources are those that sign-off reads, in the design's own list
+TILE_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(PROJECT_ROOT)/designs/csirx_slice.json)
 
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES     ?= $(foreach source,$(TILE_SOURCES),$(PROJECT_ROOT)/rtl/$(source).sv)
+export VERILOG_FILES     ?= $(wildcard $(addprefix $(PROJECT_ROOT)/,$(TILE_SOURCES)))
 export SDC_FILE          ?= $(PROJECT_ROOT)/constraints/csirx_slice.sdc
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
