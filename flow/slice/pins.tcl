@@ -22,9 +22,9 @@ proc bus_pins { name } {
 }
 
 # Pin groups
-# The chunk bus sits in the middle, over the chunk SRAM, with the clock pin
-# beside it on the tile's centre line. Scan chain 0 has its ports at the
-# west end and chain 1 at the east end, by the strips that each covers.
+# The chunk bus sits in the middle, over the chunk SRAM, with the clock and
+# reset pins next to its west end. Scan chain 0 has its ports at the west
+# end and chain 1 at the east end, by the strips that each covers.
 set west_groups [list \
   [list {scan_in[0]} {scan_out[0]}] \
   [list {*}[bus_pins cfg_depth] {*}[bus_pins cfg_last_block]] \
