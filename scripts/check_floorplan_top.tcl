@@ -4,8 +4,10 @@
 # Targets of the top level
 set target_aspect       2.5
 set aspect_window       0.01
-set target_die_area     36000.0
-set die_area_window     0.05
+set target_utilization  53.0
+set utilization_window  3.0
+set target_west         40.0
+set west_window         10.0
 set target_strip        15.0
 set strip_window        5.0
 set target_tiles        4
@@ -64,9 +66,25 @@ report die_aspect [expr { abs($aspect - $target_aspect) <= $aspect_window * $tar
   [format "%s x %s um, %.3f:1 with the long side %s (target %.1f:1, north)" \
     [um [$die dx]] [um [$die dy]] $aspect [expr { [$die dx] > [$die dy] ? "north" : "west" }] \
     $target_aspect]
-set die_area [expr { double([$die dx]) * [$die dy] / $dbu / $dbu }]
-report die_area [expr { abs($die_area - $target_die_area) <= $die_area_window * $target_die_area }] \
-  [format "%.0f um2 (target %.0f +/- %.0f%%)" $die_area $target_die_area [expr { 100 * $die_area_window }]]
+
+# Flat utilization
+# Cells of the top and the tiles' cells and SRAMs, the latter from the tiles'
+# Liberty area, over the top's core
+set top_cells 0.0
+set tile_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set tile_cells [expr { $tile_cells + [get_property [lindex [get_lib_cells */[$master getName]] 0] area] }]
+  } elseif { ![string match FILL* [$master getName]] } {
+    set top_cells [expr { $top_cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
+set utilization [expr { 100.0 * ($top_cells + $tile_cells) / $core_area }]
+report flat_utilization [expr { abs($utilization - $target_utilization) <= $utilization_window }] \
+  [format "%.1f%%: top %.0f um2 and tiles %.0f um2 over a core of %.0f um2 (target %.0f +/- %.0f)" \
+    $utilization $top_cells $tile_cells $core_area $target_utilization $utilization_window]
 
 # ============================================================================
 # Tiles
@@ -190,8 +208,10 @@ foreach unit {u_link u_regs u_demux} {
   set west  [expr { [dict exists $units "$unit west"] ? [dict get $units "$unit west"] : 0 }]
   lappend shares [format "%s %.0f%%" $unit [expr { $total ? 100.0 * $west / $total : 0 }]]
 }
-puts [format "INFO  west_region: %s um wide, cells in it: %s" \
-  [um [expr { $west_end - [$core xMin] }]] [join $shares ", "]]
+set west_width [expr { ($west_end - [$core xMin]) / double($dbu) }]
+report west_region [expr { abs($west_width - $target_west) <= $west_window }] \
+  [format "%.2f um wide (target %.0f +/- %.0f), cells in it: %s" $west_width $target_west \
+    $west_window [join $shares ", "]]
 
 # ============================================================================
 # Pins

@@ -55,16 +55,21 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # ============================================================================
 # Floorplan
 # ============================================================================
-# 2.5:1 with the long side north, at the flat utilization of 53%
-export DIE_AREA            = 0 0 300 120
-export CORE_AREA           = 1.08 1.08 298.92 118.92
+# The outline is derived in the PRE_FLOORPLAN hook from the scan netlist's
+# cell area and the tiles' views, so DIE_AREA and CORE_AREA are not set here.
+export TOP_UTILIZATION     = 53
+export TOP_ASPECT          = 2.5
+export TOP_PLACE_GROWTH    = 1.04
+export TOP_MARGIN          = 1.08
+export TOP_WEST_MIN        = 30
+export TOP_STRIP_MIN       = 12
 
 export TILE_HALO           = 1.08
 export MACRO_PLACE_HALO    = $(TILE_HALO) $(TILE_HALO)
 export MACRO_ROWS_HALO_X   = $(TILE_HALO)
 export MACRO_ROWS_HALO_Y   = $(TILE_HALO)
 
-export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
 export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
 

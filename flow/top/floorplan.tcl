@@ -50,6 +50,48 @@ foreach index {0 1 2 3} {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
+# Open bands of the tile abstract
+# The abstract's obstructions can stop short of the outline, as along the
+# tile's south edge, and pdngen then runs straps and slivers under the tile.
+# Each band between the outline and a layer's obstructions is blocked on that
+# layer, on the south, west and east sides. The north side stays open for the
+# tile's pins.
+set tech [ord::get_db_tech]
+set covered [dict create]
+foreach obstruction [$master getObstructions] {
+  set layer [$obstruction getTechLayer]
+  if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } {
+    continue
+  }
+  set name [$layer getName]
+  set box [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  if { [dict exists $covered $name] } {
+    lassign [dict get $covered $name] x0 y0 x1 y1
+    set box [list [expr { min($x0, [lindex $box 0]) }] [expr { min($y0, [lindex $box 1]) }] \
+                  [expr { max($x1, [lindex $box 2]) }] [expr { max($y1, [lindex $box 3]) }]]
+  }
+  dict set covered $name $box
+}
+
+set bands 0
+foreach index {0 1 2 3} {
+  set inst [dict get $tiles $index]
+  set ox [[$inst getBBox] xMin]
+  set oy [[$inst getBBox] yMin]
+  dict for {name box} $covered {
+    lassign $box x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    foreach {bx0 by0 bx1 by1} [list 0 0 $width $y0  0 $y0 $x0 $height  $x1 $y0 $width $height] {
+      if { $bx1 > $bx0 && $by1 > $by0 } {
+        odb::dbObstruction_create $block $layer [expr { $ox + $bx0 }] [expr { $oy + $by0 }] \
+          [expr { $ox + $bx1 }] [expr { $oy + $by1 }]
+        incr bands
+      }
+    }
+  }
+}
+utl::info FLW 107 "Blocked $bands open bands of the tile abstract"
+
 # Regions
 set west_edge  [expr {[[[dict get $tiles 0] getBBox] xMin] - $halo}]
 set strip_edge [expr {[[[dict get $tiles 0] getBBox] yMax]}]

@@ -65,7 +65,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 # A trial global route of the placed cells, kept out of the database, with
 # the flow's own layer adjustments
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_top_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_top_congestion.rpt
 
 utl::info FLW 301 "Placement reports in $::env(REPORTS_DIR): 3_top_timing.rpt, 3_top_paths.rpt,\
   3_top_congestion.rpt"
