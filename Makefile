@@ -5,9 +5,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 4
 
-CI_OUT        = build/signoff-ci
-SLICE_PLACED  = build/slice/results/asap7/slice/base/3_place.odb
-TOP_PLACED    = build/top/results/asap7/csirx/base/3_place.odb
+CI_OUT  ?= build/signoff-ci
 
 .PHONY: all test model cases cases-check unit-eb bench mutants flow-ci early signoff
 
@@ -42,15 +40,20 @@ mutants:
 	$(SIGNOFF) run signoff/csirx.toml --only mutants --out $(CI_OUT)/top-mutants -j $(JOBS)
 
 # The tile is placed and held to its floorplan first, since the top's
-# floorplan is built on the tile's abstract.
+# floorplan is built on the tile's abstract. The top's sign-off also reads
+# a typical view of the tile, which slice-abstract does not write, so it is
+# written here in a session of its own.
 flow-ci:
 	$(MAKE) slice-check
 	$(MAKE) slice-abstract
+	$(SLICE_FLOW) do-generate_abstract CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cp $(SLICE_RESULTS)/csirx_slice_typical.lib $(SLICE_WORK)/
 	$(MAKE) top-check
 
+# Each level is judged on the database that its flow placed.
 early:
-	$(SIGNOFF) run signoff/csirx_slice.toml --early $(SLICE_PLACED) --out $(CI_OUT)/slice-early -j $(JOBS)
-	$(SIGNOFF) run signoff/csirx.toml --early $(TOP_PLACED) --out $(CI_OUT)/top-early -j $(JOBS)
+	$(SIGNOFF) run signoff/csirx_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/slice-early -j $(JOBS)
+	$(SIGNOFF) run signoff/csirx.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/top-early -j $(JOBS)
 
 # ============================================================================
 # Sign-off
