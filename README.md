@@ -10,7 +10,7 @@ The CI test command is
 
     make test
 
-It runs the model's tests, the check that tests/cases matches the model, the elastic-buffer unit testbench, the design and testbench checks and mutants of both levels, the tile flow through placement with the floorplan checks of both levels, and the early constraint checks of both levels. `make signoff` rebuilds both levels to GDS and runs the full sign-off on each.
+It runs the model's tests, the check that tests/cases matches the model, the elastic-buffer unit testbench, the design and testbench checks and mutants of both levels, the flows of both levels through placement with their floorplan checks, and the early constraint checks of both levels on the placed databases. `make signoff` rebuilds both levels to GDS and runs the full sign-off on each.
 
 It needs the machine's `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, and Python 3 with pytest.
 
@@ -22,7 +22,7 @@ The design is not signed off yet. The targets of the requirements and the figure
 |---|---|---|---|
 | Clock frequency | 850 MHz (1.176 ns) on `core_clk` | not yet measured | |
 | Size | about 48,000 instances and 12 SRAMs as placed | not yet measured | |
-| Throughput | 8 pixels a cycle in the workload run | not yet measured | |
+| Throughput | 8 pixels a cycle in the workload run | 8.0 pixels a cycle (`bench_pixels_per_cycle`) | workload run of the testbench on the RTL, `signoff run signoff/csirx.toml --only bench` |
 | Setup | no negative slack at SS, 0.63 V, 100 C with 5% OCV, in func and shift | not yet measured | |
 | Hold | no negative slack at SS and at FF, in func and shift | not yet measured | |
 | Setup uncertainty | 35 ps `core_clk`, 70 ps trio clocks, 150 ps `pclk` | not yet measured | |
