@@ -52,13 +52,15 @@ slice-picture: slice-place
 	$${PYTHON_EXE:-python3} $(SLICE_ROOT)/flow/common/layout_picture.py \
 	  $(SLICE_WORK)/3_place.def $(SLICE_WORK)/3_place.png $(addprefix --lef ,$(SLICE_LEFS))
 
-# One corner a session: with both loaded, the fast view gets the slow
-# clock-to-output.
+# One corner a session: with several loaded, the fast view gets the slow
+# clock-to-output. The typical view serves the top's sign-off at TT.
 slice-abstract: slice-place
 	$(SLICE_FLOW) do-generate_abstract CORNERS=slow
 	$(SLICE_FLOW) do-generate_abstract CORNERS=fast
+	$(SLICE_FLOW) do-generate_abstract CORNERS=typical
 	cp $(SLICE_RESULTS)/csirx_slice.lef $(SLICE_RESULTS)/csirx_slice_slow.lib \
-	  $(SLICE_RESULTS)/csirx_slice_fast.lib $(SLICE_WORK)/
+	  $(SLICE_RESULTS)/csirx_slice_fast.lib $(SLICE_RESULTS)/csirx_slice_typical.lib \
+	  $(SLICE_WORK)/
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
