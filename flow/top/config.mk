@@ -51,6 +51,7 @@ export ABC_AREA                = 0
 export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS    = 4
+export SCAN_EXCLUDED_MODULES   = csirx_sync csirx_reset_sync
 
 # ============================================================================
 # Floorplan
@@ -70,6 +71,7 @@ export MACRO_ROWS_HALO_X   = $(TILE_HALO)
 export MACRO_ROWS_HALO_Y   = $(TILE_HALO)
 
 export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
 export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
 

@@ -1,13 +1,17 @@
 # ----------------------------------------------------------------------------
-# outline.tcl  Scan swap and die outline of the top level
+# outline.tcl  Die outline of the top level from its cell area
 # ----------------------------------------------------------------------------
-source $::env(TOP_HOOKS)/scan_swap.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # Cell area of the top and its tiles
-set cell_area 0.0
+# The flops are swapped for scan flops after the floorplan's repair, so the
+# area that the swap adds is counted here.
+set synchronizers [scan_module_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env(DESIGN_NAME) \
+  $::env(SCAN_EXCLUDED_MODULES)]
+set cell_area [scan_swap_growth $synchronizers]
 set tile ""
 set tile_count 0
 foreach inst [$block getInsts] {

@@ -13,14 +13,17 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Hierarchical unit of an instance, two levels deep
+# Unit of a path's end, two levels of hierarchy deep, or the tile itself
 proc unit_of { pin } {
-  set name [get_full_name $pin]
-  set parts [split $name /]
-  if { [llength $parts] < 2 } {
+  set path [lrange [split [get_full_name $pin] /] 0 end-1]
+  if { [llength $path] == 0 } {
     return "(port)"
   }
-  return [join [lrange $parts 0 [expr { min(2, [llength $parts] - 1) - 1 }]] /]
+  if { [llength $path] == 1 } {
+    set inst [[ord::get_db_block] findInst [lindex $path 0]]
+    return [expr { [[$inst getMaster] isBlock] ? [lindex $path 0] : "(top)" }]
+  }
+  return [join [lrange $path 0 [expr { min(2, [llength $path] - 1) - 1 }]] /]
 }
 
 # ============================================================================
