@@ -8,7 +8,7 @@ Settat-CSIRX interface specification
 
 This document gives what is seen at the ports and registers of ``csirx`` and
 of its slice tile ``csirx_slice``. The packet formats and the decoding rules
-are in the specification (``specification.rst``).
+are in the specification.
 
 1. Top-level ports
 ==================

@@ -18,7 +18,7 @@ on ``core_clk`` at 850 MHz (1.176 ns) in ASAP7. It is built as a top level
 The requirements are the customer's hand-off text. Corner and OCV practice
 follows the reference document *Timing corners, modes and OCV* (sections
 "The Two Corner Analysis", "OCV Timing Checks" and "CRPR/ CPPR"). Ports and
-registers are listed in the interface specification (``interface.rst``).
+registers are listed in the interface specification.
 
 1. Overview
 ===========
