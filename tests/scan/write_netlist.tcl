@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------------
+# write_netlist.tcl  Verilog netlist of a placed database
+# ----------------------------------------------------------------------------
+read_db $::env(SCAN_DATABASE)
+write_verilog $::env(SCAN_NETLIST)
