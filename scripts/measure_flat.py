@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# measure_flat.py  Flat slack of every mode and corner beside each level's
+# measure_flat.py  Flat and per-level slack in every mode and corner
 # ----------------------------------------------------------------------------
 import argparse
 import json

@@ -25,7 +25,7 @@ def routed_offsets(rows, schedule):
         reference = sum(plain) / len(plain)
         for row in own:
             if row["local_pin"] in schedule:
-                routed[row["pin"]] = (tile, row["local_pin"], row["arrival_ps"] - reference)
+                routed[row["pin"]] = (row["local_pin"], row["arrival_ps"] - reference)
     return routed
 
 
@@ -56,9 +56,8 @@ def measure():
         writer = csv.writer(handle)
         writer.writerow(["pin", "intended_ss_ps", "routed_ss_ps", "intended_ff_ps", "routed_ff_ps", "serves"])
         for pin in sorted(routed["SS"]):
-            tile, local, _ = routed["SS"][pin]
-            entry = schedule[local]
-            values = [routed[corner][pin][2] for corner in CORNERS]
+            entry = schedule[routed["SS"][pin][0]]
+            values = [routed[corner][pin][1] for corner in CORNERS]
             writer.writerow([pin, f"{entry['SS']:+.1f}", f"{values[0]:+.1f}",
                              f"{entry['FF']:+.1f}", f"{values[1]:+.1f}", entry["path"]])
             for corner, value in zip(CORNERS, values):
