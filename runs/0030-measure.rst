@@ -175,6 +175,8 @@ Flat setup, func, SS            -538.2 ps, 263 of 344 paths across
                                 the boundary failing
 Flat hold, func, SS             -1,155.9 ps
 Flat hold, func, FF             -770.6 ps
+Flat setup, shift, SS           +250.9 ps
+Flat hold, shift, SS and FF     -1,660.9 and -1,112.0 ps
 =============================== ====================================
 
 The top's trial tree was balanced against the 1,031.6 ps of the untreed
