@@ -1,6 +1,6 @@
 {
   "top": "csirx",
-  "files": ["rtl/csirx_pkg.sv", "rtl/csirx_crc_pkg.sv", "rtl/*.sv"],
+  "files": ["rtl/csirx_pkg.sv", "rtl/csirx_crc_pkg.sv", "rtl/csirx_slice_pkg.sv", "rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},

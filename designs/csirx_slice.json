@@ -7,7 +7,7 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "csirx_tb",
-    "files": ["rtl/csirx_clock_mux.sv", "rtl/csirx_reset_sync.sv", "rtl/csirx_sync.sv", "rtl/*.sv", "tb/csirx_tb_pkg.sv", "tb/*.sv"],
+    "files": ["rtl/csirx_crc_pkg.sv", "rtl/*.sv", "tb/csirx_tb_pkg.sv", "tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
