@@ -139,13 +139,14 @@ if {$timing_mode eq "shift"} {
     set_output_delay {*}$outside($domain) -min 0            [get_ports "scan_out\[$chain\]"]
   }
 
-  # The flow leaves scan_en free, so it is timed into every domain alike
+  # The flow leaves scan_en free. It is timed against core_clk alone, and
+  # reaches the other domains' flops as a core_clk crossing under the one
+  # period bound. Timed against pclk as well, it took the slow clock's input
+  # delay into every core flop and read -782 ps at placement.
   if {$timing_mode eq "flow"} {
-    foreach domain {core tw0 tw1 tw2 pclk} {
-      set enable_share [expr {round(0.1 * $domain_period($domain))}]
-      set_input_delay {*}$outside($domain) -max $enable_share -add_delay [get_ports scan_en]
-      set_input_delay {*}$outside($domain) -min 0             -add_delay [get_ports scan_en]
-    }
+    set enable_share [expr {round(0.1 * $core_period)}]
+    set_input_delay {*}$outside(core) -max $enable_share [get_ports scan_en]
+    set_input_delay {*}$outside(core) -min 0             [get_ports scan_en]
   }
 }
 
