@@ -16,7 +16,7 @@ include $(wildcard flow/*.mk)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model cases-check unit-eb bench mutants flow-ci early
+test: model cases-check unit-eb xcheck bench mutants flow-ci early
 
 model:
 	$(PYTHON) -m pytest -q model/tests
