@@ -22,7 +22,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-report slice-picture \
-        slice-abstract slice-clean
+        slice-abstract slice-cts slice-route slice-final slice-views slice-final-picture slice-clean
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -60,6 +60,37 @@ slice-abstract: slice-place
 	$(SLICE_FLOW) do-generate_abstract CORNERS=typical
 	cp $(SLICE_RESULTS)/csirx_slice.lef $(SLICE_RESULTS)/csirx_slice_slow.lib \
 	  $(SLICE_RESULTS)/csirx_slice_fast.lib $(SLICE_RESULTS)/csirx_slice_typical.lib \
+	  $(SLICE_WORK)/
+
+# ============================================================================
+# Clock tree, routing and views
+# ============================================================================
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final
+
+slice-final-picture: slice-final
+	$${PYTHON_EXE:-python3} $(SLICE_ROOT)/flow/common/layout_picture.py --wires \
+	  $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/6_final.png $(addprefix --lef ,$(SLICE_LEFS))
+
+# Each corner has a session of its own, as in slice-abstract, and the views
+# overwrite the placed abstract under the names that the top reads.
+slice-views: slice-final
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast
+	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical
+	cp $(SLICE_RESULTS)/views/csirx_slice.lef $(SLICE_RESULTS)/views/csirx_slice_slow.lib \
+	  $(SLICE_RESULTS)/views/csirx_slice_fast.lib $(SLICE_RESULTS)/views/csirx_slice_typical.lib \
 	  $(SLICE_WORK)/
 
 slice-clean:

@@ -11,6 +11,7 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--width", type=int, default=520)
+parser.add_argument("--wires", action="store_true")
 args = parser.parse_args()
 
 options = db.LoadLayoutOptions()
@@ -42,13 +43,18 @@ view.max_hier()
 
 # Layers shown
 # Cell outlines, the SRAMs by their M4 obstructions, the M7 supply pins and
-# the M5 signal pins.
+# the M5 signal pins. A routed block also shows its M2 and M3 wires.
 shown = [
     ("CELLS", 235, 0, 0x9ab8d8, 0x9ab8d8, 0),
     ("M4.OBS", 18, 3, 0x505050, 0xa0a0a0, 0),
     ("M7", 24, 0, 0xc08020, 0xe0b060, 0),
     ("M5.PIN", 20, 2, 0xc00000, 0xc00000, 0),
 ]
+if args.wires:
+    shown[1:1] = [
+        ("M2", 14, 0, 0x70c070, 0x70c070, 1),
+        ("M3", 16, 0, 0xb070c0, 0xb070c0, 1),
+    ]
 view.clear_layers()
 for name, layer, datatype, frame, fill, pattern in shown:
     props = lay.LayerProperties()

@@ -111,6 +111,25 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# BUFx12f alone builds the tree, on M5 wires. The SRAM clock pins come off
+# the tree before it is built and go back on it early, as the skew schedule
+# says.
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L
+export TILE_SKEW_SCHEDULE   = $(SLICE_HOOKS)/skew_schedule.csv
+export PRE_CTS_TCL          = $(SLICE_HOOKS)/cts_prepare.tcl
+
+# The tree step's own repair would run on the placement's port budgets, so
+# it is skipped and the hook repairs after reading the SDC again. The flow
+# unsets SDC_FILE by then, hence a name of the tile's own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC_FILE          = $(PROJECT_ROOT)/constraints/csirx_slice.sdc
+export POST_CTS_TCL           = $(SLICE_HOOKS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
 # Abstract
 # ============================================================================
 export ABSTRACT_SOURCE = 3_place

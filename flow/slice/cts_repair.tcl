@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl  Early SRAM clocks, built-tree constraints and repair
+# ----------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/slice/clock_schedule.tcl
+
+proc register_means { } {
+  set means {}
+  foreach corner {slow fast} {
+    set arrivals [schedule_register_arrivals $corner]
+    dict set means $corner [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  }
+  return $means
+}
+
+# Each SRAM clock buffer's input goes to the tap that brings its pin nearest
+# the SS offset while at least 45 ps early at FF. The buffer and its input
+# wire add about 28 ps and 0.35 ps/um at SS, which ranks the taps, and the
+# eight best are tried with the buffer attached.
+proc choose_taps { tree_drivers } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set early_ff -45.0
+  set index 0
+  foreach row $::early_clock_pins {
+    lassign $row name offset_ss offset_ff
+    set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+    lassign [$input getAvgXY] found pin_x pin_y
+    incr index
+
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+      estimate_parasitics -placement
+    }
+    set means [register_means]
+    set ranked {}
+    foreach driver $tree_drivers {
+      set pin [get_pins [$driver getName]]
+      set driver_ss [expr { [schedule_arrival $pin slow] - [dict get $means slow] }]
+      set driver_ff [expr { [schedule_arrival $pin fast] - [dict get $means fast] }]
+      if { $driver_ff > $early_ff - 15 } {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+      lappend ranked [list [expr { abs($driver_ss + 28 + 0.35 * $distance - $offset_ss) }] $driver]
+    }
+    if { [llength $ranked] == 0 } {
+      utl::error FLW 925 "No tap of the core_clk tree is [expr { -$early_ff }] ps early at FF for $name."
+    }
+
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+      set tap [[lindex $candidate 1] getNet]
+      if { [$input getNet] ne "NULL" } {
+        $input disconnect
+      }
+      $input connect $tap
+      estimate_parasitics -placement
+      set means [register_means]
+      set pin [get_pins $name]
+      set measured_ss [expr { [schedule_arrival $pin slow] - [dict get $means slow] }]
+      set measured_ff [expr { [schedule_arrival $pin fast] - [dict get $means fast] }]
+      set miss [expr { abs($measured_ss - $offset_ss) + ($measured_ff > $early_ff ? 1000 : 0) }]
+      if { $best eq "" || $miss < [lindex $best 0] } {
+        set best [list $miss $tap $measured_ss $measured_ff]
+      }
+    }
+    lassign $best miss tap measured_ss measured_ff
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    utl::info FLW 926 [format "Clock pin %s on %s by its buffer, %.1f ps at SS and %.1f ps at FF\
+      against %d and %d." $name [$tap getName] $measured_ss $measured_ff $offset_ss $offset_ff]
+    if { $measured_ff > $early_ff } {
+      utl::warn FLW 927 "Clock pin $name is less than [expr { -$early_ff }] ps early at FF."
+    }
+  }
+}
+
+# SRAM clock buffers
+# Each SRAM clock pin loads 25 fF, which would slow the registers sharing
+# its tap, so it gets a buffer of its own beside the pin. The buffers'
+# inputs stay open until their taps are chosen.
+set block [ord::get_db_block]
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach row $::early_clock_pins {
+  set iterm [$block findITerm [lindex $row 0]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr index
+}
+
+# Constraints on the built tree
+# The port budgets count from the registers' mean arrival, which exists
+# only once the tree stands, so the SDC is read again here.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC_FILE)
+estimate_parasitics -placement
+
+# Ungated tree
+# Only nets between the port and the clock gates are taps for an early
+# pin, since a gated node would change what the SRAM sees.
+set tree_drivers {}
+set pending [list [$block findNet core_clk]]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+         || [string match sram_clock_buffer_* [$inst getName]] } {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend tree_drivers $output
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+# Early pins on the tree
+choose_taps $tree_drivers
+
+# Setup and hold repair
+repair_timing_helper
+
+# Legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Taps again after legalization
+# Repair and legalization move the buffers and the tree's loads, which
+# shifted the SRAM pins by up to 40 ps, so the taps are chosen once more.
+# Hold that this leaves is repaired at global routing.
+choose_taps $tree_drivers
+
+# Clock figures
+schedule_report $::early_clock_pins $::env(REPORTS_DIR)/4_cts_clock.rpt \
+  $::env(REPORTS_DIR)/4_cts_skew_schedule.csv
