@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk  Synthesis, floorplan and placement of the top level
+# top.mk  Make targets of the top-level flow
 # ----------------------------------------------------------------------------
 TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK   := $(TOP_ROOT)/build/top
@@ -17,7 +17,8 @@ TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture \
+        top-cts top-route top-final top-picture-final top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -39,3 +40,28 @@ top-report: top-place
 top-picture: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture
+
+# ============================================================================
+# Clock trees, routing and layout
+# ============================================================================
+# The functional repair runs inside the tree step, and hold in shift follows
+# in a session of its own on the shift constraints.
+top-cts: top-place
+	$(TOP_ORFS) cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+# The tile's layout is merged into the top's, so the tile flow runs first.
+top-final: top-route
+	test -f $(TOP_ROOT)/build/slice/results/asap7/slice/base/6_final.gds
+	$(TOP_ORFS) finish
+
+top-picture-final: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_final TOP_PICTURE_STAGE=6_final
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -65,9 +65,12 @@ export TOP_MARGIN          = 1.08
 export TOP_WEST_MIN        = 30
 export TOP_STRIP_MIN       = 12
 
+# The tiles stand on the M5 track pitch, which widens a channel by up to
+# 0.378 um, so rows are cut 0.216 um further from the tiles' sides and no
+# sliver of row is left between them.
 export TILE_HALO           = 1.08
 export MACRO_PLACE_HALO    = $(TILE_HALO) $(TILE_HALO)
-export MACRO_ROWS_HALO_X   = $(TILE_HALO)
+export MACRO_ROWS_HALO_X   = 1.296
 export MACRO_ROWS_HALO_Y   = $(TILE_HALO)
 
 export PRE_FLOORPLAN_TCL   = $(TOP_HOOKS)/outline.tcl
@@ -93,6 +96,37 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_HOOKS)/scan_chains.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# BUFx12f alone builds every tree, on M5 wires. Each tree starts at the
+# output of its test clock mux, and the tiles' clock pins are sinks whose
+# own tree delay the tiles' Liberty views give.
+export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL   = $(TOP_HOOKS)/cts_prepare.tcl
+
+# The tree step's own repair would run on the placement's port budgets, so
+# it is skipped and the hook repairs after reading the SDC again. The flow
+# unsets SDC_FILE by then, hence a name of the top's own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(PROJECT_ROOT)/constraints/csirx.sdc
+export POST_CTS_TCL           = $(TOP_HOOKS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# The test clock muxes select each clock ahead of the port budgets'
+# reference pins, where the stock metrics' report_checks -from never ends.
+export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Routing and layout
+# ============================================================================
+# The SRAMs inside the tile have no layout, so their empty cells pass the
+# merge. The tile's own layout is merged from its flow.
+export TILE_GDS        ?= $(PROJECT_ROOT)/build/slice/results/asap7/slice/base/6_final.gds
+export ADDITIONAL_GDS   = $(TILE_GDS)
+export GDS_ALLOW_EMPTY  = fake.*
 
 # ============================================================================
 # Reports

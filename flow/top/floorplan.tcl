@@ -2,6 +2,7 @@
 # floorplan.tcl  Tile row and pins of the top level
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 set row   [lindex [$block getRows] 0]
@@ -28,12 +29,19 @@ set height [$master getHeight]
 set halo   [expr {round($::env(TILE_HALO) * $dbu)}]
 
 # Row of tiles
-# Tiles stand flush with the core's south and east edges, east to west, each
-# snapped down to the site grid. Two halos between neighbours cut the channel's
-# rows away completely, so no sliver of row is left between tiles.
+# Tiles stand flush with the core's south edge, east to west from the core's
+# east edge, each snapped down to the site grid and to the M5 track pitch.
+# The tile's M5 pins lie on its own tracks, and off the top's tracks the
+# router finds no access point for some of them (DRT-0073), so a tile origin
+# is a multiple of 0.432 um. The channels then exceed two halos by up to
+# 0.378 um, and MACRO_ROWS_HALO_X cuts that sliver of row away.
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] track_origin track_count track_pitch
 set x [expr {[$core xMax] - $width}]
 for {set index 3} {$index >= 0} {incr index -1} {
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  while { $x % $track_pitch != 0 } {
+    incr x -$site
+  }
   dict set origin $index $x
   set x [expr {$x - 2 * $halo - $width}]
 }
@@ -56,7 +64,6 @@ foreach index {0 1 2 3} {
 # Each band between the outline and a layer's obstructions is blocked on that
 # layer, on the south, west and east sides. The north side stays open for the
 # tile's pins.
-set tech [ord::get_db_tech]
 set covered [dict create]
 foreach obstruction [$master getObstructions] {
   set layer [$obstruction getTechLayer]

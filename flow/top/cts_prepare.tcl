@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# cts_prepare.tcl  Clock wire model ahead of the top's trees
+# ----------------------------------------------------------------------------
+
+# The platform models clock wires at 51 ohm/um, where the M5 that the trees
+# use has 19, and the builder would size every tree for the slower wire.
+set_wire_rc -clock -layer M5
+
+# Test clock muxes at their pins
+# Placement leaves each mux near its registers, up to 100 um from the pin,
+# and that wire is root insertion that no tree can balance away. Each mux
+# moves to its functional clock pin before the trees are built.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach {mux port} {
+  u_core_clock_mux core_clk
+  u_tw0_clock_mux  tw0_clk
+  u_tw1_clock_mux  tw1_clk
+  u_tw2_clock_mux  tw2_clk
+  u_pclk_clock_mux pclk
+} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000) }]
+  foreach inst [$block getInsts] {
+    if { [string match $mux/* [$inst getName]] } {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement

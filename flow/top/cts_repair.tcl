@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl  Built-tree constraints and repair of the top
+# ----------------------------------------------------------------------------
+source $::env(TOP_HOOKS)/clock_report.tcl
+
+# Constraints on the built tree
+# The port budgets count from the registers' mean arrival, which exists
+# only once the tree stands, so the SDC is read again here.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+
+# scan_en into other domains
+# The flow's SDC times scan_en against core_clk alone, which also carries it
+# into the trio and APB registers under the crossing bound of one core
+# period. The enable is static outside shift, and sign-off times it in shift
+# alone, so the flow cuts those paths.
+foreach capture {tw0 tw1 tw2 pclk} {
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks $capture]
+}
+estimate_parasitics -placement
+top_clock_report $::env(REPORTS_DIR)/4_top_clock_tree.rpt
+
+# Setup and hold repair
+repair_timing_helper
+
+# Legalization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+top_clock_report $::env(REPORTS_DIR)/4_top_clock.rpt
