@@ -1,0 +1,191 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst  Testbench, checks and results of Settat-CSIRX
+.. ----------------------------------------------------------------------------
+
+==================================
+Settat-CSIRX verification
+==================================
+
+1. Testbench
+============
+
+The top-level testbench ``csirx_tb`` drives ``csirx`` at its ports only. Three
+word players, one for each trio, play PPI words on their own word clocks, and
+four stream checkers compare every event on ``px0`` to ``px3`` with an expected
+list, in order and bit for bit. An APB master runs every register access and
+checks each response, and a watchdog ends any run that stops making progress.
+Most runs read a case from ``tests/cases``, which ``model/gen_cases.py``
+writes from the reference model with fixed seeds. The case gives the trio
+words, the register accesses between phases, the expected streams and the
+final counter values. The other runs build their packets in the bench itself
+and compute the expected pixels from the rules of the specification. The
+same bench serves both levels. For the slice tile it runs unchanged, and the
+sign-off judges the mutants of ``u_slice0`` through the top's ports.
+
+The runs are listed in the following table, with the review cases of the
+design review that each one covers.
+
+================= =============================================== ============================================== ===============
+Run               Sends                                           Checks                                         Review cases
+================= =============================================== ============================================== ===============
+``workload``      Compressed lines of width 5 at most, two        Every pixel, counters, irq, and the figure     DR-1
+                  frames of six lines, line starts 520 word       ``pixels_per_cycle`` of at least 8.0
+                  cycles apart, trio skew 0 to 3
+``linerate``      Back-to-back compressed lines of width 6 and 7  No pixel lost at full link rate                DR-1, R2-3
+                  and RAW10, RAW12 and RAW14 lines, RAW behind
+                  compressed and compressed behind RAW
+``predictor``     Every predictor on rows 0 to 5 at depths 10,    Every pixel, including the clip at both rails  DR-2
+                  12 and 14, residuals past both rails, widths
+                  0 to 15
+``errors``        Header, checksum, length, width, cut and        Each error counted once, the next line and     DR-8, R2-2
+                  overflow errors, each followed by a good line   frame exact
+                  and a good frame
+``raw``           RAW lines of several lengths on VC 2, leftover  Unpacking, length errors, the VC and DT
+                  bytes, filtered VC and DT, short packets        filters
+``frames``        Frame end and start right behind a line, and a  Markers in order with the lines                R2-1, R2-2
+                  frame end 50 word cycles after the last line
+``reset_core``    Core reset in the middle of a line              Idle outputs in reset, later frames exact,     DR-10
+                                                                  counters within the lines near the reset
+``reset_trio``    Each trio reset alone in the middle of a line   The open line cut in every stream, the next    DR-9
+                                                                  line whole, 12 cut lines counted
+``reset_pclk``    APB reset in the middle of a frame              Register reset values, ``apb_pready`` low in   DR-10
+                                                                  reset, the frame completed by the core
+``stopped_clock`` Trio 1 clock stopped from power-up, clocks      No word read from a stopped trio, no frame     DR-9, R2-4,
+                  stopped on a packet's last word, core reset     end reported twice, the last word of a burst   R2-5
+                  with every word clock stopped                   taken at its own edge
+``apb``           Register fields, read-only and unmapped         Fields and ``pslverr``, every event and its
+                  addresses, every event once, collisions of      counter, the collision rules, and the tile
+                  events with accesses, and tile corner cases     cases in section 2
+================= =============================================== ============================================== ===============
+
+The other review cases are checks of the physical design, and the design
+review names the flow run of each.
+
+2. Tile cases of the register run
+=================================
+
+The ``apb`` run also sends the sequences in the following table, which reach
+states of the slice tile that the generated cases do not.
+
+======================================================== =====================================================
+Sequence                                                 Expected
+======================================================== =====================================================
+48 RAW lines of 1 to 24 groups                           A short chunk in every order-queue entry, all pixels
+RAW line stopped by the next packet's start              A pad pair with ``px_le`` in every stream, four cut
+                                                         lines, and the frame end behind it
+Line with three padding chunks, a pause, then a line     Both lines whole
+Trio 0 ahead of the others by 24 words                   An overflow counted, the next frame exact
+Two back-to-back lines of 256 blocks in four chunks      Both lines whole, with the second line's LS queued
+                                                         behind the first line's LE
+Five back-to-back lines of 256 blocks                    At least one chunk drop, and the next frame exact
+======================================================== =====================================================
+
+3. Elastic buffer unit bench
+============================
+
+``tests/unit/csirx_eb_tb.sv`` drives one elastic buffer at depths 8, 12 and
+24 (``make unit-eb``, in Icarus). Its write and read clocks run at the word
+and core periods with unrelated phases. The bench checks at every edge that
+each Gray pointer is a state of the cyclic code and moves by one bit, which
+is review case DR-7. It also checks that every word is read once and in
+order, that the overflow flag rides on the first word after a loss, that a
+full buffer loses exactly the words beyond its depth, and that a read-side
+reset drops the words written before it. It is the only bench that reaches
+inside a design module, since it tests that module alone.
+
+4. Project checks
+=================
+
+The project's own checks beside the sign-off are listed in the following
+table.
+
+======================== =========================================================================
+Command                  Check
+======================== =========================================================================
+``make xcheck``          Four-state simulation of the top RTL in Icarus from an unknown start.
+                         Every output must be known once its domain's reset has acted.
+``make scan-flush``      Shift simulation of each placed level, a pattern through every scan
+                         chain, with each chain's length compared with the expected one
+``scripts/measure_*``    Figures of the placed and routed levels that the sign-off does not give,
+                         such as flat utilization, clock insertion and skew, SLVT share, hold
+                         buffer area and static IR drop, run by the targets of ``flow/measure.mk``
+======================== =========================================================================
+
+5. Mutants
+==========
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and every run must pass with no mutant on. The results
+are shown in the following table. The figures come from
+``signoff run signoff/csirx_slice.toml --only mutants -j 2 --out
+build/survivors/slice-mut2`` and ``signoff run signoff/csirx.toml --only
+mutants -j 2 --out build/survivors/top-mut2`` at commit 753c99b.
+
+======= ============ ============ ===========
+Level   All modules  Control      Bars
+======= ============ ============ ===========
+Slice   28 of 30     17 of 20     26 and 14
+Top     28 of 30     19 of 20     26 and 14
+======= ============ ============ ===========
+
+Two slice mutants that survived the earlier bench are now caught by the
+``apb`` run. One drops every LE marker from the order queue's pop count,
+which the two back-to-back long lines show as a second LS and an extra cut
+line. The other never ends an aborted RAW line, which the RAW line stopped
+by a packet start shows as a missing frame end.
+
+The survivors are listed in the following table, with the reason that no
+run catches them.
+
+====== ================================================ =====================================================
+Level  Mutant                                           Reason
+====== ================================================ =====================================================
+Slice  ``read_blocked`` loses its word-0 term           The hazard needs two cut lines decoded back to back
+       (``csirx_line_store.sv``:104)                    from a backlog, within a few cycles of the earlier
+                                                        row's write. The link paces such short lines about 50
+                                                        core cycles apart, and no run builds that backlog yet.
+                                                        This survivor is open.
+Slice  ``skip_now`` loses its request term              Without the skip, the fetch reads the rest of a
+       (``csirx_chunk_buffer.sv``:192)                  finished line's chunks and the idle decoder discards
+                                                        the words itself, so only the start of the next line
+                                                        moves, and no specified figure pins that.
+Slice  ``write_slot`` and ``write_word`` lose their     Every chunk follows a marker, which clears the word
+       reset (``csirx_chunk_buffer.sv``:72)             count, and the slot ring may start at any slot.
+Slice  LS no longer clears ``skipping``                 The demux writes an LE or LE_CUT before every LS, and
+       (``csirx_chunk_buffer.sv``:261)                  that marker or an FS has already cleared the skip.
+Slice  ``po_ls`` loses its reset                        The register is loaded every cycle from terms that the
+       (``csirx_slice.sv``:268)                         reset holds at 0, and the top's pin registers are in
+                                                        the same reset for the one stale cycle.
+Top    ``queue_last`` of entry 5 in tile 0 stuck at 1   Only a RAW line's last chunk is short. The extra words
+       in bit 2 (``csirx_chunk_buffer.sv``:103)         read behind its last pair reach an idle tile, which
+                                                        discards them.
+Top    SRAM write clock of tile 3 inverted              Address and data are stable through the whole cycle,
+       (``csirx_chunk_ram.sv``:14)                      and a slot is read only after its chunk entry is
+                                                        complete, so a zero-delay simulation cannot see the
+                                                        half cycle.
+Top    Bit 4 of the overflow delta stuck at 0           A delta reaches 16 only with 16 overflows inside one
+       (``csirx_event_count.sv``:40)                    transfer of about 25 ns. A trio flags at most one
+                                                        overflow every two word cycles, and at most two trios
+                                                        can lead, so about eleven arrive in that time.
+====== ================================================ =====================================================
+
+6. Coverage
+===========
+
+All eleven runs together are held to 90% of the RTL's lines and branches at
+each level. The figures in the following table come from ``signoff run
+signoff/csirx_slice.toml --only lock,design,bench,coverage -j 2 --out
+build/survivors/slice-check`` and ``signoff run signoff/csirx.toml --only
+lock,design,bench,coverage -j 4 --out build/survivors/top-check`` at commit
+753c99b, where every run passed at both levels.
+
+======= ======================= ======================= ==================
+Level   Lines                   Branches                Simulation time
+======= ======================= ======================= ==================
+Slice   98.7% (542 of 549)      98.3% (232 of 236)      8.1 s
+Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      5.9 s
+======= ======================= ======================= ==================
+
+No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
+alone. The lines and branches that no run reaches are listed in
+``coverage/uncovered.txt`` of each out folder.
