@@ -30,3 +30,17 @@ foreach {mux port} {
   }
 }
 detailed_placement
+
+# Tile clock pins off the tree
+# The builder puts the tiles on one macro tree with the clock gates and
+# balances it against the tiles' Liberty tree delay, which with the four
+# tiles on it delayed the top's registers to 860 ps. The tiles' pins come
+# off before the trees are built and go onto early taps after.
+set ::tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set iterm [$inst findITerm core_clk]
+    lappend ::tile_clock_pins [$iterm getName]
+    $iterm disconnect
+  }
+}

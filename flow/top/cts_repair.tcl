@@ -2,6 +2,7 @@
 # cts_repair.tcl  Built-tree constraints and repair of the top
 # ----------------------------------------------------------------------------
 source $::env(TOP_HOOKS)/clock_report.tcl
+source $::env(TOP_HOOKS)/clock_taps.tcl
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean arrival, which exists
@@ -18,6 +19,9 @@ foreach capture {tw0 tw1 tw2 pclk} {
   set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks $capture]
 }
 estimate_parasitics -placement
+
+# Tile clock pins on early taps
+tap_attach_tiles $::tile_clock_pins clk_core
 top_clock_report $::env(REPORTS_DIR)/4_top_clock_tree.rpt
 
 # Setup and hold repair
