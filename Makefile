@@ -7,7 +7,7 @@ JOBS    ?= 4
 
 CI_OUT  ?= build/signoff-ci
 
-.PHONY: all test model cases cases-check unit-eb bench mutants flow-ci early signoff
+.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff
 
 all: test
 
@@ -16,7 +16,7 @@ include $(wildcard flow/*.mk)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model cases-check unit-eb xcheck bench mutants flow-ci early
+test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early
 
 model:
 	$(PYTHON) -m pytest -q model/tests
@@ -34,6 +34,11 @@ unit-eb:
 bench:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only lock,design,bench --out $(CI_OUT)/top -j $(JOBS)
+
+# Coverage is held from the RTL freeze on.
+coverage:
+	$(SIGNOFF) run signoff/csirx_slice.toml --only coverage --out $(CI_OUT)/slice-coverage -j $(JOBS)
+	$(SIGNOFF) run signoff/csirx.toml --only coverage --out $(CI_OUT)/top-coverage -j $(JOBS)
 
 mutants:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only mutants --out $(CI_OUT)/slice-mutants -j $(JOBS)
