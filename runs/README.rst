@@ -21,5 +21,7 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0001  top     placement   +228.1  0.0     -5.5    0        n/a   2,978      19,399    ``0001-top-standin.rst``
 0002  tile    synthesis   n/a     n/a     n/a     n/a      n/a   1,458      11,830    ``0002-slice-first-synthesis.rst``
 0003  tile    placement   +165.7  0.0     -11.7   0        n/a   1,518      11,521    ``0003-slice-placed.rst``
+0010  tile    clock tree  +116.6  0.0     +0.9    n/a      n/a   1,633      12,382    ``0010-slice-clock-tree.rst``
+0011  tile    route       +80.2   0.0     +3.8    0        0     1,635      12,407    ``0011-slice-routed.rst``
 0004  top     placement   +163.6  0.0     -517.9  0        n/a   3,096      20,223    ``0004-top-tile-abstract.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

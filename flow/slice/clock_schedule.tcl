@@ -105,8 +105,7 @@ proc schedule_report { rows report_path table_path } {
   set hold_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [string match TAPCELL* [$master getName]]
-         || [string match FILLER* [$master getName]] } {
+    if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
       continue
     }
     set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
