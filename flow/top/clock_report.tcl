@@ -25,20 +25,19 @@ proc top_clock_arrival { pin clock corner } {
   return [sta::time_sta_ui [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]]
 }
 
-# Clock tree delay inside the tile, midway between its view's min and max
+# Clock tree delay inside the tile to its latest register, from its view.
+# The view's min_clock_tree_path is that of the SRAM clock pins, which the
+# tile schedules early, so the max stands for its registers. It exceeds
+# their mean by about half the tile's skew of 30 ps.
 proc top_tile_insertion { corner } {
   set file [open $::env(TILE_VIEWS)/csirx_slice_${corner}.lib r]
   set text [read $file]
   close $file
-  set values {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 401 "No ${kind}_clock_tree_path in the tile's $corner view"
-    }
-    lappend values $value
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+  if { ![regexp $pattern $text -> value] } {
+    utl::error FLW 401 "No max_clock_tree_path in the tile's $corner view"
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
+  return $value
 }
 
 # Sink arrivals of one clock as {kind pin arrival}, the tiles' pins with

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source $::env(TOP_HOOKS)/clock_report.tcl
 source $::env(TOP_HOOKS)/clock_taps.tcl
+source $::env(TOP_HOOKS)/shift_balance.tcl
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean arrival, which exists
@@ -22,6 +23,10 @@ estimate_parasitics -placement
 
 # Tile clock pins on early taps
 tap_attach_tiles $::tile_clock_pins clk_core
+
+# Shift clock balance
+# A BUFx2 with one BUFx2 load takes about 20 ps at SS.
+shift_balance 20.0
 top_clock_report $::env(REPORTS_DIR)/4_top_clock_tree.rpt
 
 # Setup and hold repair

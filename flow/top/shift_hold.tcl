@@ -8,8 +8,8 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 
 # Shift constraints
 # In shift every domain runs on scan_clk through its own mux and tree, so
-# the crossings become hold paths between trees of different insertion,
-# which the flow's functional clocks never time.
+# the crossings become hold paths between the trees, which the flow's
+# functional clocks never time.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(TOP_SDC_FILE)
@@ -19,7 +19,11 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold repair
-repair_timing_helper -hold
+# The repair stops with RSZ-0060 once it reaches its buffer limit. The flow
+# goes on from there, so that sign-off shows the paths that are left.
+if { [catch { repair_timing_helper -hold } message] } {
+  utl::warn FLW 431 "Hold repair in shift stopped: $message"
+}
 
 # Legalization
 detailed_placement
