@@ -102,8 +102,8 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 # BUFx12f alone builds every tree, on M5 wires. Each tree starts at the
 # output of its test clock mux. The tiles' clock pins stay off the core
-# tree while it is built and join it on early taps, chosen from the tree
-# delay that the tiles' Liberty views give.
+# tree while it is built and get a trunk of their own along the north
+# strip, and the core tree is delayed at its root to the tiles' flops.
 export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL   = $(TOP_HOOKS)/cts_prepare.tcl
 

@@ -35,7 +35,7 @@ detailed_placement
 # The builder puts the tiles on one macro tree with the clock gates and
 # balances it against the tiles' Liberty tree delay, which with the four
 # tiles on it delayed the top's registers to 860 ps. The tiles' pins come
-# off before the trees are built and go onto early taps after.
+# off before the trees are built and go onto a trunk of their own after.
 set ::tile_clock_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {

@@ -21,8 +21,9 @@ foreach capture {tw0 tw1 tw2 pclk} {
 }
 estimate_parasitics -placement
 
-# Tile clock pins on early taps
-tap_attach_tiles $::tile_clock_pins clk_core
+# Tile clock trunk
+# Four stages carry the clock 240 um east to the far tile.
+tap_trunk_tiles $::tile_clock_pins clk_core 4
 
 # Shift clock balance
 # A BUFx2 with one BUFx2 load takes about 20 ps at SS.

@@ -14,7 +14,7 @@ def_file, png_file, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
 # Units by instance name, first match wins
 UNITS = [
     ("tiles", r"^u_slice\d$", 0x9a9a9a),
-    ("clock", r"^(clkbuf|clkload|delaybuf)", 0x000000),
+    ("clock", r"^(clkbuf|clkload|delaybuf|trunk_|root_delay_|shift_delay_)", 0x000000),
     ("link", r"^u_link/", 0x2f6fd0),
     ("registers", r"^u_regs/", 0x2e9e4f),
     ("demux", r"^u_demux/", 0xe08a1e),
