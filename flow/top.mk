@@ -18,7 +18,7 @@ TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-picture \
-        top-cts top-route top-final top-picture-final top-clean
+        top-cts top-route top-final top-report-final top-picture-final top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -58,6 +58,10 @@ top-route: top-cts
 top-final: top-route
 	test -f $(TOP_ROOT)/build/slice/results/asap7/slice/base/6_final.gds
 	$(TOP_ORFS) finish
+
+top-report-final: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final
 
 top-picture-final: top-final
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/picture.tcl \
