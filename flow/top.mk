@@ -45,11 +45,16 @@ top-picture: top-place
 # Clock trees, routing and layout
 # ============================================================================
 # The functional repair runs inside the tree step, and hold in shift follows
-# in a session of its own on the shift constraints.
+# in a session of its own on the shift constraints. It rewrites 4_cts.odb,
+# so it runs only after a new tree, or routing would start again.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/csirx/base
+
 top-cts: top-place
 	$(TOP_ORFS) cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/shift_hold.tcl \
-	  RUN_LOG_NAME_STEM=4_2_shift_hold
+	if [ ! $(TOP_LOGS)/4_2_shift_hold.log -nt $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold; \
+	fi
 
 top-route: top-cts
 	$(TOP_ORFS) route
