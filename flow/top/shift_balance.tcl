@@ -2,12 +2,6 @@
 # shift_balance.tcl  Delay on scan_clk ahead of the faster trees
 # ----------------------------------------------------------------------------
 
-# In shift every domain runs on scan_clk through its own mux, and the core
-# tree, which carries the tiles, is about 180 ps slower than the trio and
-# APB trees. Each crossing then becomes a hold path of that size, 4,530 hold
-# buffers on one trial. A chain of buffers on scan_clk ahead of each faster
-# mux's test input makes up the difference in shift and leaves the
-# functional clocks alone.
 # Test clock input of a mux, found through the buffers that placement put
 # on scan_clk
 proc shift_test_pin { scan mux } {
@@ -34,6 +28,13 @@ proc shift_test_pin { scan mux } {
   return ""
 }
 
+# Chains ahead of the faster muxes
+# In shift every domain runs on scan_clk through its own mux, and the core
+# tree, which carries the tiles, is about 200 ps slower than the trio and
+# APB trees. Each crossing then becomes a hold path of that size, 4,530 hold
+# buffers on one trial. A chain of buffers on scan_clk ahead of each faster
+# mux's test input makes up the difference in shift and leaves the
+# functional clocks alone.
 proc shift_balance { cell_delay } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
