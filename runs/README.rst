@@ -25,4 +25,5 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0011  tile    route       +80.2   0.0     +3.8    0        0     1,635      12,407    ``0011-slice-routed.rst``
 0004  top     placement   +163.6  0.0     -517.9  0        n/a   3,096      20,223    ``0004-top-tile-abstract.rst``
 0040  top     clock tree  +65.9   n/a     -90.0   0        n/a   3,285      n/a       ``0040-top-clock-trees.rst``
+0041  top     gl. route   +9.8    0.0     +5.0    0        n/a   3,516      20,177    ``0041-top-routed-tile.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
