@@ -104,6 +104,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_HOOKS)/scan_chains.tcl
 
 # ============================================================================
+# Repair
+# ============================================================================
+# The bit parser's window select fans out to 120 gates through one BUFx10,
+# which passed on the global route's estimate and read 0.36 ns of slew after
+# extraction against Liberty's 0.32. Repair aims 20% inside the limits.
+export SLEW_MARGIN = 20
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 export MIN_ROUTING_LAYER     = M2

@@ -13,13 +13,15 @@ proc register_means { } {
 }
 
 # Each SRAM clock buffer's input goes to the tap that brings its pin nearest
-# the SS offset while at least 45 ps early at FF. The buffer and its input
-# wire add about 28 ps and 0.35 ps/um at SS, which ranks the taps, and the
-# eight best are tried with the buffer attached.
+# the SS offset while it is at least as early as the FF offset. The FF
+# offset lies 3 ps inside the 45 ps that the pin needs, since routing moved
+# the pins by up to 2.5 ps. The buffer and its input wire add about 28 ps and
+# 0.35 ps/um at SS, which ranks the taps, and the eight best are tried with
+# the buffer attached.
 proc choose_taps { tree_drivers } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set early_ff -45.0
+  set least_ff -45.0
   set index 0
   foreach row $::early_clock_pins {
     lassign $row name offset_ss offset_ff
@@ -37,7 +39,7 @@ proc choose_taps { tree_drivers } {
       set pin [get_pins [$driver getName]]
       set driver_ss [expr { [schedule_arrival $pin slow] - [dict get $means slow] }]
       set driver_ff [expr { [schedule_arrival $pin fast] - [dict get $means fast] }]
-      if { $driver_ff > $early_ff - 15 } {
+      if { $driver_ff > $offset_ff - 15 } {
         continue
       }
       lassign [$driver getAvgXY] found x y
@@ -45,7 +47,7 @@ proc choose_taps { tree_drivers } {
       lappend ranked [list [expr { abs($driver_ss + 28 + 0.35 * $distance - $offset_ss) }] $driver]
     }
     if { [llength $ranked] == 0 } {
-      utl::error FLW 925 "No tap of the core_clk tree is [expr { -$early_ff }] ps early at FF for $name."
+      utl::error FLW 925 "No tap of the core_clk tree is [expr { -$offset_ff }] ps early at FF for $name."
     }
 
     set best ""
@@ -60,7 +62,7 @@ proc choose_taps { tree_drivers } {
       set pin [get_pins $name]
       set measured_ss [expr { [schedule_arrival $pin slow] - [dict get $means slow] }]
       set measured_ff [expr { [schedule_arrival $pin fast] - [dict get $means fast] }]
-      set miss [expr { abs($measured_ss - $offset_ss) + ($measured_ff > $early_ff ? 1000 : 0) }]
+      set miss [expr { abs($measured_ss - $offset_ss) + ($measured_ff > $offset_ff ? 1000 : 0) }]
       if { $best eq "" || $miss < [lindex $best 0] } {
         set best [list $miss $tap $measured_ss $measured_ff]
       }
@@ -71,8 +73,8 @@ proc choose_taps { tree_drivers } {
     estimate_parasitics -placement
     utl::info FLW 926 [format "Clock pin %s on %s by its buffer, %.1f ps at SS and %.1f ps at FF\
       against %d and %d." $name [$tap getName] $measured_ss $measured_ff $offset_ss $offset_ff]
-    if { $measured_ff > $early_ff } {
-      utl::warn FLW 927 "Clock pin $name is less than [expr { -$early_ff }] ps early at FF."
+    if { $measured_ff > $least_ff } {
+      utl::warn FLW 927 "Clock pin $name is less than [expr { -$least_ff }] ps early at FF."
     }
   }
 }
