@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 0040-top-clock-trees.rst  Top clock trees and pin access before the routed tile
+.. 0040-top-clock-trees.rst  Top clock trees and pin access on estimates
 .. ----------------------------------------------------------------------------
 
 ==========================================================
