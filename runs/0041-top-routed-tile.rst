@@ -120,3 +120,9 @@ The hold buffers stay within 8% of the top's standard-cell area.
 Global routing found no overflow. M2 was the most used layer at 24.9%,
 then M4 at 16.7% and M3 at 16.3%. Pin access takes about 4 minutes of each
 routing step.
+
+The first pass of detailed routing took 26 minutes on 4 threads and left
+6,948 violations on 130,740 um of wire, mostly end-of-line keep-out and
+spacing on M2 and M3 (3,507 of them still to be checked again by the next
+pass). Detailed routing, fill, the GDS and the whole sign-off run follow in
+the same run, and their figures are not in this record.
