@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 0011-slice-routed.rst  Slice tile routed to GDS and its first whole sign-off
+.. 0011-slice-routed.rst  Slice tile routed to GDS, first whole sign-off
 .. ----------------------------------------------------------------------------
 
 =====================================================

@@ -123,6 +123,6 @@ routing step.
 
 The first pass of detailed routing took 26 minutes on 4 threads and left
 6,948 violations on 130,740 um of wire, mostly end-of-line keep-out and
-spacing on M2 and M3 (3,507 of them still to be checked again by the next
+spacing on M2 and M3 (2,704 of them still to be checked again by the next
 pass). Detailed routing, fill, the GDS and the whole sign-off run follow in
 the same run, and their figures are not in this record.

@@ -23,6 +23,7 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0003  tile    placement   +165.7  0.0     -11.7   0        n/a   1,518      11,521    ``0003-slice-placed.rst``
 0010  tile    clock tree  +116.6  0.0     +0.9    n/a      n/a   1,633      12,382    ``0010-slice-clock-tree.rst``
 0011  tile    route       +80.2   0.0     +3.8    0        0     1,635      12,407    ``0011-slice-routed.rst``
+0012  tile    route       +97.0   0.0     +4.1    0        0     1,640      12,463    ``0012-slice-signoff.rst``
 0004  top     placement   +163.6  0.0     -517.9  0        n/a   3,096      20,223    ``0004-top-tile-abstract.rst``
 0040  top     clock tree  +65.9   n/a     -90.0   0        n/a   3,285      n/a       ``0040-top-clock-trees.rst``
 0041  top     gl. route   +9.8    0.0     +5.0    0        n/a   3,516      20,177    ``0041-top-routed-tile.rst``

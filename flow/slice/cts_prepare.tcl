@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_prepare.tcl  Clock wire model and early SRAM pins off the tree
+# cts_prepare.tcl  Clock wire model, early SRAM pins off the tree
 # ----------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/slice/clock_schedule.tcl
 
