@@ -14,7 +14,7 @@ and APB select.
 1. Placement and pins
 =====================
 
-The block is a rectangle of 321.3 x 128.5 um with its long side north. The
+The block is a rectangle of 324.0 x 129.6 um with its long side north. The
 PHY's PPI pins and the ISP front end's stream pins are on the north edge, in
 the order trio 0 to 2, ``core_clk``, then streams 0 to 3, west to east, so the
 PHY should sit at the north-west and the ISP front end along the north-east.

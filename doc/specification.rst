@@ -549,13 +549,12 @@ wherever it can.
 The die is a rectangle of 2.5:1 with its long side north. Its size follows
 from 53% utilization, taken as the flat figure: standard cells of both levels
 plus the SRAMs, over the top's core area. The plan's estimate of 300 x 120 um
-grew with the cell count to 321.3 x 128.5 um (run 0004). The top's own logic
-fills a west region of 38.8 um under the PPI pins, beside the APB and test
+grew with the cell count to 324.0 x 129.6 um (run 0041). The top's own logic
+fills a west region of 41.0 um under the PPI pins, beside the APB and test
 pins on the west edge. The four tiles stand in a row under their own streams'
-pins. Each tile is 68.2 x 107.7 um, sized from its own cells at 65%
-utilization of the rows (run 0003). A strip of 18.6 um along the north edge
-above the tiles holds the output registers, the chunk bus and the
-``core_clk`` trunk.
+pins, each sized from its own cells at 65% utilization of its rows (runs 0003
+and 0012). A strip of 19.7 um along the north edge above the tiles holds the
+output registers, the chunk bus and the ``core_clk`` trunk.
 
 Each tile has all its signal pins and its clock pin on its north edge, facing
 the strip. Its two line-store SRAMs stand upright with their pin edges facing
