@@ -2,9 +2,9 @@
 
 Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes PPI words from three trios, checks and merges the packets, and delivers four slice streams of two pixels a cycle, decoding compressed lines in four hardened slice tiles. It is built in ASAP7 at 850 MHz as a top level `csirx` with four copies of the tile `csirx_slice`, each with three SRAMs.
 
-![Routed slice tile, run 0011](runs/0011-slice-routed.png)
+![Routed slice tile, run 0012](runs/0012-slice-signoff.png)
 
-The design is **not signed off**. The tile has been routed to GDS and judged by the whole sign-off, which fails on IR drop, one slew limit and its record (run 0011). The top level has its clock trees and is being routed. Open items are listed in `signoff/pending` and in the table below.
+The design is **not signed off**. The tile is routed to GDS, and its whole sign-off passes 26 checks and fails only IR drop, at its chunk SRAM (run 0012). The top level is placed on the routed tile's views and globally routed without overflow (run 0041), but has no detailed route, GDS or whole sign-off run yet. Open items stand in `signoff/pending` and in the table below.
 
 ## Documents
 
@@ -26,24 +26,24 @@ The RTL is frozen at commit 88f04b0. Coverage at that RTL is 98.7% of lines and 
 
 ## Targets against measured results
 
-The targets of the requirements and the figures measured so far are listed below. Each figure names its run in `runs/` or its sign-off command.
+The targets of the requirements and the figures measured so far are listed below. Each figure names its run record in `runs/` and the commit of the flow that made it. Figures of run 0041 come from the top's global route on the routed tile's views and are estimates until the top is routed and extracted.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) on `core_clk` | met at placement at both levels, and routed in the tile | 0003, 0004, 0011 |
-| Size | about 48,000 instances and 12 SRAMs as placed | 66,307 placed instances (4 x 11,521 in the tiles, 20,223 at the top) and 12 SRAMs, 38% over | 0003, 0004 |
-| Throughput | 8 pixels a cycle in the workload run | 8.0 (`bench_pixels_per_cycle`) | `signoff run signoff/csirx.toml --only bench`, commit 753c99b |
-| Setup at SS, 5% OCV, func | no negative slack | tile +80.2 ps routed; top +163.6 ps placed (estimate on placed tile views) | 0011, 0004 |
-| Setup at SS, shift | no negative slack | tile +3,436.7 ps routed; top not yet routed | 0011 |
-| Hold at SS and FF | no negative slack | tile +3.8 ps routed; top -90.0 ps after its clock tree, before repair (estimate) | 0011, 0040 |
-| Insertion delay, `core_clk` | at most 350 ps before offsets | tile 215.8 ps at SS against its 180 ps share; top core tree mean 387 ps (estimate) | 0011, 0040 |
-| Skew | at most 80 ps outside scheduled offsets | tile 31.2 ps at SS, 20.5 ps at FF; top 69.6 ps at SS, 57.9 ps at FF (estimate) | 0011, 0040 |
-| Scheduled offsets | within +/-120 ps | tile SRAM clocks -75.8 to -79.9 ps at SS and -44.8 to -50.1 ps at FF | 0011 |
-| Hold buffers | at most 8% of standard-cell area | tile 2.23% | 0011 |
-| SLVT cells | at most 28% of cells | tile 57 of 12,407 (0.5%) | 0011 |
-| Outline | rectangle of 2.5:1, long side north, 53% utilization | 321.3 x 128.5 um, 2.5:1, 52.4% flat at placement | 0040 |
-| Routing layers | signals on M1 to M7, M8 and M9 for power | tile signals on M2 to M6 | 0011 |
-| Static IR drop | at most 3% per rail (1% tile, 2% top) | tile 2.24% on VDD, 1.26% on VSS, over its 1% share | 0011 |
-| Tile DRC and LVS | no error beyond a stock block's | tile pass | 0011 |
+| Clock | 850 MHz (1.176 ns) on `core_clk` | tile met routed and extracted; top met at global route (estimate) | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Size | about 48,000 instances and 12 SRAMs as placed | 66,261 placed instances (4 x 11,521 in the tiles and 20,177 at the top) and 12 SRAMs, 38% over, with `EB_DEPTH` at its least value of 8 | 0003 (ac26460), 0041 (f2460c7) |
+| Throughput | 8 pixels a cycle in the workload run | 8.0 (`bench_pixels_per_cycle`) | 0012 (fbd8b5b) |
+| Setup at SS, 5% OCV, func | no negative slack | tile +97.0 ps; top +9.8 ps (estimate) | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Setup at SS, shift | no negative slack | tile met; top not judged yet | 0012 (fbd8b5b) |
+| Hold at SS and FF, both modes | no negative slack | tile +4.1 ps at FF; top +5.0 ps (estimate) | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Insertion delay, `core_clk` | at most 350 ps before offsets | **missed**: tile tree 213.2 ps at SS, top registers 410.1 ps mean and the latest tile flop 485.6 ps (estimate) | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Skew | at most 80 ps outside scheduled offsets | tile 44.3 ps at SS and 27.8 ps at FF; **missed** across both levels, 113.1 ps at SS and 105.8 ps at FF (estimate) | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Scheduled offsets | within +/-120 ps | tile SRAM clocks -82.9 to -86.7 ps at SS and -51.5 to -55.4 ps at FF, against -85 and -48 intended | 0012 (fbd8b5b) |
+| Hold buffers | at most 8% of standard-cell area | tile 2.44%, top 4.99% | 0012 (fbd8b5b), 0041 (f2460c7) |
+| SLVT cells | at most 28% of cells | tile 57 of 12,463 (0.5%) | 0012 (fbd8b5b) |
+| Outline | rectangle of 2.5:1, long side north, 53% utilization | 324.0 x 129.6 um, 52.7% flat at placement | 0041 (f2460c7) |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top grid on M1 to M9 | 0012 (fbd8b5b), 0041 (f2460c7) |
+| Static IR drop | at most 3% per rail, 1% in the tile and 2% at the top | **missed** in the tile: 2.24% on VDD and 1.26% on VSS at the chunk SRAM; top not measured yet | 0012 (fbd8b5b) |
+| DRC and LVS | no error beyond a stock block's | tile pass | 0012 (fbd8b5b) |
 
-Scan has 16 chains of at most 741 flops, each flushed on the placed netlists (run 0020). The four-state reset check passes on the RTL (run 0021).
+Scan has 16 chains of at most 741 flops, each flushed on the placed netlists (run 0020). The four-state reset check passes on the RTL (run 0021). The own scripts for insertion, skew, offsets, hold buffers, SLVT share, flat utilization and IR drop across both levels are in `scripts/` (run 0030), and the flat timing across both levels has run only on placed databases.
