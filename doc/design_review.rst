@@ -27,16 +27,16 @@ DR-1  At 7 bits per pixel a slice gets 12.1 bits   Serious  The workload run sen
 DR-2  Median edge needs compare, mux and add in    Serious  Two 18-bit adds in parallel, *X* chosen a    ``predictor``, placed slack of
       series, and a 15-bit sum of 16,380 + 7                stage early, then select and clip, in 750 ps the predictor loop
       wraps and clips to 0                                  at SS
-DR-3  Early SRAM clocks cannot be made with delay  Serious  SRAM clock pins are connected to a higher    Skew schedule, hold slack at
-      cells, and insertion would reach 420 ps               node of the same tree, about 85 ps early     SRAM inputs at FF (clock-tree
-                                                                                                         stage, not yet run)
-DR-4  A delay cell at FF is 0.57 of its SS delay,  Serious  The schedule gives each offset at SS and at  Skew check at SS and FF
-      so one offset value fails the skew check              FF, and SRAM offsets are at least 45 ps at   (clock-tree stage, not yet
-      and SRAM hold                                         FF                                           run)
-DR-5  The command's utilization counts each tile   Serious  53% is the flat figure over the top's core,  Utilization script (not yet
-      as a macro and reads about 79%                        measured by the project's own script         written)
-DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      Cell count at first placement
-                                                            clock tree, EB_DEPTH trims the count         (runs)
+DR-3  Early SRAM clocks cannot be made with delay  Serious  SRAM clock pins are connected to a higher    Tile run 0012: routed SRAM
+      cells, and insertion would reach 420 ps               node of the same tree, about 85 ps early     clocks -82.9 to -86.7 ps at
+                                                                                                         SS, hold met at FF
+DR-4  A delay cell at FF is 0.57 of its SS delay,  Serious  The schedule gives each offset at SS and at  Tile run 0012: -51.5 to
+      so one offset value fails the skew check              FF, and SRAM offsets are at least 45 ps at   -55.4 ps at FF, skew 44.3 ps
+      and SRAM hold                                         FF                                           at SS and 27.8 ps at FF
+DR-5  The command's utilization counts each tile   Serious  53% is the flat figure over the top's core,  Flat utilization script, 52.7%
+      as a macro and reads about 79%                        measured by the project's own script         at placement (run 0041)
+DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      66,261 placed at EB_DEPTH 8,
+                                                            clock tree, EB_DEPTH trims the count         38% over (runs 0003, 0041)
 DR-7  A 24-state Gray pointer changes three bits   Serious  Cyclic single-step Gray code of 2 x          Gray assertion in the
       at its wrap                                           EB_DEPTH states                              elastic-buffer unit bench at
                                                                                                          depths 8, 12 and 24

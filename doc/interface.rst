@@ -13,25 +13,26 @@ are in the specification.
 1. Top-level ports
 ==================
 
-The top level's ports are listed in the following table. North pins run from
-west to east in the order trio 0, trio 1, trio 2, ``core_clk`` and
-``core_rst_n``, then streams 0 to 3.
+The top level's ports are listed in the following table, where N is a trio
+(0 to 2) and S a stream (0 to 3). North pins run from west to east in the
+order trio 0, trio 1, trio 2, ``core_clk`` and ``core_rst_n``, then streams
+0 to 3.
 
 ===================== ====== ======= ====== ===================================
 Port                  Dir    Clock   Edge   Description
 ===================== ====== ======= ====== ===================================
-``tw``\ n\ ``_clk``   in             North  Word clock of trio n, 428.6 MHz
-``tw``\ n\ ``_rst_n`` in     async   North  Reset of trio n, active low
-``ppi``\ n\ ``_data`` in     tw n    North  [31:0] PPI word
-``ppi``\ n\ ``_valid``in     tw n    North  PPI word valid
+``twN_clk``           in             North  Word clock of trio N, 428.6 MHz
+``twN_rst_n``         in     async   North  Reset of trio N, active low
+``ppiN_data``         in     twN     North  [31:0] PPI word
+``ppiN_valid``        in     twN     North  PPI word valid
 ``core_clk``          in             North  Core clock, 850 MHz
 ``core_rst_n``        in     async   North  Core reset, active low
-``px``\ s\ ``_data``  out    core    North  [27:0] pixel pair
-``px``\ s\ ``_valid`` out    core    North  Pixel pair valid
-``px``\ s\ ``_fs``    out    core    North  Frame start pulse
-``px``\ s\ ``_fe``    out    core    North  Frame end pulse
-``px``\ s\ ``_ls``    out    core    North  First pair of a line
-``px``\ s\ ``_le``    out    core    North  Last pair of a line
+``pxS_data``          out    core    North  [27:0] pixel pair
+``pxS_valid``         out    core    North  Pixel pair valid
+``pxS_fs``            out    core    North  Frame start pulse
+``pxS_fe``            out    core    North  Frame end pulse
+``pxS_ls``            out    core    North  First pair of a line
+``pxS_le``            out    core    North  Last pair of a line
 ``pclk``              in             West   APB clock, 200 MHz
 ``presetn``           in     async   West   APB reset, active low
 ``apb_psel``          in     pclk    West   APB select
@@ -65,32 +66,32 @@ captured by registers except ``cw_data``, which goes to the SRAM's write
 port through one register stage inside the tile. The ports are listed in the
 following table.
 
-===================== ====== =================================================
-Port                  Dir    Description
-===================== ====== =================================================
-``core_clk``          in     Core clock
-``core_rst_n``        in     Synchronous reset, active low
-``scan_en``           in     Scan shift enable
-``scan_in[1:0]``      in     Chain inputs
-``scan_out[1:0]``     out    Chain outputs
-``cw_valid``          in     Chunk word valid
-``cw_data[63:0]``     in     Chunk word
-``cw_last``           in     Last word of a chunk, with ``cw_valid``
-``cw_mark_valid``     in     Marker valid
-``cw_mark[2:0]``      in     Marker code (specification, section 5.1)
-``cw_slot_free``      out    Pulse: one chunk slot has been read out
-``cw_entry_free``     out    Pulse: one order-queue entry has been taken
-``cfg_depth[1:0]``    in     Pixel depth: 0 is 10, 1 is 12, 2 and 3 are 14 bits
-``cfg_last_block[7:0]`` in   Blocks per slice line minus one
-``po_valid``          out    Pixel pair valid
-``po_data[27:0]``     out    Pixel pair
-``po_fs``             out    Frame start pulse
-``po_fe``             out    Frame end pulse
-``po_ls``             out    First pair of a line
-``po_le``             out    Last pair of a line
-``st_width_error``    out    Pulse: a block width of 16 or more
-``st_line_cut``       out    Pulse: a line ended early
-===================== ====== =================================================
+======================= ====== =================================================
+Port                    Dir    Description
+======================= ====== =================================================
+``core_clk``            in     Core clock
+``core_rst_n``          in     Synchronous reset, active low
+``scan_en``             in     Scan shift enable
+``scan_in[1:0]``        in     Chain inputs
+``scan_out[1:0]``       out    Chain outputs
+``cw_valid``            in     Chunk word valid
+``cw_data[63:0]``       in     Chunk word
+``cw_last``             in     Last word of a chunk, with ``cw_valid``
+``cw_mark_valid``       in     Marker valid
+``cw_mark[2:0]``        in     Marker code (specification, section 5.1)
+``cw_slot_free``        out    Pulse: one chunk slot has been read out
+``cw_entry_free``       out    Pulse: one order-queue entry has been taken
+``cfg_depth[1:0]``      in     Pixel depth: 0 is 10, 1 is 12, 2 and 3 are 14 bits
+``cfg_last_block[7:0]`` in     Blocks per slice line minus one
+``po_valid``            out    Pixel pair valid
+``po_data[27:0]``       out    Pixel pair
+``po_fs``               out    Frame start pulse
+``po_fe``               out    Frame end pulse
+``po_ls``               out    First pair of a line
+``po_le``               out    Last pair of a line
+``st_width_error``      out    Pulse: a block width of 16 or more
+``st_line_cut``         out    Pulse: a line ended early
+======================= ====== =================================================
 
 ``cw_valid`` and ``cw_mark_valid`` are never asserted in the same cycle. A
 chunk is the run of words up to and including the one with ``cw_last``, at
@@ -106,7 +107,7 @@ valid pair only at the end of a line.
 
 The registers are 32 bits wide at word addresses, as listed in the following
 table. Reads of unused bits return 0. An access to an address that is not
-listed, or a write to a read-only register, gets ``apb_pslverr`` and has no
+listed or not a multiple of 4, or a write to a read-only register, gets ``apb_pslverr`` and has no
 effect. ``apb_pready`` is 1 except while the APB side is in reset, so every
 access takes the two APB cycles.
 
