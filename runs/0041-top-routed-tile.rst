@@ -126,3 +126,10 @@ The first pass of detailed routing took 26 minutes on 4 threads and left
 spacing on M2 and M3 (2,704 of them still to be checked again by the next
 pass). Detailed routing, fill, the GDS and the whole sign-off run follow in
 the same run, and their figures are not in this record.
+
+The second pass was still running 60 minutes after the first ended, at
+1,871 violations at its 80% mark, and the session ended before detailed
+routing, fill, the GDS and the sign-off run could finish. Detailed routing of
+the top is therefore not yet judged, and the next run should start from
+``5_1_grt.odb`` with more threads than the 4 used here, or with the M2 and M3
+end-of-line markers of the first pass read before any setting is changed.
