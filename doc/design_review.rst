@@ -6,9 +6,8 @@
 Settat-CSIRX design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each fault below was shown by a
-concrete failing case. The fixes are in the specification, and each serious
+The plan was reviewed before design work against the requirements alone.
+Each fault below was shown by a concrete failing case. The fixes are in the specification, and each serious
 fault is covered by a named testbench run or flow run.
 
 1. First review
