@@ -63,8 +63,9 @@ early:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every level is rebuilt from its sources to GDS and judged in full. Both
-# levels are judged even when the tile fails, and the target fails after.
+# Every level is rebuilt from its sources to GDS and judged in full, and
+# the project's own checks run on the result. Every step runs even when an
+# earlier one fails, and the target fails after.
 signoff:
 	$(MAKE) slice-clean
 	$(MAKE) slice-final
@@ -74,4 +75,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) measure || status=1; \
 	exit $$status
