@@ -107,8 +107,8 @@ valid pair only at the end of a line.
 
 The registers are 32 bits wide at word addresses, as listed in the following
 table. Reads of unused bits return 0. An access to an address that is not
-listed or not a multiple of 4, or a write to a read-only register, gets ``apb_pslverr`` and has no
-effect. ``apb_pready`` is 1 except while the APB side is in reset, so every
+listed or not a multiple of 4, or a write to a read-only register, gets
+``apb_pslverr`` and has no effect. ``apb_pready`` is 1 except while the APB side is in reset, so every
 access takes the two APB cycles.
 
 ======= ============ ===== ============= =========================================
