@@ -23,11 +23,26 @@ add_pdn_connect -grid core -layers {M5 M6}
 # 32 nm go on a pitch of 78 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAM grid
+# SRAM grids
 # The SRAMs' VDD and VSS are M4 rows across the whole macro, reached by
-# vias from the M5 straps that cross it.
-define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_64x64} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-              $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid srams -layers {M4 M5}
+# vias from M5 straps. The drop analysis feeds each SRAM's current in at
+# its centre, from where it runs along an M4 row at 5 ohm/um to the nearest
+# strap. The core grid's 5.4 um pitch left 1.4 um of row at the chunk SRAM
+# (2.2% drop), so each SRAM gets its own straps on a 1.08 um pitch with one
+# VDD and VSS pair astride its centre line. The halo is two pitches wide,
+# so the offset holds whether it counts from the macro or from the halo.
+proc sram_grid { name cell } {
+  set master [[ord::get_db] findMaster $cell]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set centre [expr { [$master getWidth] / 2.0 / $dbu }]
+  set pitch 1.08
+  set offset [expr { fmod($centre - 0.096, $pitch) }]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cell \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+                $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  add_pdn_stripe -grid $name -layer M5 -width 0.120 -spacing 0.072 -pitch $pitch -offset $offset
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
+sram_grid line_srams  fakeram_256x128
+sram_grid chunk_srams fakeregfile_64x64
