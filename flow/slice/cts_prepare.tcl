@@ -2,11 +2,15 @@
 # cts_prepare.tcl  Clock wire model, early SRAM pins off the tree
 # ----------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/slice/clock_schedule.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_cells.tcl
 
 # Clock wire model
 # The platform models clock wires at 51 ohm/um, where the M5 that the tree
 # uses has 19, and the builder would size the tree for the slower wire.
 set_wire_rc -clock -layer M5
+
+# Clock-path cells
+clock_cells_to_flavour $::env(CTS_BUF_LIST)
 
 # Early pins off the tree
 # A pin scheduled early is left off its net here, so the builder balances

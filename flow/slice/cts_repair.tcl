@@ -84,7 +84,7 @@ proc choose_taps { tree_drivers } {
 # its tap, so it gets a buffer of its own beside the pin. The buffers'
 # inputs stay open until their taps are chosen.
 set block [ord::get_db_block]
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set index 0
 foreach row $::early_clock_pins {
   set iterm [$block findITerm [lindex $row 0]]
