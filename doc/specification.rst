@@ -519,7 +519,13 @@ Clock        Root                             Insertion at SS  Skew
 ============ ================================ ================ =============
 
 The ``core_clk`` insertion is split as about 150 ps at the top, along a trunk
-in the strip above the tiles, and 180 ps inside a tile.
+in the strip above the tiles, and 180 ps inside a tile. Each test clock mux
+stands fixed at its clock pin. One buffer beside the ``core_clk`` mux drives
+a chain of buffers to each tile's clock pin, one stage for every 65 um, and
+the chains of the nearer tiles get extra stages until every tile is within
+20 ps of the farthest. The top's own registers hang on the mux through root
+delay buffers that bring their mean to that of the tiles' registers. Every
+clock buffer, clock gate and mux cell is SLVT.
 
 9.4 Scheduled offsets
 ---------------------
@@ -553,7 +559,10 @@ grew with the cell count to 324.0 x 129.6 um (run 0041). The top's own logic
 fills a west region of 41.0 um under the PPI pins, beside the APB and test
 pins on the west edge. The four tiles stand in a row under their own streams'
 pins, each sized from its own cells at 65% utilization of its rows (runs 0003
-and 0012). A strip of 19.7 um along the north edge above the tiles holds the
+and 0012). The ``core_clk`` and ``core_rst_n`` pins follow trio 2 in the pin
+order but stand 60% of the way across the first tile, and stream 0 takes the
+east 40% of that tile, so the trunk from the ``core_clk`` root to the far
+tile is 190 um long instead of 240 um. A strip of 19.7 um along the north edge above the tiles holds the
 output registers, the chunk bus and the ``core_clk`` trunk.
 
 Each tile has all its signal pins and its clock pin on its north edge, facing
@@ -578,7 +587,9 @@ Macro                 Count  Size (um)    Clock-to-out, setup, Power assumed
 =========
 
 The grid has M1 and M2 rails and M5 and M6 straps, with M7 straps as the
-tiles' block pins. The top adds M8 and M9 straps over the whole die, and its
+tiles' block pins. Each SRAM's supply rows are M4 at 5 ohm/um, so each SRAM
+gets M5 straps of its own on a 1.08 um pitch, with one supply pair astride
+its centre line. The top adds M8 and M9 straps over the whole die, and its
 M9 straps are the block's supply pins. Signals use M1 to M7 at the top and M1
 to M6 in the tiles. The power estimate is 32 mW in the SRAMs and about 50 mW
 in logic and clocks at TT. The static IR-drop limit of 3% per rail (21 mV at

@@ -104,7 +104,7 @@ export MAX_ROUTING_LAYER     = M7
 # output of its test clock mux. The tiles' clock pins stay off the core
 # tree while it is built and get a trunk of their own along the north
 # strip, and the core tree is delayed at its root to the tiles' flops.
-export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL   = $(TOP_HOOKS)/cts_prepare.tcl
 
 # The tree step's own repair would run on the placement's port budgets, so

@@ -6,10 +6,17 @@
 # use has 19, and the builder would size every tree for the slower wire.
 set_wire_rc -clock -layer M5
 
+# Clock-path cells
+source $::env(PROJECT_ROOT)/flow/common/clock_cells.tcl
+clock_cells_to_flavour $::env(CTS_BUF_LIST) {^u_\w+_clock_mux/}
+
 # Test clock muxes at their pins
 # Placement leaves each mux near its registers, up to 100 um from the pin,
 # and that wire is root insertion that no tree can balance away. Each mux
-# moves to its functional clock pin before the trees are built.
+# moves to its functional clock pin before the trees are built. The tree
+# builder moves a clock-path cell to the middle of its sinks, which took
+# the core mux 114 um east and gave 171 ps before the root buffer, so the
+# muxes are made FIRM once legalized at the pins.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 foreach {mux port} {
@@ -30,6 +37,11 @@ foreach {mux port} {
   }
 }
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [regexp {^u_\w+_clock_mux/} [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Tile clock pins off the tree
 # The builder puts the tiles on one macro tree with the clock gates and

@@ -5,6 +5,11 @@ source $::env(TOP_HOOKS)/clock_report.tcl
 source $::env(TOP_HOOKS)/clock_taps.tcl
 source $::env(TOP_HOOKS)/shift_balance.tcl
 
+# Clock wire model
+# The flow sets the platform's wire model again ahead of this hook, whose
+# 51 ohm/um put the far tile 25 ps later than the built tree's M5 wires do.
+set_wire_rc -clock -layer M5
+
 # Constraints on the built tree
 # The port budgets count from the registers' mean arrival, which exists
 # only once the tree stands, so the SDC is read again here.
@@ -22,8 +27,7 @@ foreach capture {tw0 tw1 tw2 pclk} {
 estimate_parasitics -placement
 
 # Tile clock trunk
-# Four stages carry the clock 240 um east to the far tile.
-tap_trunk_tiles $::tile_clock_pins clk_core 4
+tap_trunk_tiles $::tile_clock_pins clk_core
 
 # Shift clock balance
 # A BUFx2 with one BUFx2 load takes about 20 ps at SS.

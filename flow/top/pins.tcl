@@ -83,16 +83,22 @@ set trio_names {}
 foreach n {0 1 2} {
   lappend trio_names {*}[ordered_group $block [list tw${n}_clk tw${n}_rst_n ppi${n}_data ppi${n}_valid]]
 }
-set core_names [ordered_group $block {core_clk core_rst_n}]
-set trio_end   [expr {$west_region_end - round(2.0 * $dbu)}]
-spread_pins $block $north $trio_names north [[$block getCoreArea] xMin] $trio_end
-spread_pins $block $north $core_names north $trio_end $west_region_end
+spread_pins $block $north $trio_names north [[$block getCoreArea] xMin] $west_region_end
 
-# North edge, each stream over its own tile
+# North edge, core pins and each stream over its own tile
+# The core_clk root drives a trunk to all four tile pins, so the core pins
+# stand 60% of the way across the first tile, ahead of stream 0's pins,
+# which takes 50 um off the trunk to the far tile. Stream 0 keeps the east
+# 40% of its tile.
+set first     [dict get $column 0]
+set core_from [expr {[$first xMin] + round(0.6 * ([$first xMax] - [$first xMin]))}]
+set core_to   [expr {$core_from + round(2.0 * $dbu)}]
+spread_pins $block $north [ordered_group $block {core_clk core_rst_n}] north $core_from $core_to
 foreach s {0 1 2 3} {
   set names [ordered_group $block [list px${s}_data px${s}_valid px${s}_fs px${s}_fe px${s}_ls px${s}_le]]
   set box   [dict get $column $s]
-  spread_pins $block $north $names north [$box xMin] [$box xMax]
+  set from  [expr {$s == 0 ? $core_to : [$box xMin]}]
+  spread_pins $block $north $names north $from [$box xMax]
 }
 
 # West edge from south to north
