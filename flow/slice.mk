@@ -21,16 +21,26 @@ SLICE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/slice/base
 
+# Stages whose inputs changed in content are cleared before the flow runs,
+# since its own rules follow file dates.
+SLICE_STAGES = $${PYTHON:-python3} $(SLICE_ROOT)/scripts/stage_inputs.py \
+  --table $(SLICE_ROOT)/flow/slice/stages.txt --root $(SLICE_ROOT) \
+  --work $(SLICE_WORK) --variant asap7/slice/base \
+  --setting 'cores=$(SLICE_CORES)' --setting 'dont_use=$(SLICE_DONT_USE)' --upto
+
 .PHONY: slice-synth slice-floorplan slice-place slice-check slice-report slice-picture \
         slice-abstract slice-cts slice-route slice-final slice-views slice-final-picture slice-clean
 
 slice-synth:
+	$(SLICE_STAGES) synth
 	$(SLICE_FLOW) synth
 
 slice-floorplan:
+	$(SLICE_STAGES) floorplan
 	$(SLICE_FLOW) floorplan
 
 slice-place:
+	$(SLICE_STAGES) place
 	$(SLICE_FLOW) place
 
 slice-check: slice-place
@@ -66,12 +76,15 @@ slice-abstract: slice-place
 # Clock tree, routing and views
 # ============================================================================
 slice-cts: slice-place
+	$(SLICE_STAGES) cts
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
+	$(SLICE_STAGES) route
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
+	$(SLICE_STAGES) finish
 	$(SLICE_FLOW) finish
 	$(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/report_final.tcl \
 	  RUN_LOG_NAME_STEM=report_final

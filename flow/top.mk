@@ -2,31 +2,44 @@
 # top.mk  Make targets of the top-level flow
 # ----------------------------------------------------------------------------
 TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_WORK   := $(TOP_ROOT)/build/top
+TOP_WORK   ?= $(TOP_ROOT)/build/top
+TILE_VIEWS ?= $(TOP_ROOT)/build/slice
+TILE_GDS   ?= $(TILE_VIEWS)/results/asap7/slice/base/6_final.gds
+export TILE_VIEWS TILE_GDS
 FLOW_HOME  ?= /opt/orfs/flow
 
-# The tile flow runs on 8 cores beside this one, so the top keeps to 4.
+# Runs repeat exactly only at a fixed thread count: 8 for a full run.
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 is barred since it has no scan twin.
+TOP_CORES  ?= 8
 TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
                 PROJECT_ROOT=$(TOP_ROOT) \
                 WORK_HOME=$(TOP_WORK) \
-                NUM_CORES=4 \
+                NUM_CORES=$(TOP_CORES) \
                 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
+
+# Stages whose inputs changed in content are cleared before the flow runs,
+# since its own rules follow file dates.
+TOP_STAGES = $${PYTHON:-python3} $(TOP_ROOT)/scripts/stage_inputs.py \
+  --table $(TOP_ROOT)/flow/top/stages.txt --root $(TOP_ROOT) \
+  --work $(TOP_WORK) --variant asap7/csirx/base --setting 'cores=$(TOP_CORES)' --upto
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-picture \
         top-cts top-route top-final top-report-final top-picture-final top-clean
 
 top-synth:
+	$(TOP_STAGES) synth
 	$(TOP_ORFS) synth
 
 top-floorplan:
+	$(TOP_STAGES) floorplan
 	$(TOP_ORFS) floorplan
 
 top-place:
+	$(TOP_STAGES) place
 	$(TOP_ORFS) place
 
 top-check: top-place
@@ -46,22 +59,24 @@ top-picture: top-place
 # ============================================================================
 # The functional repair runs inside the tree step, and hold in shift follows
 # in a session of its own on the shift constraints. It rewrites 4_cts.odb,
-# so it runs only after a new tree, or routing would start again.
-TOP_LOGS = $(TOP_WORK)/logs/asap7/csirx/base
+# so it runs only after a new tree, which clears its marker file.
 
 top-cts: top-place
+	$(TOP_STAGES) cts
 	$(TOP_ORFS) cts
-	if [ ! $(TOP_LOGS)/4_2_shift_hold.log -nt $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	if [ ! -f $(TOP_RESULTS)/4_shift_hold.done ]; then \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/shift_hold.tcl \
-	    RUN_LOG_NAME_STEM=4_2_shift_hold; \
+	    RUN_LOG_NAME_STEM=4_2_shift_hold && touch $(TOP_RESULTS)/4_shift_hold.done; \
 	fi
 
 top-route: top-cts
+	$(TOP_STAGES) route
 	$(TOP_ORFS) route
 
 # The tile's layout is merged into the top's, so the tile flow runs first.
 top-final: top-route
-	test -f $(TOP_ROOT)/build/slice/results/asap7/slice/base/6_final.gds
+	test -f $(TILE_GDS)
+	$(TOP_STAGES) finish
 	$(TOP_ORFS) finish
 
 top-report-final: top-final
