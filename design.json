@@ -23,7 +23,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=linerate", "+test=predictor", "+test=errors", "+test=raw", "+test=frames",
-                 "+test=reset_core", "+test=reset_trio", "+test=reset_pclk", "+test=stopped_clock", "+test=apb"]
+                 "+test=backlog", "+test=reset_core", "+test=reset_trio", "+test=reset_pclk", "+test=stopped_clock",
+                 "+test=apb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/csirx_model",

@@ -44,6 +44,11 @@ Run               Sends                                           Checks        
                   bytes, filtered VC and DT, short packets        filters
 ``frames``        Frame end and start right behind a line, and a  Markers in order with the lines                R2-1, R2-2
                   frame end 50 word cycles after the last line
+``backlog``       Width-0 lines of 1,024 pixels a slice, each     Every pixel and counter, with cut lines taken
+                  followed by lines cut after one, no and one     from the chunk buffer back to back, and a row
+                  block, then one-block slice lines with a line   whose above word is still on its way to the
+                  cut after its first chunks and a bare header    line store when its prefetch starts
+                  behind it
 ``reset_core``    Core reset in the middle of a line              Idle outputs in reset, later frames exact,     DR-10
                                                                   counters within the lines near the reset
 ``reset_trio``    Each trio reset alone in the middle of a line   The open line cut in every stream, the next    DR-9
@@ -116,15 +121,15 @@ Command                  Check
 
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and every run must pass with no mutant on. The results
-are shown in the following table. The figures come from
-``signoff run signoff/csirx_slice.toml --only mutants -j 2 --out
-build/survivors/slice-mut2`` and ``signoff run signoff/csirx.toml --only
-mutants -j 2 --out build/survivors/top-mut2`` at commit 753c99b.
+are shown in the following table. The figures come from ``signoff run
+signoff/csirx_slice.toml --only mutants -j 2`` and ``signoff run
+signoff/csirx.toml --only mutants -j 2``, each with an out folder of its own,
+on commit f600c80 with the ``backlog`` run added.
 
 ======= ============ ============ ===========
 Level   All modules  Control      Bars
 ======= ============ ============ ===========
-Slice   28 of 30     17 of 20     26 and 14
+Slice   29 of 30     17 of 20     26 and 14
 Top     28 of 30     19 of 20     26 and 14
 ======= ============ ============ ===========
 
@@ -134,17 +139,29 @@ which the two back-to-back long lines show as a second LS and an extra cut
 line. The other never ends an aborted RAW line, which the RAW line stopped
 by a packet start shows as a missing frame end.
 
+The ``backlog`` run catches the slice mutant in which ``read_blocked`` loses
+its word-0 term (``csirx_line_store.sv``:104). A block reaches the line store
+seven cycles after its above word is taken, and a read in the cycle of the
+write waits on the other term. Cut lines cannot expose the term, even when
+they are decoded back to back from a backlog, because a cut line ends four
+cycles after its last block is taken and the next one needs at least two more,
+so its first read falls in the cycle of the write at the earliest. In the
+run's first phase the second cut line restarts the prefetch ten cycles after
+the first one's block is taken. The second phase sets ``FORMAT.BLOCKS`` to 0.
+In each frame row 2 is cut by the start of row 3, which is a bare header cut
+by the start of row 4, so row 3 ends five cycles after row 2's block is taken
+in 11 of the 12 frames and six cycles after it in the other. Without the term
+the prefetch reads word 0 one cycle before the write, and row 4 predicts from
+row 0. With the term deleted from a copy of the RTL, the ``backlog`` run fails
+at the first pair of row 4 in the first frame of that phase, and the other
+eleven runs pass.
+
 The survivors are listed in the following table, with the reason that no
 run catches them.
 
 ====== ================================================ =====================================================
 Level  Mutant                                           Reason
 ====== ================================================ =====================================================
-Slice  ``read_blocked`` loses its word-0 term           The hazard needs two cut lines decoded back to back
-       (``csirx_line_store.sv``:104)                    from a backlog, within a few cycles of the earlier
-                                                        row's write. The link paces such short lines about 50
-                                                        core cycles apart, and no run builds that backlog yet.
-                                                        This survivor is open.
 Slice  ``skip_now`` loses its request term              Without the skip, the fetch reads the rest of a
        (``csirx_chunk_buffer.sv``:192)                  finished line's chunks and the idle decoder discards
                                                         the words itself, so only the start of the next line
@@ -172,18 +189,18 @@ Top    Bit 4 of the overflow delta stuck at 0           A delta reaches 16 only 
 6. Coverage
 ===========
 
-All eleven runs together are held to 90% of the RTL's lines and branches at
+All twelve runs together are held to 90% of the RTL's lines and branches at
 each level. The figures in the following table come from ``signoff run
-signoff/csirx_slice.toml --only lock,design,bench,coverage -j 2 --out
-build/survivors/slice-check`` and ``signoff run signoff/csirx.toml --only
-lock,design,bench,coverage -j 4 --out build/survivors/top-check`` at commit
-753c99b, where every run passed at both levels.
+signoff/csirx_slice.toml --only lock,design,bench,coverage -j 2`` and
+``signoff run signoff/csirx.toml --only lock,design,bench,coverage -j 2``,
+each with an out folder of its own, on commit f600c80 with the ``backlog``
+run added, where every run passed at both levels.
 
 ======= ======================= ======================= ==================
 Level   Lines                   Branches                Simulation time
 ======= ======================= ======================= ==================
-Slice   98.7% (542 of 549)      98.3% (232 of 236)      8.1 s
-Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      5.9 s
+Slice   98.7% (542 of 549)      98.3% (232 of 236)      6.8 s
+Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      8.6 s
 ======= ======================= ======================= ==================
 
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``

@@ -51,14 +51,17 @@ class Case:
         self.blocks = blocks
         self.phases = []
         self.depths = []
+        self.phase_blocks = []
         self.skip_frames = set()
         self.overflow_phases = set()
         self.at_least = {}
+        self.counted = set()
 
-    def phase(self, apb, depth):
+    def phase(self, apb, depth, blocks=None):
         link = Link(leading=LEADING_IDLE)
         self.phases.append((apb, link))
         self.depths.append(depth)
+        self.phase_blocks.append(self.blocks if blocks is None else blocks)
         return link
 
 
@@ -446,8 +449,96 @@ def case_traffic():
     return case
 
 
+# ----------------------------------------------------------------------------
+# backlog
+# ----------------------------------------------------------------------------
+
+def first_blocks(streams, kept):
+    """Slice bitstreams up to the header after their first kept blocks."""
+    out = []
+    for bits in streams:
+        position = 0
+        for _ in range(kept):
+            position += codec.block_bits(int(bits[position + 2:position + codec.HEADER_BITS], 2))
+        out.append(bits[:position + codec.HEADER_BITS])
+    return out
+
+
+def stopped(encoder, line, kept, rng, note):
+    # The header after the kept blocks carries a width of 16 or more, so each
+    # tile ends the line there with a width error.
+    def rule(slice_index, block, y):
+        if block == kept:
+            return Rule(invalid_width=16 + (3 * slice_index + y) % 16)
+        return Rule(predictor=codec.ABOVE)
+
+    streams = first_blocks(encoder.encode_line(line, rule), kept)
+    payload = codec.build_payload(streams, 1, padding(rng))
+    return Packet(DT_COMPRESSED, 0, payload, note=note)
+
+
+def case_backlog():
+    case = Case("backlog", "Cut lines decoded back to back from a backlog, and "
+                "one-block slice lines with two aborted lines in a row", blocks=127)
+    depth = 12
+    rng = random.Random(8808)
+
+    # Backlog of cut lines
+    link = case.phase(configure(depth, case.blocks, identify=True), depth)
+    encoder = FrameEncoder(depth, case.blocks + 1)
+    width = codec.SLICES * (case.blocks + 1) * codec.BLOCK_PIXELS
+
+    # Row 0 takes 512 cycles to decode, so rows 1 to 3 wait in the chunk
+    # buffer and each tile decodes them back to back.
+    for frame in range(4):
+        image = images.gradient(width, 4, depth, 40 * (frame + 1), 8900 + frame)
+        encoder.start_frame()
+        link.idle(300)
+        link.send(short(DT_FS, frame + 1))
+        link.send(compressed(encoder, image[0], Rule(width=0), rng,
+                             "frame %d row 0, width 0" % frame), skew=skews(rng, 2))
+        for y, kept in ((1, 1), (2, 0), (3, 1)):
+            link.send(stopped(encoder, image[y], kept, rng,
+                              "frame %d row %d, cut after %d blocks" % (frame, y, kept)),
+                      skew=skews(rng, 2))
+        link.send(short(DT_FE, frame + 1))
+
+    # One-block slice lines
+    link = case.phase(configure(depth, 0), depth, blocks=0)
+    encoder = FrameEncoder(depth, 1)
+    width = codec.SLICES * codec.BLOCK_PIXELS
+
+    # Row 3 is a bare header cut by the start of row 4, so it can end five
+    # cycles after row 2's only block is taken, before that block is written
+    # to word 0, which row 4 predicts from. Whether it takes five cycles or six
+    # depends on the word clocks' phase, which the varied lengths and gaps move.
+    for frame in range(12):
+        image = images.gradient(width, 5, depth, 200, 9000 + frame)
+        encoder.start_frame()
+        link.idle(40 + 7 * frame)
+        link.send(short(DT_FS, frame + 5))
+        for y in range(2):
+            link.send(compressed(encoder, image[y], Rule(), rng,
+                                 "frame %d row %d" % (frame, y)))
+
+        # 25 words hold the first chunk of every slice
+        packet = compressed(encoder, image[2], Rule(), rng,
+                            "frame %d row 2, cut by the next start" % frame, chunks=2)
+        packet.cut_words = 25 + frame % 5
+        link.send(packet)
+        packet = compressed(encoder, image[3], Rule(), rng,
+                            "frame %d row 3, header only" % frame)
+        packet.cut_words = 3
+        link.send(packet)
+        link.send(compressed(encoder, image[4], Rule(), rng, "frame %d row 4" % frame))
+        link.send(short(DT_FE, frame + 5))
+
+    case.counted = {"WIDTH", "CUT"}
+    return case
+
+
 BUILDERS = [case_workload, case_linerate, case_predictor, case_errors, case_raw,
-            case_frames, case_traffic]
+            case_frames, case_traffic, case_backlog]
 
 
 # ----------------------------------------------------------------------------
@@ -479,7 +570,7 @@ def check(case, receiver, results, estimates):
             raise AssertionError("%s phase %d holds %d slots and %d entries"
                                  % (case.name, index, estimate.peak_slots,
                                     estimate.peak_entries))
-    errors = [name for name in EVENTS[:9] if receiver.counts[name]]
+    errors = [name for name in EVENTS[:9] if receiver.counts[name] and name not in case.counted]
     if case.name not in ("errors", "raw") and errors:
         raise AssertionError("%s counts %s" % (case.name, errors))
 
@@ -559,11 +650,12 @@ def counters_text(case, receiver):
 
 def meta_text(case):
     depths = sorted(set(case.depths), key=case.depths.index)
+    blocks = sorted(set(case.phase_blocks), key=case.phase_blocks.index)
     return [BANNER,
             "name %s" % case.name,
             "description %s" % case.description,
             "depth %s" % " ".join(str(depth) for depth in depths),
-            "blocks %d" % case.blocks,
+            "blocks %s" % " ".join(str(count) for count in blocks),
             "phases %d" % len(case.phases)]
 
 
