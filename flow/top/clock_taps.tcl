@@ -36,7 +36,7 @@ proc tap_new_buffer { block master name x y input } {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -118,7 +118,7 @@ proc tap_trunk_tiles { pins root_name } {
   set count 0
   while { [tap_register_latest slow] < $tile_latest - 13.5 && $count < 12 } {
     incr count
-    set output [odb::dbNet_create $block root_delay_$count]
+    set output [odb::dbNet_create $block root_delay_${count}_clock]
     foreach iterm $register_loads {
       $iterm disconnect
       $iterm connect $output

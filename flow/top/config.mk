@@ -84,7 +84,12 @@ export IO_PLACER_V         = M5
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY          = 0.60
+# At 0.60 the placer packed the logic into the north two thirds of the
+# west region at 60 to 74% in 10 um bins, hold buffers included, and left
+# its south third empty, and the first routing pass there took 26 minutes
+# on M2 and M3 end-of-line and short markers. The top's free area is three
+# times its cells, so the target is lower.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_HOOKS)/scan_chains.tcl

@@ -63,7 +63,7 @@ proc shift_balance { cell_delay } {
       set inst [odb::dbInst_create $block $master shift_delay_${clock}_$index]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set output [odb::dbNet_create $block shift_delay_${clock}_$index]
+      set output [odb::dbNet_create $block shift_delay_${clock}_${index}_clock]
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $output
       set net $output
