@@ -24,6 +24,82 @@ proc tap_register_latest { corner } {
   return [tcl::mathfunc::max {*}$times]
 }
 
+# Far sinks onto near leaves
+# The tree builder clustered one strip register of the east demux slice
+# into a leaf 200 um west of it, which the clock net repair then buffered,
+# and that register came 140 ps after the tree's mean. A register more than
+# the limit from its leaf moves to the nearest leaf of the same tree, and a
+# wire buffer left without loads goes.
+proc tap_move_far_sinks { limit_um } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree] } {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set moved 0
+  set wires {}
+  dict for {tree members} $leaves {
+    foreach leaf $members {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set loads {}
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [string match wire* [$load getName]] } {
+          lappend wires $load
+          foreach next [[[$load findITerm Y] getNet] getITerms] {
+            if { [$next isInputSignal] } {
+              lappend loads $next
+            }
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        if { ![[[$iterm getInst] getMaster] isSequential] } {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr { (abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu) }]
+        if { $distance <= $limit_um } {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $members {
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr { (abs($x - $other_x) + abs($y - $other_y)) / double($dbu) }]
+          if { $other_distance < $best_distance } {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if { $best ne "" } {
+          $iterm disconnect
+          $iterm connect [[$best findITerm Y] getNet]
+          incr moved
+          utl::info FLW 413 [format "Clock pin %s moved from %s (%.0f um) to %s (%.0f um)." \
+            [$iterm getName] [$leaf getName] $distance [$best getName] $best_distance]
+        }
+      }
+    }
+  }
+  foreach inst [lsort -unique $wires] {
+    set output [[$inst findITerm Y] getNet]
+    if { [llength [$output getITerms]] == 1 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  return $moved
+}
+
 # Tiles on a trunk in the north strip
 # One buffer beside the mux drives the trunk, so the mux itself drives
 # only that buffer and the register tree. Each tile pin then gets its own
@@ -31,7 +107,36 @@ proc tap_register_latest { corner } {
 # the root (about 33 ps a stage at SS), and the chains of nearer tiles get
 # stages at their start until each tile is within one stage delay of the
 # farthest. The register tree is then delayed at its root, one buffer at a
-# time, until its latest register nears the tiles' latest flop at SS.
+# time, until its latest register reaches the tiles' latest flop at SS. The
+# first of those buffers goes in ahead of the trunk, so that the mux drives
+# two loads beside it and not the tree builder's root buffer, which stands
+# where the builder chose (52 ps at the mux for 18 fF, which also made the
+# trunk 33 ps late while it was balanced).
+# One more buffer between the root and the register tree, beside the mux
+proc tap_root_delay { block master root } {
+  incr ::tap_root_delays
+  set name root_delay_$::tap_root_delays
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  foreach iterm $::tap_register_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm [$root getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [$iterm getAvgXY] found root_x root_y
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $output
+  [$inst findITerm A] connect $root
+  set ::tap_register_loads [list [$inst findITerm A]]
+  global_connect
+  estimate_parasitics -placement
+}
+
 proc tap_new_buffer { block master name x y input } {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
@@ -67,7 +172,10 @@ proc tap_trunk_tiles { pins root_name } {
     }
   }
 
-  # Trunk root and chains
+  # First root delay, then the trunk root and chains
+  set ::tap_register_loads $register_loads
+  set ::tap_root_delays 0
+  tap_root_delay $block $master $root
   set trunk [tap_new_buffer $block $master trunk_root $root_x $root_y $root]
   set heads {}
   foreach name $pins {
@@ -113,25 +221,14 @@ proc tap_trunk_tiles { pins root_name } {
 
   # Register tree delay
   # The tiles' latest flop sets the insertion, and the top's registers
-  # spread about 70 ps below their latest, so root buffers go in while the
-  # latest register stays one buffer delay (13.5 ps) short of the tiles'.
-  set count 0
-  while { [tap_register_latest slow] < $tile_latest - 13.5 && $count < 12 } {
-    incr count
-    set output [odb::dbNet_create $block root_delay_${count}_clock]
-    foreach iterm $register_loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set inst [odb::dbInst_create $block $master root_delay_$count]
-    $inst setLocation $root_x $root_y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm Y] connect $output
-    [$inst findITerm A] connect $root
-    set register_loads [list [$inst findITerm A]]
-    global_connect
-    estimate_parasitics -placement
+  # spread about 70 ps below their latest, so root buffers go in while one
+  # more (13.5 ps) leaves the latest register within 5 ps of the tiles'.
+  # Stopping one buffer short left 80.7 ps between the earliest register
+  # and the latest tile flop.
+  while { [tap_register_latest slow] + 13.5 < $tile_latest + 5.0 && $::tap_root_delays < 12 } {
+    tap_root_delay $block $master $root
   }
+  set times [tap_tile_arrivals $pins]
   utl::info FLW 412 [format "Tiles' latest flops at %s ps at SS with %d balance stages, registers behind %d root buffers at %.1f ps mean and %.1f ps latest." \
-    [join [lmap time $times { format %.1f $time }] ", "] $added $count [tap_register_mean slow] [tap_register_latest slow]]
+    [join [lmap time $times { format %.1f $time }] ", "] $added $::tap_root_delays [tap_register_mean slow] [tap_register_latest slow]]
 }

@@ -26,7 +26,8 @@ foreach capture {tw0 tw1 tw2 pclk} {
 }
 estimate_parasitics -placement
 
-# Tile clock trunk
+# Far sinks and tile clock trunk
+tap_move_far_sinks 40.0
 tap_trunk_tiles $::tile_clock_pins clk_core
 
 # Shift clock balance
