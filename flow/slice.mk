@@ -35,11 +35,11 @@ slice-synth:
 	$(SLICE_STAGES) synth
 	$(SLICE_FLOW) synth
 
-slice-floorplan:
+slice-floorplan: slice-synth
 	$(SLICE_STAGES) floorplan
 	$(SLICE_FLOW) floorplan
 
-slice-place:
+slice-place: slice-floorplan
 	$(SLICE_STAGES) place
 	$(SLICE_FLOW) place
 

@@ -11,13 +11,14 @@ FLOW_HOME  ?= /opt/orfs/flow
 # Runs repeat exactly only at a fixed thread count: 8 for a full run.
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 is barred since it has no scan twin.
-TOP_CORES  ?= 8
-TOP_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
-                PROJECT_ROOT=$(TOP_ROOT) \
-                WORK_HOME=$(TOP_WORK) \
-                NUM_CORES=$(TOP_CORES) \
-                DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+TOP_CORES    ?= 8
+TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+                  PROJECT_ROOT=$(TOP_ROOT) \
+                  WORK_HOME=$(TOP_WORK) \
+                  NUM_CORES=$(TOP_CORES) \
+                  DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
 
@@ -25,20 +26,21 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/csirx/base
 # since its own rules follow file dates.
 TOP_STAGES = $${PYTHON:-python3} $(TOP_ROOT)/scripts/stage_inputs.py \
   --table $(TOP_ROOT)/flow/top/stages.txt --root $(TOP_ROOT) \
-  --work $(TOP_WORK) --variant asap7/csirx/base --setting 'cores=$(TOP_CORES)' --upto
+  --work $(TOP_WORK) --variant asap7/csirx/base --setting 'cores=$(TOP_CORES)' \
+  --setting 'dont_use=$(TOP_DONT_USE)' --upto
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-picture \
-        top-cts top-route top-final top-report-final top-picture-final top-clean
+        top-cts top-route top-final top-eco top-report-final top-picture-final top-clean
 
 top-synth:
 	$(TOP_STAGES) synth
 	$(TOP_ORFS) synth
 
-top-floorplan:
+top-floorplan: top-synth
 	$(TOP_STAGES) floorplan
 	$(TOP_ORFS) floorplan
 
-top-place:
+top-place: top-floorplan
 	$(TOP_STAGES) place
 	$(TOP_ORFS) place
 
@@ -78,6 +80,25 @@ top-final: top-route
 	test -f $(TILE_GDS)
 	$(TOP_STAGES) finish
 	$(TOP_ORFS) finish
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+# Slew and hold misses left by the flow are repaired on the routed base
+# database, and the result is the variant eco, whose final database and GDS
+# are the ones that sign-off reads.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/csirx/eco
+
+top-eco: top-final
+	TOP_BASE_RESULTS=$(TOP_RESULTS) $${PYTHON:-python3} $(TOP_ROOT)/scripts/stage_inputs.py \
+	  --table $(TOP_ROOT)/flow/top/eco_stages.txt --root $(TOP_ROOT) --work $(TOP_WORK) \
+	  --variant asap7/csirx/eco --setting 'cores=$(TOP_CORES)' --upto eco
+	if [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	  mkdir -p $(TOP_ECO_RESULTS) && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_SOURCE=$(TOP_RESULTS) && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; \
+	fi
 
 top-report-final: top-final
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_final.tcl \

@@ -8,7 +8,10 @@ The flow's make rules follow file dates, which a fresh checkout or a copied
 build folder makes meaningless. Each stage's digest covers its own input
 files and settings and the digest of the stage before it. Where a digest
 differs from the stamp kept beside the results, that stage's results and
-every later stage's are removed, so the flow builds them again. The results
+every later stage's are removed, so the flow builds them again. Each make
+target checks its own stage after its prerequisites checked theirs, so an
+earlier stage that is stale here changed while the flow ran, which stops
+the flow. The results
 of stages whose inputs are unchanged get fresh dates in stage order, so the
 flow's date rules do not rebuild them after a checkout.
 """
@@ -107,6 +110,9 @@ def main():
         stamp = os.path.join(stamps, name + ".sha256")
         kept = open(stamp).read().strip() if os.path.exists(stamp) else ""
         if kept != current and not cleared:
+            if name != args.upto:
+                sys.exit(f"stage_inputs: inputs of stage {name} changed after its own check ran;"
+                         f" run the flow from stage {name} again")
             removed = remove_from(args.work, args.variant, prefix)
             print(f"stage_inputs: {name} inputs changed, {removed} files of stage {prefix}* and later removed")
             for later in names[names.index(name):]:
