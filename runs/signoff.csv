@@ -1,15 +1,15 @@
 name,figure,value
 csirx_slice,bench_cycles,13651
 csirx_slice,bench_pixels_per_cycle,8
-csirx_slice,cell_area_um2,1640.03
+csirx_slice,cell_area_um2,1637.48
 csirx_slice,core_area_um2,7163.26
 csirx_slice,die_area_um2,7347.4
 csirx_slice,excepted_endpoints,0
 csirx_slice,exceptions,1
-csirx_slice,hold_slack_ns,0.004072
+csirx_slice,hold_slack_ns,0.0028
 csirx_slice,period_ns,1.176
-csirx_slice,power_mw,21.0082
-csirx_slice,setup_slack_ns,0.097014
+csirx_slice,power_mw,21.1738
+csirx_slice,setup_slack_ns,0.129857
 csirx_slice,synth_cells,11699
 csirx_slice,timed_endpoints,8250
-csirx_slice,wire_length_um,70693.2
+csirx_slice,wire_length_um,70798.8
