@@ -7,7 +7,7 @@ JOBS    ?= 4
 
 CI_OUT  ?= build/signoff-ci
 
-.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff
+.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff handoff
 
 all: test
 
@@ -61,6 +61,32 @@ early:
 	$(SIGNOFF) run signoff/csirx.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/top-early -j $(JOBS)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# The signed-off layout of the top with its netlist, parasitics at each
+# corner, constraints of both modes, LEF, Liberty for each corner (written
+# in a session of its own) and the routed skew schedule.
+HANDOFF     ?= build/handoff
+HANDOFF_SRC ?= $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.gds),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+
+handoff:
+	test -f $(HANDOFF_SRC)/6_final.gds
+	test -f build/signoff/csirx/parasitics/SS.spef
+	test -f build/measure/skew_schedule.csv
+	mkdir -p $(HANDOFF)
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNERS=$$corner TOP_VIEW_SOURCE=$(abspath $(HANDOFF_SRC)) TOP_VIEW_OUT=$(abspath $(HANDOFF)) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/csirx_slice_typical.lib' || exit 1; \
+	done
+	cp $(HANDOFF_SRC)/6_final.gds $(HANDOFF)/csirx.gds
+	cp $(HANDOFF_SRC)/6_final.v $(HANDOFF)/csirx.v
+	for corner in SS TT FF; do cp build/signoff/csirx/parasitics/$$corner.spef $(HANDOFF)/csirx_$$corner.spef; done
+	cp constraints/csirx.sdc $(HANDOFF)/csirx.sdc
+	cp build/measure/skew_schedule.csv $(HANDOFF)/skew_schedule.csv
+	ls -l $(HANDOFF)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # Every level is rebuilt from its sources to GDS and judged in full, and
@@ -71,11 +97,12 @@ signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-views
 	$(MAKE) top-clean
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	status=0; \
 	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

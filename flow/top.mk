@@ -96,7 +96,9 @@ top-eco: top-final
 	if [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  mkdir -p $(TOP_ECO_RESULTS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_SOURCE=$(TOP_RESULTS) && \
+	    RUN_LOG_NAME_STEM=6_0_eco_func TOP_ECO_STEP=func TOP_ECO_SOURCE=$(TOP_RESULTS) && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_shift TOP_ECO_STEP=shift TOP_ECO_SOURCE=$(TOP_RESULTS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; \
 	fi
 

@@ -24,7 +24,9 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0010  tile    clock tree  +116.6  0.0     +0.9    n/a      n/a   1,633      12,382    ``0010-slice-clock-tree.rst``
 0011  tile    route       +80.2   0.0     +3.8    0        0     1,635      12,407    ``0011-slice-routed.rst``
 0012  tile    route       +97.0   0.0     +4.1    0        0     1,640      12,463    ``0012-slice-signoff.rst``
+0013  tile    sign-off    +129.9  0.0     +2.8    0        0     1,637      12,446    ``0013-slice-sram-grid.rst``
 0004  top     placement   +163.6  0.0     -517.9  0        n/a   3,096      20,223    ``0004-top-tile-abstract.rst``
 0040  top     clock tree  +65.9   n/a     -90.0   0        n/a   3,285      n/a       ``0040-top-clock-trees.rst``
 0041  top     gl. route   +9.8    0.0     +5.0    0        n/a   3,516      20,177    ``0041-top-routed-tile.rst``
+0042  top     sign-off    +102.3  0.0     +0.6    0        0     3,516      20,177    ``0042-top-routed-signoff.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Slew and hold repair on the routed top
+# ----------------------------------------------------------------------------
+# TOP_ECO_STEP is func or shift, run in that order in sessions of their own,
+# since the two modes' constraints cannot share one session.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set step       $::env(TOP_ECO_STEP)
+set source_dir $::env(TOP_ECO_SOURCE)
+if { $step eq "func" } {
+  read_db $source_dir/6_final.odb
+} else {
+  read_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+}
+set block [ord::get_db_block]
+
+# Constraints and parasitics
+# Nets that the func step added have no extracted parasitics in the shift
+# step and are timed without wire, a few picoseconds optimistic at most.
+set ::clock_tree_built 1
+if { $step eq "shift" } {
+  set ::env(SIGNOFF_MODE) shift
+}
+read_sdc $::env(TOP_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_HOOKS)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -min
+
+# Cells before the repair
+# Every placed cell is LOCKED while the new and resized ones are legalized,
+# so that nothing else moves and only their nets are routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair
+global_route -start_incremental
+if { $step eq "func" } {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+repair_timing -hold -hold_margin 5 -repair_tns 100
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_worst_slack -min
+
+# Nets of new and resized cells
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 440 "ECO $step: [dict size $touched] nets of new and resized cells routed again."
+global_route -end_incremental
+
+# Routing, fill and supplies
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${step}_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if { $step eq "func" } {
+  write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+} else {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
