@@ -36,6 +36,10 @@ def read_values(path):
 
 
 def number(text, where):
+    # A run's report gives a figure as a bare number, or as a table with
+    # its value and how it compares with the recorded row.
+    if isinstance(text, dict) and "value" in text:
+        text = text["value"]
     try:
         return float(text)
     except (TypeError, ValueError):

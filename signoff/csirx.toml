@@ -103,3 +103,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains during placement"
+
+# ============================================================================
+# Reserved register bits
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+          "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies in bits 15:10 or 31:24 of the register map"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "unused bits read as 0, and no register, the ID included, has a 1 in bits 31 and 29:26"
