@@ -38,8 +38,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Slice tiles
 # ----------------------------------------------------------------------------
-set halo $::env(TILE_HALO)
+# The strip's first row starts one halo above the tiles, so a full halo on
+# the north side would strip the vias off that row's lower rail and leave it
+# fed only from the west region. Half a halo there keeps its vias.
+set halo  $::env(TILE_HALO)
+set north [expr { $halo / 2 }]
 define_pdn_grid -name tile -macro -cells csirx_slice -voltage_domains CORE \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $halo $halo $halo $north]
 
 add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch 0.078
