@@ -95,6 +95,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_HOOKS)/scan_chains.tcl
 
 # ============================================================================
+# Repair
+# ============================================================================
+# The configuration crossing's select and a few placement buffers passed on
+# the estimates and read up to 0.404 ns of slew after extraction, against
+# Liberty's 0.32. Repair aims 20% inside the limits, as in the tile.
+export SLEW_MARGIN = 20
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 # Signals stay on M1 to M7. M8 and M9 carry only the supply straps.
@@ -120,6 +128,10 @@ export TOP_SDC_FILE           = $(PROJECT_ROOT)/constraints/csirx.sdc
 export POST_CTS_TCL           = $(TOP_HOOKS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold in shift is repaired in a session of its own on the shift
+# constraints. Its scan input paths lost 11 ps from placement to sign-off.
+export TOP_SHIFT_HOLD_MARGIN  = 20
 
 # The test clock muxes select each clock ahead of the port budgets'
 # reference pins, where the stock metrics' report_checks -from never ends.

@@ -19,8 +19,11 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold repair
-# The repair stops with RSZ-0060 once it reaches its buffer limit. The flow
-# goes on from there, so that sign-off shows the paths that are left.
+# Routing cost the scan inputs' hold paths up to 11 ps against the placed
+# estimate, so shift repairs to a margin of its own. The repair stops with
+# RSZ-0060 once it reaches its buffer limit. The flow goes on from there,
+# so that sign-off shows the paths that are left.
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
 if { [catch { repair_timing_helper -hold } message] } {
   utl::warn FLW 431 "Hold repair in shift stopped: $message"
 }
