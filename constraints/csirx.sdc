@@ -53,6 +53,9 @@ if {$timing_mode eq "func"} {
 if {$timing_mode eq "shift"} {
   # Scan runs every domain on scan_clk and passes the reset pins through
   set_case_analysis 1 [get_ports test_mode]
+  # The tester holds every reset pin inactive through shift and capture,
+  # so the bypass carries no transition to the flops of any domain
+  set_case_analysis 1 [get_ports {core_rst_n tw0_rst_n tw1_rst_n tw2_rst_n presetn}]
 }
 
 # ============================================================================
@@ -69,9 +72,17 @@ set_timing_derate -late  -net_delay  1.05
 # Common-path credit
 set ::sta_crpr_enabled 1
 
+# Port budgets count from the mean arrival at the top's own registers. Flat
+# timing also sees the tiles' registers, so it names the top's reference
+# pins in port_reference.
 source /opt/signoff/sdc.tcl
 foreach domain {core tw0 tw1 tw2 pclk} {
-  set outside($domain) [at_mean_arrival $domain_clock($domain)]
+  set clock $domain_clock($domain)
+  if {[info exists ::port_reference] && [dict exists $::port_reference $clock]} {
+    set outside($domain) [list -clock $clock -reference_pin [get_pins [dict get $::port_reference $clock]]]
+  } else {
+    set outside($domain) [at_mean_arrival $clock]
+  }
 }
 
 set apb_inputs  {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
@@ -154,8 +165,8 @@ if {$timing_mode eq "shift"} {
 # Resets
 # ============================================================================
 # Every reset pin is asynchronous to every clock. In func it reaches only its
-# synchronizer, and in shift the bypass takes it to its whole domain. Both
-# are bounded by one core period, as the crossings are.
+# synchronizer and is bounded by one core period, as the crossings are. In
+# shift the pins are held inactive, so these exceptions match nothing there.
 set reset_ports [get_ports {core_rst_n tw0_rst_n tw1_rst_n tw2_rst_n presetn}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # A release may leave a first stage metastable and the second stage resolves

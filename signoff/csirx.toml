@@ -4,10 +4,11 @@
 include = "signoff/csirx.limits.toml"
 design  = "design.json"
 
+# The layout is the ECO's, which make signoff builds from the routed base.
 [files]
 synth = "build/top/results/asap7/csirx/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/csirx/base/6_final.odb"
-gds   = "build/top/results/asap7/csirx/base/6_final.gds"
+odb   = "build/top/results/asap7/csirx/eco/6_final.odb"
+gds   = "build/top/results/asap7/csirx/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -88,12 +89,6 @@ scheme = "reset"
 from   = ["core_rst_n", "tw0_rst_n", "tw1_rst_n", "tw2_rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "tw0_rst_n", "tw1_rst_n", "tw2_rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
 
 # ============================================================================
 # Scan
