@@ -16,8 +16,8 @@ if { $step eq "func" } {
 set block [ord::get_db_block]
 
 # Constraints and parasitics
-# Nets that the func step added have no extracted parasitics in the shift
-# step and are timed without wire, a few picoseconds optimistic at most.
+# The shift step extracts the func step's result again, so that the nets
+# that the func step added are timed with their wires.
 set ::clock_tree_built 1
 if { $step eq "shift" } {
   set ::env(SIGNOFF_MODE) shift
@@ -26,8 +26,16 @@ read_sdc $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_HOOKS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
+if { $step eq "func" } {
+  set spef $source_dir/6_final.spef
+} else {
+  set spef $::env(RESULTS_DIR)/6_0_eco_func.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+  read_spef -corner $corner $spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 report_check_types -max_slew -max_capacitance -violators
@@ -41,11 +49,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 
@@ -55,19 +61,32 @@ if { $step eq "func" } {
   repair_design -slew_margin 20 -cap_margin 20
 }
 repair_timing -hold -hold_margin 5 -repair_tns 100
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-report_worst_slack -min
 
-# Nets of new and resized cells
-set touched [dict create]
+# Legalization of new and resized cells
+# A resized cell keeps the LOCKED status of its old size, and legalization
+# then leaves it overlapping its neighbours (DPL-0033), so it is freed first.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
     continue
   }
+  lappend changed $inst
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+report_worst_slack -min
+
+# Nets of new and resized cells
+set touched [dict create]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
@@ -85,8 +104,11 @@ utl::info FLW 440 "ECO $step: [dict size $touched] nets of new and resized cells
 global_route -end_incremental
 
 # Routing, fill and supplies
+# A step that changed nothing leaves the routing as it is.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${step}_drc.rpt -verbose 1
+if { [dict size $touched] > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${step}_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
