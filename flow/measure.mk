@@ -118,11 +118,27 @@ measure-ir-drop:
 # Flat timing
 # ============================================================================
 MEASURE_FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+MEASURE_REFERENCE = $(MEASURE_WORK)/reference
 
-$(MEASURE_WORK)/flat/%.tsv: $(MEASURE_SESSION) $(MEASURE_ROOT)/scripts/flat_timing.tcl
+# The top's port budgets count from its own registers, as in its sign-off,
+# so their reference pins come from a session of the top alone.
+$(MEASURE_REFERENCE)/reference_%.tcl: $(MEASURE_TOP_DB) $(MEASURE_ROOT)/scripts/port_reference.tcl \
+                                      $(MEASURE_ROOT)/constraints/csirx.sdc
+	mkdir -p $(MEASURE_WORK)/logs
+	cd $(MEASURE_ROOT) && FLOW_HOME=$(FLOW_HOME) MEASURE_MODE=$(word 1,$(subst _, ,$*)) \
+	  MEASURE_CORNER=$(word 2,$(subst _, ,$*)) MEASURE_DB=$(MEASURE_TOP_DB) \
+	  MEASURE_SPEF=$(MEASURE_SIGNOFF)/csirx/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	  MEASURE_TILE_VIEWS=$(MEASURE_TILE_FLOW) MEASURE_OUT=$(@D) \
+	  openroad -no_init -threads $(MEASURE_THREADS) -exit scripts/port_reference.tcl \
+	  > $(MEASURE_WORK)/logs/reference_$*.log 2>&1 \
+	  || { tail -5 $(MEASURE_WORK)/logs/reference_$*.log; rm -f $@; exit 1; }
+	grep '^reference:' $(MEASURE_WORK)/logs/reference_$*.log
+
+$(MEASURE_WORK)/flat/%.tsv: $(MEASURE_SESSION) $(MEASURE_ROOT)/scripts/flat_timing.tcl \
+                            $(if $(MEASURE_FINAL),$(MEASURE_REFERENCE)/reference_%.tcl)
 	mkdir -p $(MEASURE_WORK)/logs
 	cd $(MEASURE_ROOT) && $(MEASURE_STA_ENV) MEASURE_MODE=$(word 1,$(subst _, ,$*)) MEASURE_CORNER=$(word 2,$(subst _, ,$*)) \
-	  MEASURE_TREE=$(MEASURE_TREE) MEASURE_OUT=$(@D) \
+	  MEASURE_TREE=$(MEASURE_TREE) MEASURE_REFERENCE=$(MEASURE_REFERENCE) MEASURE_OUT=$(@D) \
 	  $(MEASURE_STA) scripts/flat_timing.tcl > $(MEASURE_WORK)/logs/flat_$*.log 2>&1 \
 	  || { tail -5 $(MEASURE_WORK)/logs/flat_$*.log; rm -f $@; exit 1; }
 	grep '^flat:' $(MEASURE_WORK)/logs/flat_$*.log

@@ -10,9 +10,18 @@ file mkdir $out
 # ============================================================================
 # Constraints
 # ============================================================================
+# The port budgets count from the reference pins that the top's sign-off
+# takes, which the top alone gives (port_reference.tcl). A placed database
+# has no tree, and its budgets count from the ideal clock.
 set ::env(SIGNOFF_MODE) $mode
 if { $built } {
   set ::clock_tree_built 1
+  set reference $::env(MEASURE_REFERENCE)/reference_${mode}_$corner.tcl
+  if { ![file readable $reference] } {
+    puts "FAIL  inputs: missing $reference"
+    exit 1
+  }
+  source $reference
 }
 read_sdc constraints/csirx.sdc
 
