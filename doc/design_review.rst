@@ -6,9 +6,13 @@
 Settat-CSIRX design review
 ===========================
 
-The plan was reviewed before design work against the requirements alone.
-Each fault below was shown by a concrete failing case. The fixes are in the specification, and each serious
-fault is covered by a named testbench run or flow run.
+The plan was reviewed before design work against the requirements alone,
+and a second review of the plan followed. The fixes of both reviews are in
+the specification. Implementation found further faults in runs of the flow,
+and their fixes are in the flow or in the plan's figures. Each fault below
+was shown by a concrete failing case. Each serious fault is covered by a
+named testbench run or flow run, or is marked open with the run that will
+cover it.
 
 1. First review
 ===============
@@ -34,7 +38,7 @@ DR-4  A delay cell at FF is 0.57 of its SS delay,  Serious  The schedule gives e
       and SRAM hold                                         FF                                           at SS and 27.8 ps at FF
 DR-5  The command's utilization counts each tile   Serious  53% is the flat figure over the top's core,  Flat utilization script, 52.7%
       as a macro and reads about 79%                        measured by the project's own script         at placement (run 0041)
-DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      66,261 placed at EB_DEPTH 8,
+DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      66,261 placed at EB_DEPTH 12,
                                                             clock tree, EB_DEPTH trims the count         38% over (runs 0003, 0041)
 DR-7  A 24-state Gray pointer changes three bits   Serious  Cyclic single-step Gray code of 2 x          Gray assertion in the
       at its wrap                                           EB_DEPTH states                              elastic-buffer unit bench at
@@ -71,4 +75,39 @@ R2-4  A core reset during link idle let the core   Serious  During core reset ea
 R2-5  The last word of a burst waited in the       Serious  PPI words are written into the elastic       ``stopped_clock``
       input register for a word-clock edge that             buffer at the edge where they are valid
       never came
+===== ============================================ ======== ============================================ ==============================
+
+3. Findings during implementation
+=================================
+
+The faults found in runs of the flow are listed in the following table, each
+with the run that showed it. A fix that no run has proven yet is marked open,
+with the check that will cover it.
+
+===== ============================================ ======== ============================================ ==============================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+IM-1  Synthesis gave 11,830 cells a tile and       Serious  The plan's size is corrected to about 66,000 Runs 0002, 0003, 0041 (66,261
+      19,912 at the top, against 8,000 and 16,000           placed instances, with EB_DEPTH at 8. The    placed at EB_DEPTH 12)
+      planned (runs 0001, 0002)                             design is neither padded nor cut
+IM-2  The stock tree put the tiles' clock pins     Serious  The tiles get a trunk of their own, and the  Run 0043, 324.4 ps at SS
+      behind the top's registers and moved the              mux is held at its pin
+      core clock mux 114 um, so insertion reached
+      485.6 ps (run 0041)
+IM-3  The flow's clock buffers gave a net and an   Serious  Nets of the flow's clock buffers take a      Run 0043, where sign-off reads
+      instance one name, and sign-off could not             ``_clock`` suffix                            the netlist and equiv passes
+      read the netlist (run 0042)
+IM-4  The first standard-cell row above the tiles  Serious  Grid halo change over the strip (fix under   Open, for the top's ir check
+      got no via to the grid, and its drop read             way)                                         in the next run
+      43.77% (run 0043)
+IM-5  Hold in shift missed at two scan inputs by   Serious  Shift hold repair with a margin that         Open, for the top's slack
+      6.3 ps at SS (run 0043)                               survives routing (fix under way)             check in shift in the next run
+IM-6  Flat timing took its port budgets against    Serious  Port budgets against the top's own           Open, for flat timing in shift
+      the mean of every register, the tiles'                registers, as sign-off takes them (fix under against sign-off in the next
+      included, and did not see the shift hold              way)                                         run
+      misses of IM-5 (run 0043)
+IM-7  Six pins at the top over the 0.32 ns slew    Serious  Slew margin in the top's repair (fix under   Open, for the top's electrical
+      limit, worst 0.404 ns (run 0043)                      way)                                         check in the next run
+IM-8  Skew across both levels 80.9 ps at SS        Minor    Under investigation                          Open, for the skew measurement
+      against 80 ps (run 0043)                                                                           of the next run
 ===== ============================================ ======== ============================================ ==============================

@@ -1,70 +1,357 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst  Notes for integrating Settat-CSIRX in a chip
+.. integration.rst  Notes for placing Settat-CSIRX in a chip
 .. ----------------------------------------------------------------------------
 
-==================================
+==============================
 Settat-CSIRX integration notes
-==================================
+==============================
 
-Settat-CSIRX is delivered as one hard block, ``csirx``, which contains four
-copies of the slice tile. A chip with a main and a telephoto sensor places two
-instances. The instances share nothing, so each gets its own clocks, resets
-and APB select.
+Settat-CSIRX is delivered as one hard block, ``csirx``. It takes a
+three-trio C-PHY link at its north edge and drives four pixel streams to the
+ISP front end from the same edge. Four copies of the slice tile
+``csirx_slice`` stand in a row along its south side, and the top's own logic
+fills a west region beside them and a strip above them. A chip with a main
+and a telephoto sensor places two instances.
 
-1. Placement and pins
-=====================
+The block is not signed off yet. The figures below come from run 0043, and
+its open findings are listed in the design review, section 3.
 
-The block is a rectangle of 324.0 x 129.6 um with its long side north. The
-PHY's PPI pins and the ISP front end's stream pins are on the north edge, in
-the order trio 0 to 2, ``core_clk``, then streams 0 to 3, west to east, so the
-PHY should sit at the north-west and the ISP front end along the north-east.
-APB, the interrupt and the test ports are on the west edge. Signals use M1 to
-M7. M8 and M9 carry power, and the M9 straps are the block's supply pins.
+1. Outline and pins
+===================
 
-2. Clocks and resets
-====================
+1.1 Outline
+-----------
 
-The block needs ``core_clk`` at 850 MHz from the SoC clock controller, the
-three recovered word clocks of the C-PHY at 428.6 MHz, ``pclk`` at 200 MHz
-and ``scan_clk`` at 100 MHz in test. No phase relation is assumed between any
-of them. A word clock may stop while its trio is idle.
+The die is derived at the floorplan of every build, so it follows the
+netlist. It is sized so that the top's cells, with 4% added for placement,
+and the cells and SRAMs of the four tiles fill 53% of the core. The die is
+2.5 times as wide as it is high, with its long side north, and the core
+stands 1.08 um inside it on every side. The height is rounded up to a
+multiple of 0.54 um, and it grows further if the tile row would leave less
+than 30 um for the west region or 12 um for the north strip. The outline of
+the current database is shown in the following table.
 
-Each reset is asynchronous in assertion and may be released at any time. The
-resets can be applied in any order and one at a time. What each reset alone
-does is given in the specification, section 7.
+==================== ==================================
+Figure               Run 0043
+==================== ==================================
+Die                  321.30 x 128.52 um (41,293 um2)
+Core                 319.14 x 126.36 um
+Flat utilization     54.5%
+==================== ==================================
 
-3. Timing at the boundary
-=========================
+1.2 Pin order
+-------------
 
-The block's port budgets are shown in the following table. Input budgets are
-the external delay before the pin, and output budgets the external delay after
-it.
+Every signal pin is on the north or the west edge, and the south and east
+edges carry none. Pins are 0.4 um long, on M5 at the north edge and on M4 at
+the west edge, and the pins of each span are spread evenly over it on
+routing tracks. The order below is given for the block in R0.
 
-================= ================ ===================================== ================
-Interface         Clock            Budget                                Reference
-================= ================ ===================================== ================
-PPI, trio n       ``tw``\ n        0.93 ns max, 0.12 ns min input        Clock at the pin
-Pixel streams     ``core_clk``     530 ps output                         Mean clock arrival
-APB               ``pclk``         2.5 ns input and output               Mean clock arrival
-Interrupt         ``pclk``         2.75 ns output                        Mean clock arrival
-================= ================ ===================================== ================
+The north edge faces the PHY and the ISP front end. Its 239 pins run from
+west to east in the order shown in the following table, so that seen from
+the north, where the PHY and the ISP front end sit, they run from right to
+left. Buses run from the highest bit down, west to east. The PHY therefore
+belongs at the north-west, over the west region, and the ISP front end along
+the rest of the edge.
 
-Inputs are timed with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF
-load.
+===== ================================================ =====================================
+Order Pins                                             Span
+===== ================================================ =====================================
+1     ``tw0_clk``, ``tw0_rst_n``, ``ppi0_data[31:0]``, First third of the west region
+      ``ppi0_valid``
+2     Trio 1, in the same order                        Second third of the west region
+3     Trio 2, in the same order                        Last third of the west region
+4     ``core_clk``, ``core_rst_n``                     2 um from 60% of the way across
+                                                       tile 0
+5     ``px0_data[27:0]``, ``px0_valid``, ``px0_fs``,   From the core pins to the east side
+      ``px0_fe``, ``px0_ls``, ``px0_le``               of tile 0
+6     Stream 1, in the same order                      Over tile 1
+7     Stream 2, in the same order                      Over tile 2
+8     Stream 3, in the same order                      Over tile 3
+===== ================================================ =====================================
 
-4. Test
+The core pins stand inside the span of tile 0 and not at the west end of the
+tile row, because the ``core_clk`` trunk to the far tile is then 190 um long
+instead of 240 um.
+
+The west edge holds the 119 APB, interrupt and test pins, spread over the
+core's height from south to north in the order shown in the following table.
+Buses run from the highest bit down, south to north.
+
+===== ===================================================================
+Order Pins
+===== ===================================================================
+1     ``pclk``, ``presetn``
+2     ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+      ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+      ``apb_pslverr``
+3     ``irq``
+4     ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+      ``scan_out[15:0]``
+===== ===================================================================
+
+2. Clocks
+=========
+
+The block takes five functional clocks and one test clock, as shown in the
+following table. No phase relation is assumed between any two of them, and
+a word clock may stop while its trio is idle. Insertion is taken at SS from
+the clock pin on the routed and extracted database of run 0043.
+
+============ ============== ========= ======================== =====================================
+Clock        Port           Frequency Source                   Insertion at SS, run 0043
+============ ============== ========= ======================== =====================================
+``core_clk`` ``core_clk``   850 MHz   Chip clock controller    324.4 ps to the latest sink of both
+                                                               levels, tile clock pins 139.1 to
+                                                               156.5 ps
+``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  128 to 138 ps
+             ``tw2_clk``              each trio
+``pclk``     ``pclk``       200 MHz   APB bridge               Not recorded
+``scan_clk`` ``scan_clk``   100 MHz   Tester, in test only     Not recorded
+============ ============== ========= ======================== =====================================
+
+The chip's clock trees must balance each clock pin against their own sinks
+by the insertion above, so that the chip's registers at the pixel streams
+and at APB line up with the block's. The Liberty views hold the block's
+trees, so chip timing sees these delays without added latency. The
+specification plans at most 350 ps for ``core_clk``, 100 ps for the trio
+clocks and 250 ps for ``pclk`` at SS (section 9.3), and the trio trees of
+run 0043 exceed their plan. Insertion at FF was not recorded.
+
+3. Resets
+=========
+
+Each domain has a reset pin of its own, active low, as shown in the
+following table. Assertion is asynchronous, and release passes a two-stage
+synchronizer, so a domain's reset ends at the second rising edge of its
+clock after the pin rises.
+
+============================== ============================== ==========================================
+Pin                            Domain                         Note
+============================== ============================== ==========================================
+``core_rst_n``                 Core logic and all four tiles  Streams idle, outputs at 0 during reset
+``tw0_rst_n`` to ``tw2_rst_n`` Write side of each trio        With its word clock stopped, the trio
+                                                              stays in reset until the clock runs
+``presetn``                    Registers, counters, interrupt ``apb_pready`` is 0 until the reset ends
+============================== ============================== ==========================================
+
+The resets can be released in any order, and each domain can be reset alone
+while the others run. What each reset alone does is given in the
+specification, section 7. After a core reset, a packet whose first word comes
+four or more word-clock edges after the reset ends is received in full, and
+earlier words are discarded.
+
+With ``test_mode`` at 1 the synchronizers pass their pins straight through,
+so each reset pin reaches its whole domain. The tester holds all five reset
+pins inactive (high) through scan shift and capture, and the constraints of
+the shift mode hold them at 1 by case analysis.
+
+4. Port budgets
+===============
+
+Every output is driven by a register, and every input except the clocks,
+resets and ``test_mode`` is captured by a register with no logic ahead of
+it. The functional budgets are shown in the following table. An input budget
+is the delay outside the block before the pin, and an output budget the
+delay outside the block after the pin, including the setup of the chip's
+register. The minimum is the hold budget.
+
+============== ================ ================ ==============================================================
+Clock          Input max, min   Output max, min  Ports
+============== ================ ================ ==============================================================
+``twN``        930, 120 ps                       ``ppiN_data``, ``ppiN_valid``
+``core_clk``                    530, 0 ps        ``pxS_*``
+``pclk``       2,500, 0 ps                       ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+                                                 ``apb_pwdata``
+``pclk``                        2,500, 0 ps      ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+``pclk``                        2,750, 0 ps      ``irq``
+Chain's domain 10% of period, 0 10% of period, 0 ``scan_in``, ``scan_out``
+============== ================ ================ ==============================================================
+
+The PPI budgets are taken from the word clock at the pin, since the PHY
+stands beside the PPI pins. Every other budget is taken from the mean
+arrival of its clock at the top's own registers.
+
+The chain ends carry no data outside test, so their functional budget is
+nominal, and their real budget is that of shift (section 6.2). In the
+functional mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+The reset pins are bounded by one core period (1,176 ps) from the pin to
+their synchronizers and carry no hold or removal check, so the chip's reset
+nets need no timing at the boundary.
+
+In every mode each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it,
+and each output with a load of 5 fF. A chip net that is longer or more
+heavily loaded should get a buffer beside the pin, because the block's
+timing and slew were closed for these values alone.
+
+5. Power
+========
+
+5.1 Grid and supply pins
+------------------------
+
+The block is supplied through its M9 straps, which are its VDD and VSS pins.
+M8 and M9 carry power only, and signals use M2 to M7. The abstract obstructs
+every layer that the block uses over its whole outline, so the chip routes
+nothing across the block. The layers of the top's grid are shown in the
+following table, with the spacing between the VDD and the VSS strap of a
+pair.
+
+===== ================================================ ========== ========== ==========
+Layer Shapes                                           Width um   Pitch um   Spacing um
+===== ================================================ ========== ========== ==========
+M1    Rails along the cell rows                        0.018      0.54
+M2    Rails along the cell rows                        0.018      0.54
+M5    Vertical straps                                  0.120      5.40       0.072
+M6    Horizontal straps                                0.288      5.40       0.096
+M7    Vertical straps from M6 to M8 in the top's own   0.544      10.80      4.856
+      areas
+M8    Horizontal straps over the core                  1.600      10.80      3.800
+M9    Vertical straps over the core, the supply pins   1.600      21.60      9.200
+===== ================================================ ========== ========== ==========
+
+Each tile has a grid of its own up to M7, whose straps are the tile's supply
+pins, and the top joins them to its M8 straps.
+
+5.2 IR drop
+-----------
+
+The static drop limit is 3% of 0.70 V on each rail (21 mV). It is shared as
+2% (14 mV) at the top and 1% (7 mV) in each tile, because the drops of the
+two levels add. The analysis of both levels assumes 3 mW in each
+``fakeram_256x128`` and 2 mW in each ``fakeregfile_64x64``, which is 32 mW
+in the block's twelve SRAMs, and the specification estimates about 50 mW in
+logic and clocks at TT. The chip's own drop up to the M9 pins is outside
+this budget. The results are shown in the following table.
+
+===== ====== ======================================================== =====
+Level Share  Result                                                   Run
+===== ====== ======================================================== =====
+Tile  1%     0.93% on VDD, 0.54% on VSS                               0013
+Top   2%     Missed, 43.77% on VDD along the first cell row of the    0043
+             north strip
+===== ====== ======================================================== =====
+
+Sign-off reads 21.2 mW at TT for one tile (run 0013). The top's power was
+not recorded in run 0043.
+
+6. Test
 =======
 
-In test, ``test_mode`` is held at 1, every domain runs on ``scan_clk``, and
-the reset synchronizers pass their reset pins through. Sixteen scan chains run
-from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains are listed in the
-specification, section 8.
+6.1 Scan chains
+---------------
 
-5. Software
+The block has 16 scan chains, as shown in the following table. No chain
+crosses a domain, every chain holds at most 900 flip-flops, and the reset
+synchronizers are on no chain. Each chain is non-inverting from its
+``scan_in`` to its ``scan_out`` (run 0020). Clock gates are ``ICGx1`` cells
+whose test enable is ``scan_en``.
+
+======== ============================================ ============ ==================
+Chains   Ports                                        Domain       Place
+======== ============================================ ============ ==================
+0 to 7   ``scan_in[2s+1:2s]``, ``scan_out[2s+1:2s]``  ``core_clk`` Two in each tile s
+8 to 11  ``scan_in[11:8]``, ``scan_out[11:8]``        ``core_clk`` Top level
+12 to 14 ``scan_in[14:12]``, ``scan_out[14:12]``      ``tw0`` to   Top level
+                                                      ``tw2``
+15       ``scan_in[15]``, ``scan_out[15]``            ``pclk``     Top level
+======== ============================================ ============ ==================
+
+The chain lengths of run 0043's netlists were not recorded. ATPG traces them
+from the netlists of both levels.
+
+6.2 Shift
+---------
+
+In test, every domain runs on ``scan_clk`` through a test clock mux at the
+root of its tree. The tester drives the pins as shown in the following
+table.
+
+=========================================== ============================================
+Pins                                        In test
+=========================================== ============================================
+``test_mode``                               1 throughout
+``scan_en``                                 1 in shift, 0 in capture
+``scan_clk``                                100 MHz (10 ns)
+All five reset pins                         Held inactive (high) through shift and
+                                            capture
+``core_clk``, ``twN_clk``, ``pclk``         Held low, as in the scan flush (run 0020)
+``scan_in``, PPI and APB inputs             Driven on ``scan_clk``
+``scan_out``, streams, APB outputs, ``irq`` Strobed on ``scan_clk``
+=========================================== ============================================
+
+The tester takes 40% of the scan period (4.0 ns) outside the block, with a
+minimum of 0, at ``scan_en`` and at every port of the last two rows. The
+reference is the mean arrival of ``scan_clk`` at the top's own registers.
+``scan_en`` is left free in the shift mode, so shift
+and capture are both timed at 100 MHz.
+
+Run 0043 misses hold in shift from ``scan_in[13]`` and ``scan_in[10]``, by
+6.3 ps at SS and 3.6 ps at FF. Until a run proves the repair, the chip's
+path to these two pins must add at least 6.3 ps at SS and 3.6 ps at FF
+outside the block.
+
+7. Two instances
+================
+
+The chip places two instances, one for the main sensor and one for the
+telephoto sensor. The two share nothing, and each has the connections in the
+following table for itself.
+
+============== ====================================================================
+Group          Pins
+============== ====================================================================
+Link           ``tw0_clk`` to ``tw2_clk``, ``tw0_rst_n`` to ``tw2_rst_n``,
+               ``ppi0_*`` to ``ppi2_*``, from its own PHY
+Core           ``core_clk``, ``core_rst_n``
+Streams        ``px0_*`` to ``px3_*``, to its own input of the ISP front end
+APB            ``pclk``, ``presetn``, and an ``apb_psel`` for a 4 KB window
+Interrupt      ``irq``
+Test           ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+               ``scan_out[15:0]``, 16 chains for each instance
+============== ====================================================================
+
+8. Hand-off views
+=================
+
+``make handoff`` collects the views of the routed top into one folder, as
+shown in the following table. It takes the ECO's database when the ECO has
+written one, and the base database otherwise.
+
+===================== ================================================================
+File                  Content
+===================== ================================================================
+``csirx.gds``         Layout, with the four tiles merged
+``csirx.lef``         Abstract with the pins, the M9 supply pins and every used layer
+                      obstructed
+``csirx_slow.lib``    Timing model at SS, with the clock trees inside and no source
+                      latency
+``csirx_typical.lib`` Timing model at TT, in the same way
+``csirx_fast.lib``    Timing model at FF, in the same way
+``csirx.v``           Routed netlist of the top level
+``csirx_SS.spef``     Parasitics at SS from sign-off's extraction
+``csirx_TT.spef``     Parasitics at TT from sign-off's extraction
+``csirx_FF.spef``     Parasitics at FF from sign-off's extraction
+``csirx.sdc``         Constraints of both modes
+``skew_schedule.csv`` Intended and routed offsets of the 16 SRAM clock pins in the four
+                      tiles
+===================== ================================================================
+
+The netlist holds each tile as an instance of ``csirx_slice``. The tile's own
+netlist is not part of the hand-off yet, and ATPG needs it for chains 0 to 7.
+The SDC takes its mode from the environment variable ``SIGNOFF_MODE``
+(``func`` or ``shift``) and takes its clock references from a procedure that
+comes with the sign-off command, so it loads only where that command is
+installed. No run
+record lists a hand-off yet, and run 0043's ECO stopped before it wrote a
+database.
+
+9. Software
 ===========
 
 After reset the receiver is disabled. Software writes FORMAT and CTRL.VC,
 then sets CTRL.ENABLE, and waits for STATUS.CONFIG_DONE before it relies on
 the new configuration. Configuration is changed only while the receiver is
-disabled. Counters are read and cleared by software, and the interrupt is
-served from IRQ_STATUS.
+disabled. The counters are read and cleared by software, and the interrupt
+is served from IRQ_STATUS. The registers are listed in the interface
+specification, section 3.
