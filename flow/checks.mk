@@ -7,8 +7,8 @@ PYTHON      ?= python3
 
 .PHONY: scan-flush scan-flush-slice scan-flush-top xcheck
 
-# Reads the placed databases and chain reports of both levels, which the
-# flow's place targets write. It builds neither.
+# Reads the routed databases (the top's after its ECO) and the chain reports
+# of both levels. It builds neither.
 scan-flush:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py slice top --out $(CHECKS_WORK)/scan
 

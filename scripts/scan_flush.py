@@ -15,10 +15,16 @@ ROOT      = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR   = FLOW_HOME / "platforms/asap7/lib/NLDM"
 
-SLICE_DATABASE = ROOT / "build/slice/results/asap7/slice/base/3_place.odb"
-SLICE_REPORT   = ROOT / "build/slice/reports/asap7/slice/base/3_scan_chains.rpt"
-TOP_DATABASE   = ROOT / "build/top/results/asap7/csirx/base/3_place.odb"
-TOP_REPORT     = ROOT / "build/top/reports/asap7/csirx/base/3_scan_chains.rpt"
+# The routed layouts are the ones that sign-off judges: the tile's final
+# database and the top's after its ECO.
+DATABASES = {
+    "routed": {"slice": ROOT / "build/slice/results/asap7/slice/base/6_final.odb",
+               "top": ROOT / "build/top/results/asap7/csirx/eco/6_final.odb"},
+    "placed": {"slice": ROOT / "build/slice/results/asap7/slice/base/3_place.odb",
+               "top": ROOT / "build/top/results/asap7/csirx/base/3_place.odb"},
+}
+SLICE_REPORT = ROOT / "build/slice/reports/asap7/slice/base/3_scan_chains.rpt"
+TOP_REPORT   = ROOT / "build/top/reports/asap7/csirx/base/3_scan_chains.rpt"
 
 SRAM_MODELS = [ROOT / "sim/fakeram_256x128.sv", ROOT / "sim/fakeregfile_64x64.sv"]
 BENCH       = ROOT / "tests/scan"
@@ -212,7 +218,7 @@ def run_level(level, args):
         require(slice_netlist, "tile netlist")
     else:
         slice_netlist = work / "csirx_slice.v"
-        write_netlist(SLICE_DATABASE, slice_netlist, work)
+        write_netlist(DATABASES[args.stage]["slice"], slice_netlist, work)
     netlists = [slice_netlist]
     if level == "top":
         if args.top_netlist:
@@ -220,12 +226,12 @@ def run_level(level, args):
             require(top_netlist, "top netlist")
         else:
             top_netlist = work / "csirx.v"
-            write_netlist(TOP_DATABASE, top_netlist, work)
+            write_netlist(DATABASES[args.stage]["top"], top_netlist, work)
         netlists.append(top_netlist)
 
     shown = [str(netlist.relative_to(ROOT)) if netlist.is_relative_to(ROOT) else str(netlist)
              for netlist in netlists]
-    print(f"== {level}: {', '.join(shown)}")
+    print(f"== {level} ({args.stage}): {', '.join(shown)}")
     failed = flush(level, netlists, chains, work)
     verdict = "PASS" if failed == 0 else "FAIL"
     print(f"SCAN FLUSH {level} {verdict}: {len(chains)} chains in {time.time() - started:.0f} s\n")
@@ -233,8 +239,10 @@ def run_level(level, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed netlist.")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a level's netlist.")
     parser.add_argument("levels", nargs="*", choices=["slice", "top"], default=["slice", "top"])
+    parser.add_argument("--stage", choices=sorted(DATABASES), default="routed",
+                        help="database that the netlists are written from")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/scan")
     parser.add_argument("--slice-netlist", help="tile netlist to flush instead of the one from its database")
     parser.add_argument("--top-netlist", help="top netlist to flush instead of the one from its database")
