@@ -148,3 +148,21 @@ measure-flat-timing: $(addprefix $(MEASURE_WORK)/flat/,$(addsuffix .tsv,$(MEASUR
 	  --top-report $(MEASURE_SIGNOFF)/csirx/report.json --tile-report $(MEASURE_SIGNOFF)/csirx_slice/report.json \
 	  --top-metrics $(MEASURE_TOP_FLOW)/logs/asap7/csirx/base/3_5_place_dp.json \
 	  --tile-metrics $(MEASURE_TILE_FLOW)/logs/asap7/slice/base/3_5_place_dp.json
+
+# ============================================================================
+# Loop slack
+# ============================================================================
+# Worst setup and hold of the header loop and of each predictor lane's loop,
+# on the tile's sign-off layout at SS and FF.
+.PHONY: measure-loops
+
+$(MEASURE_WORK)/loops/loops_%.tsv: $(MEASURE_SIGNOFF)/csirx_slice/parasitics/%.spef \
+                                   $(MEASURE_ROOT)/scripts/loop_slack.tcl $(MEASURE_ROOT)/constraints/csirx_slice.sdc
+	mkdir -p $(MEASURE_WORK)/logs
+	rm -f $(@D)/loops_$*_paths.rpt
+	cd $(MEASURE_ROOT) && FLOW_HOME=$(FLOW_HOME) LOOP_TILE_DIR=$(MEASURE_SIGNOFF)/csirx_slice LOOP_CORNER=$* \
+	  LOOP_OUT=$(@D) $(MEASURE_STA) scripts/loop_slack.tcl > $(MEASURE_WORK)/logs/loops_$*.log 2>&1 \
+	  || { tail -5 $(MEASURE_WORK)/logs/loops_$*.log; rm -f $@; exit 1; }
+	grep '^loop:' $(MEASURE_WORK)/logs/loops_$*.log
+
+measure-loops: $(MEASURE_WORK)/loops/loops_SS.tsv $(MEASURE_WORK)/loops/loops_FF.tsv
