@@ -351,6 +351,13 @@ The last pixel pair of a line carries ``px_le``. A compressed line ends after
 its ``FORMAT.BLOCKS`` + 1 blocks, and any data left in the line's chunks is
 discarded up to its LE marker. A RAW line ends with its last pair.
 
+The chunks that a finished line leaves behind are dropped at one a cycle
+without being read, so the next line is not held up by them. When the next
+compressed line of the same frame has been received in full (its last PPI
+word sampled on every trio) at least 100 ns before the line ahead ends in a
+stream, its first pair leaves that stream at most 16 core cycles after the
+last pair of the line ahead, however many chunks that line left.
+
 A line whose data ends before its last block (LE or LE_CUT reached early, or a
 width error) is ended at once: the tile outputs one pair of value 0 with
 ``px_le``, counts a cut line, and moves on. A cut line is therefore shorter

@@ -79,6 +79,9 @@ Sequence                                                 Expected
 RAW line stopped by the next packet's start              A pad pair with ``px_le`` in every stream, four cut
                                                          lines, and the frame end behind it
 Line with three padding chunks, a pause, then a line     Both lines whole
+Line of 128 blocks in five chunks, then a line of two    Both lines whole, and the second line's first pair
+chunks received in full while the first is decoded       within the bound of specification section 5.4 in
+                                                         every stream
 Trio 0 ahead of the others by 24 words                   An overflow counted, the next frame exact
 Two back-to-back lines of 256 blocks in four chunks      Both lines whole, with the second line's LS queued
                                                          behind the first line's LE
@@ -122,15 +125,16 @@ Command                  Check
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and every run must pass with no mutant on. The results
 are shown in the following table. The figures come from ``signoff run
-signoff/csirx_slice.toml --only mutants -j 2`` and ``signoff run
-signoff/csirx.toml --only mutants -j 2``, each with an out folder of its own,
-on commit f600c80 with the ``backlog`` run added.
+signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
+signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
+on the working tree of commit ae95dd6 with the clock check of the chunk SRAM
+model and the line-start check of the ``apb`` run added.
 
 ======= ============ ============ ===========
 Level   All modules  Control      Bars
 ======= ============ ============ ===========
-Slice   29 of 30     17 of 20     26 and 14
-Top     28 of 30     19 of 20     26 and 14
+Slice   30 of 30     17 of 20     26 and 14
+Top     29 of 30     19 of 20     26 and 14
 ======= ============ ============ ===========
 
 Two slice mutants that survived the earlier bench are now caught by the
@@ -156,16 +160,33 @@ row 0. With the term deleted from a copy of the RTL, the ``backlog`` run fails
 at the first pair of row 4 in the first frame of that phase, and the other
 eleven runs pass.
 
+The ``apb`` run catches the slice mutant in which ``skip_now`` loses its
+request term (``csirx_chunk_buffer.sv``:192). Without the term the fetch reads
+every word of the chunks that a finished line leaves, and the next line waits
+behind them, which breaks the line-start bound of specification section 5.4.
+The run sends a line of 128 blocks in five chunks a slice, so each tile holds
+three padding chunks and a quarter of a chunk when the line ends, and a line
+of two chunks right behind it. The second line's packet has ended on the link
+at least 273 cycles before the first line's last pair in every stream, and
+its first pair leaves at most 5 cycles after that last pair. With the term
+deleted from a copy of the RTL it leaves 26 cycles after it, past the bound,
+and the other eleven runs pass.
+
+The model of the chunk SRAM stops a run with an error when its write clock
+rises between two rising edges of its read clock. Both ports take the tile's
+core clock, so this catches the top mutant that inverts the write clock of
+tile 3 (``csirx_chunk_ram.sv``:14), whose writes land half a cycle early and
+look the same in a zero-delay simulation. With the write clock inverted in a
+copy of the RTL, every run of the bench stops at the second rising edge of
+``core_clk``. The model is a test view of the macro, not design RTL, and with
+the real clocks every run passes.
+
 The survivors are listed in the following table, with the reason that no
 run catches them.
 
 ====== ================================================ =====================================================
 Level  Mutant                                           Reason
 ====== ================================================ =====================================================
-Slice  ``skip_now`` loses its request term              Without the skip, the fetch reads the rest of a
-       (``csirx_chunk_buffer.sv``:192)                  finished line's chunks and the idle decoder discards
-                                                        the words itself, so only the start of the next line
-                                                        moves, and no specified figure pins that.
 Slice  ``write_slot`` and ``write_word`` lose their     Every chunk follows a marker, which clears the word
        reset (``csirx_chunk_buffer.sv``:72)             count, and the slot ring may start at any slot.
 Slice  LS no longer clears ``skipping``                 The demux writes an LE or LE_CUT before every LS, and
@@ -176,10 +197,6 @@ Slice  ``po_ls`` loses its reset                        The register is loaded e
 Top    ``queue_last`` of entry 5 in tile 0 stuck at 1   Only a RAW line's last chunk is short. The extra words
        in bit 2 (``csirx_chunk_buffer.sv``:103)         read behind its last pair reach an idle tile, which
                                                         discards them.
-Top    SRAM write clock of tile 3 inverted              Address and data are stable through the whole cycle,
-       (``csirx_chunk_ram.sv``:14)                      and a slot is read only after its chunk entry is
-                                                        complete, so a zero-delay simulation cannot see the
-                                                        half cycle.
 Top    Bit 4 of the overflow delta stuck at 0           A delta reaches 16 only with 16 overflows inside one
        (``csirx_event_count.sv``:40)                    transfer of about 25 ns. A trio flags at most one
                                                         overflow every two word cycles, and at most two trios
@@ -191,16 +208,16 @@ Top    Bit 4 of the overflow delta stuck at 0           A delta reaches 16 only 
 
 All twelve runs together are held to 90% of the RTL's lines and branches at
 each level. The figures in the following table come from ``signoff run
-signoff/csirx_slice.toml --only lock,design,bench,coverage -j 2`` and
-``signoff run signoff/csirx.toml --only lock,design,bench,coverage -j 2``,
-each with an out folder of its own, on commit f600c80 with the ``backlog``
-run added, where every run passed at both levels.
+signoff/csirx_slice.toml --only lock,design,bench,coverage -j 3`` and
+``signoff run signoff/csirx.toml --only lock,design,bench,coverage -j 3``,
+each with an out folder of its own, on the same working tree as the mutant
+figures, where every run passed at both levels.
 
 ======= ======================= ======================= ==================
 Level   Lines                   Branches                Simulation time
 ======= ======================= ======================= ==================
-Slice   98.7% (542 of 549)      98.3% (232 of 236)      6.8 s
-Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      8.6 s
+Slice   98.7% (542 of 549)      98.3% (232 of 236)      3.7 s
+Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      3.9 s
 ======= ======================= ======================= ==================
 
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``

@@ -27,4 +27,20 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Clock check
+  // A write clock edge between two read clock edges stops the run. The design
+  // clocks both ports from one net, and a write half a cycle off still looks
+  // right in a zero-delay simulation.
+  realtime write_edge = 0.0;
+  realtime read_edge  = 0.0;
+
+  always @(posedge wclk)
+    write_edge = $realtime;
+
+  always @(posedge rclk) begin
+    if (write_edge > read_edge && write_edge < $realtime)
+      $error("write clock rose at %0t, between read clock edges at %0t and %0t", write_edge, read_edge, $realtime);
+    read_edge = $realtime;
+  end
+
 endmodule
