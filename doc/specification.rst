@@ -469,6 +469,15 @@ Chains        Domain                         Ports
 Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_*`` cells whose
 test enable is ``scan_en``.
 
+The tester holds every reset pin (``core_rst_n``, ``tw0_rst_n`` to
+``tw2_rst_n`` and ``presetn``) inactive at 1 through shift and capture, and
+drives the functional clocks low. A reset, where a test needs one, is applied
+before ``test_mode`` rises. The shift constraints hold the reset pins at 1 by
+case analysis, so the bypass paths from the reset pins to the flip-flops
+are not timed in ``shift``. The tester drives the other inputs and strobes
+the outputs on ``scan_clk``, with 40% of the 10 ns period outside the block
+on each side and a minimum delay of 0.
+
 9. Clocking
 ===========
 
@@ -545,8 +554,8 @@ cell can only make a pin later. A delay cell's delay at FF is about 0.57 of
 its delay at SS, so the schedule gives each offset's intended value at SS and
 at FF, and the skew check removes the value of the corner that it checks.
 
-Offsets go only on loop registers and SRAM clock pins, never on a register of
-a port path. Each SRAM clock pin is taken off its leaf net before clock-tree
+Offsets may go only on loop registers and SRAM clock pins, never on a
+register of a port path. Each SRAM clock pin is taken off its leaf net before clock-tree
 synthesis and connected afterwards to a higher node of the same tree, about
 85 ps ahead of the register leaves at SS and at least 45 ps ahead at FF. This
 covers the SRAMs' 50 ps hold requirement plus the 10 ps hold uncertainty
@@ -555,6 +564,20 @@ read paths the same. A delayed capture clock is a new hold path at FF and in
 shift, and the offsets' delay cells carry OCV with no common-path credit.
 Scan chains are ordered so that each chain stays within one offset group
 wherever it can.
+
+The loops close without offsets, so the schedule holds the SRAM clock pins
+alone. The worst slack of each loop on the tile's sign-off layout is shown in
+the following table (``make measure-loops``). The header loop's two stages
+are each well inside the period, so the next width is ready two cycles after
+its header, as required, without moving either stage's clock.
+
+================== ========= ============ =========== ============ ===========
+Loop               Registers Setup at SS  Hold at SS  Setup at FF  Hold at FF
+================== ========= ============ =========== ============ ===========
+Header             26        +256.8 ps    +31.5 ps    +643.6 ps    +7.7 ps
+Predictor, lane 0  14        +320.1 ps    +39.0 ps    +709.0 ps    +13.0 ps
+Predictor, lane 1  14        +307.9 ps    +40.8 ps    +699.9 ps    +13.5 ps
+================== ========= ============ =========== ============ ===========
 
 10. Floorplan
 =============

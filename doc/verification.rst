@@ -127,8 +127,8 @@ logic at each level, and every run must pass with no mutant on. The results
 are shown in the following table. The figures come from ``signoff run
 signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
 signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
-on the working tree of commit ae95dd6 with the clock check of the chunk SRAM
-model and the line-start check of the ``apb`` run added.
+on the tree of commit ede27af, which adds the clock check of the chunk SRAM
+model and the line-start check of the ``apb`` run.
 
 ======= ============ ============ ===========
 Level   All modules  Control      Bars

@@ -52,17 +52,20 @@ dict for {loop pattern} $loops {
     incr failed
     continue
   }
+  # A path object lives only until the next search, so each is read at once.
   set setup [lindex [find_timing_paths -from $registers -to $registers -path_delay max] 0]
-  set hold  [lindex [find_timing_paths -from $registers -to $registers -path_delay min] 0]
-  if { $setup eq "" || $hold eq "" } {
+  if { $setup eq "" } {
     puts "FAIL  $loop: no path closes the loop among [llength $registers] registers"
     incr failed
     continue
   }
   set setup_slack [get_property $setup slack]
-  set hold_slack  [get_property $hold slack]
+  set startpoint  [get_full_name [get_property $setup startpoint]]
+  set endpoint    [get_full_name [get_property $setup endpoint]]
+  set hold [lindex [find_timing_paths -from $registers -to $registers -path_delay min] 0]
+  set hold_slack [get_property $hold slack]
   puts $table [format "%s\t%d\t%.1f\t%.1f\t%s\t%s" $loop [llength $registers] $setup_slack $hold_slack \
-    [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+    $startpoint $endpoint]
   puts [format "loop: %-6s %s %3d registers, setup %+.1f ps, hold %+.1f ps" $loop $corner \
     [llength $registers] $setup_slack $hold_slack]
   if { $setup_slack < 0 || $hold_slack < 0 } {
