@@ -100,6 +100,79 @@ proc tap_move_far_sinks { limit_um } {
   return $moved
 }
 
+# Register groups brought up to the latest
+# The builder gives each clock gate's registers a subtree of their own and
+# spreads the ungated leaves over the west region and the strip from one
+# root in the strip. Each group is tight, but the groups spread 66 ps at SS:
+# gated groups from 255 to 317 ps, and the ungated leaves in the west
+# region's south 45 ps after those along the strip. A group is the set of
+# registers on one driver. Each group whose latest register is at least one
+# buffer delay ahead of the top's latest gets a buffer ahead of its driver,
+# round by round, so no group moves past the latest.
+proc tap_balance_groups { master step_ps rounds } {
+  set block [ord::get_db_block]
+  set added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set group_latest [dict create]
+    set latest 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+      set cell [[$pin instance] cell]
+      if { [string match ICG* [$cell name]] || [$cell name] eq "csirx_slice" } {
+        continue
+      }
+      set time [top_clock_arrival $pin core_clk slow]
+      if { $time eq "" } {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      set key [$driver getName]
+      if { ![dict exists $group_latest $key] || [dict get $group_latest $key] < $time } {
+        dict set group_latest $key $time
+      }
+      set latest [expr { max($latest, $time) }]
+    }
+
+    set moved 0
+    dict for {name time} $group_latest {
+      if { $latest - $time < $step_ps } {
+        continue
+      }
+      set driver [$block findInst $name]
+      set input [$driver findITerm A]
+      if { $input eq "NULL" } {
+        set input [$driver findITerm CLK]
+      }
+      if { $input eq "NULL" } {
+        continue
+      }
+      incr added
+      lassign [$driver getLocation] x y
+      set source [$input getNet]
+      $input disconnect
+      set net [tap_new_buffer $block $master group_delay_$added $x $y $source]
+      $input connect $net
+      incr moved
+    }
+    global_connect
+    estimate_parasitics -placement
+    utl::info FLW 414 [format "Round %d: %d of %d register groups delayed, latest register at %.1f ps." \
+      $round $moved [dict size $group_latest] $latest]
+    if { $moved == 0 } {
+      break
+    }
+  }
+  return $added
+}
+
 # Tiles on a trunk in the north strip
 # One buffer beside the mux drives the trunk, so the mux itself drives
 # only that buffer and the register tree. Each tile pin then gets its own

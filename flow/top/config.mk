@@ -130,8 +130,10 @@ export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # Hold in shift is repaired in a session of its own on the shift
-# constraints. Its scan input paths lost 11 ps from placement to sign-off.
-export TOP_SHIFT_HOLD_MARGIN  = 20
+# constraints. Its scan input paths lost 11 ps from placement to sign-off,
+# so the tester's inputs get 15 ps more than the flow's hold margin. The
+# same 20 ps on every shift path put a hold buffer on 4,296 chain links.
+export TOP_SHIFT_INPUT_MARGIN = 15
 
 # The test clock muxes select each clock ahead of the port budgets'
 # reference pins, where the stock metrics' report_checks -from never ends.

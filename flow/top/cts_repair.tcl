@@ -26,8 +26,14 @@ foreach capture {tw0 tw1 tw2 pclk} {
 }
 estimate_parasitics -placement
 
-# Far sinks and tile clock trunk
+# Far sinks, register groups and tile clock trunk
+# A group's delay drives one buffer input, so an SLVT BUFx2 serves. It adds
+# up to 18 ps at SS there, and a smaller step overshot the latest group
+# round after round. In trials on one placement, BUFx2 left the registers
+# 19.9 ps apart at SS with 367 cells (27 um2), and BUFx12f at a 13.5 ps step
+# 15.1 ps with 485 cells (127 um2), from 66.5 ps without.
 tap_move_far_sinks 40.0
+tap_balance_groups [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] 18.0 10
 tap_trunk_tiles $::tile_clock_pins clk_core
 
 # Shift clock balance
