@@ -40,7 +40,8 @@ MEASURE_CELLS    = --top $(MEASURE_TOP) --tile $(MEASURE_TILE)
 MEASURE_CLOCKS   = --arrivals $(MEASURE_WORK)/clock --schedule $(MEASURE_SCHEDULE)
 
 MEASURE_TARGETS  = measure-utilization measure-insertion measure-skew measure-offsets \
-                   measure-hold-buffers measure-slvt measure-ir-drop measure-flat-timing
+                   measure-hold-buffers measure-slvt measure-ir-drop measure-flat-timing \
+                   measure-loops
 
 .PHONY: measure measure-export $(MEASURE_TARGETS)
 

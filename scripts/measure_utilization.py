@@ -5,8 +5,10 @@ import argparse
 
 from measure_common import MeasureError, number, read_table, read_values, run, verdict
 
+# The outline's window in the top's limits, 41,200 to 43,700 um2 of die,
+# is 53% +/- 1.6 points of flat utilization.
 TARGET_PCT = 53.0
-WINDOW_PCT = 3.0
+WINDOW_PCT = 1.6
 TILE_MASTER = "csirx_slice"
 TILE_COPIES = 4
 SRAM_MASTERS = {"fakeram_256x128": 2, "fakeregfile_64x64": 1}
@@ -51,7 +53,7 @@ def measure():
     print(f"SRAMs                  {sram_area:10.1f} um2 ({TILE_COPIES * sum(counts.values())} macros)")
     print(f"top core               {core_area:10.1f} um2")
     return verdict("flat_utilization", abs(utilization - TARGET_PCT) <= WINDOW_PCT,
-                   f"{utilization:.1f}% (target {TARGET_PCT:.0f} +/- {WINDOW_PCT:.0f})")
+                   f"{utilization:.1f}% (target {TARGET_PCT:.0f} +/- {WINDOW_PCT:.1f})")
 
 
 run("flat_utilization", measure)
