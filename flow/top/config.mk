@@ -58,9 +58,12 @@ export SCAN_EXCLUDED_MODULES   = csirx_sync csirx_reset_sync
 # ============================================================================
 # The outline is derived in the PRE_FLOORPLAN hook from the scan netlist's
 # cell area and the tiles' views, so DIE_AREA and CORE_AREA are not set here.
+# The top's routed cells and taps came to 1.135 times its scan netlist's
+# area, with clock, group delay and hold buffers, so the growth is set to
+# bring the routed layout to 53% and not the netlist.
 export TOP_UTILIZATION     = 53
 export TOP_ASPECT          = 2.5
-export TOP_PLACE_GROWTH    = 1.04
+export TOP_PLACE_GROWTH    = 1.14
 export TOP_MARGIN          = 1.08
 export TOP_WEST_MIN        = 30
 export TOP_STRIP_MIN       = 12
