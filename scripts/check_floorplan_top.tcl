@@ -5,7 +5,8 @@
 set target_aspect       2.5
 set aspect_window       0.01
 set target_utilization  53.0
-set utilization_window  3.0
+# The outline's window in the top's limits
+set utilization_window  1.6
 set target_west         40.0
 set west_window         10.0
 set target_strip        15.0
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($top_cells + $tile_cells) / $core_area }]
 report flat_utilization [expr { abs($utilization - $target_utilization) <= $utilization_window }] \
-  [format "%.1f%%: top %.0f um2 and tiles %.0f um2 over a core of %.0f um2 (target %.0f +/- %.0f)" \
+  [format "%.1f%%: top %.0f um2 and tiles %.0f um2 over a core of %.0f um2 (target %.0f +/- %.1f)" \
     $utilization $top_cells $tile_cells $core_area $target_utilization $utilization_window]
 
 # ============================================================================
