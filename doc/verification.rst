@@ -127,14 +127,15 @@ logic at each level, and every run must pass with no mutant on. The results
 are shown in the following table. The figures come from ``signoff run
 signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
 signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
-on the tree of commit ede27af, which adds the clock check of the chunk SRAM
-model and the line-start check of the ``apb`` run.
+on the tree that adds the short core resets of the ``reset_core`` run and the
+cut RAW lines of the ``apb`` run. Both runs draw the same mutants as before
+these changes.
 
 ======= ============ ============ ===========
 Level   All modules  Control      Bars
 ======= ============ ============ ===========
-Slice   30 of 30     17 of 20     26 and 14
-Top     29 of 30     19 of 20     26 and 14
+Slice   30 of 30     18 of 20     26 and 14
+Top     30 of 30     19 of 20     26 and 14
 ======= ============ ============ ===========
 
 Two slice mutants that survived the earlier bench are now caught by the
@@ -181,26 +182,84 @@ copy of the RTL, every run of the bench stops at the second rising edge of
 ``core_clk``. The model is a test view of the macro, not design RTL, and with
 the real clocks every run passes.
 
+The ``reset_core`` run catches the slice mutant in which ``po_ls`` loses its
+reset (``csirx_slice.sv``:268). The tile registers the synchronized core reset
+once more, so its first reset edge is the last one of the output stage's pin
+registers. A pulse on ``core_rst_n`` that falls and rises between two edges of
+``core_clk`` holds the synchronized reset low for two edges only, so the pin
+registers leave reset at the next edge and take what the tile loaded at its
+first reset edge. At that edge the predictor's last stage still holds its
+value from before the reset, and without the reset term ``po_ls`` reloads from
+that stage. With a longer pulse the pin registers are still in reset at that
+point. Section 7 of the specification sets no shortest reset pulse, and the
+streams must stay idle after any reset until the next packet. After the
+recorded case the run sends pairs of flat lines of 64 blocks, the second
+received in full while the first is decoded, so the second line's first pair
+leaves stream 0 a fixed number of edges after the first line's eighth pair
+from last (8 in the run, measured before and after the pulses). A pulse of 0.4
+of a period is placed in the cycle that starts 4, 3 and 2 edges ahead of that
+first pair, one pulse to a pair of lines. Every stream must be 0 from the
+first edge of each reset until the next packet, and a frame after the pulses
+must be exact. The sign-off's mutant run fails there, with ``px_ls`` high and
+``px_valid`` low after the pulse 3 edges ahead. With the reset term removed
+from a copy of the RTL, the other eleven runs pass.
+
+The ``apb`` run catches the top mutant in which bit 2 of ``queue_last`` of
+entry 5 in tile 0 is stuck at 1 (``csirx_chunk_buffer.sv``:103). Only the last
+chunk of a RAW line holds fewer than five words, and the stuck bit makes the
+fetch read on to word 4 or beyond of that chunk's slot. Behind a line's last
+pair the extra words reach an idle tile, which drops them. A line cut by the
+next packet's start has no last pair, so the tile decodes the stale words as
+pairs ahead of its pad pair. The run sends 16 rounds of a RAW10 line of 48
+groups, which fills three chunks in every tile, followed by a RAW10 line of 32
+groups cut after 22 words a trio, which leaves a short last chunk. A round
+takes nine order-queue entries and five chunk slots in each tile, so the cut
+line's last chunk meets all 16 entries, and its slot holds a full line's pairs
+from the round before. Every stream must show the first pairs of the cut line
+in order and then the pad pair of specification section 5.4, and the counters
+must show 32 more lines and 64 more cut lines. The sign-off's mutant run fails
+there, with a pair of an earlier line in stream 0 where the pad pair is due.
+With the bit forced in a copy of the RTL, the other eleven runs pass.
+
 The survivors are listed in the following table, with the reason that no
 run catches them.
 
 ====== ================================================ =====================================================
 Level  Mutant                                           Reason
 ====== ================================================ =====================================================
-Slice  ``write_slot`` and ``write_word`` lose their     Every chunk follows a marker, which clears the word
-       reset (``csirx_chunk_buffer.sv``:72)             count, and the slot ring may start at any slot.
-Slice  LS no longer clears ``skipping``                 The demux writes an LE or LE_CUT before every LS, and
-       (``csirx_chunk_buffer.sv``:261)                  that marker or an FS has already cleared the skip.
-Slice  ``po_ls`` loses its reset                        The register is loaded every cycle from terms that the
-       (``csirx_slice.sv``:268)                         reset holds at 0, and the top's pin registers are in
-                                                        the same reset for the one stale cycle.
-Top    ``queue_last`` of entry 5 in tile 0 stuck at 1   Only a RAW line's last chunk is short. The extra words
-       in bit 2 (``csirx_chunk_buffer.sv``:103)         read behind its last pair reach an idle tile, which
-                                                        discards them.
-Top    Bit 4 of the overflow delta stuck at 0           A delta reaches 16 only with 16 overflows inside one
-       (``csirx_event_count.sv``:40)                    transfer of about 25 ns. A trio flags at most one
-                                                        overflow every two word cycles, and at most two trios
-                                                        can lead, so about eleven arrive in that time.
+Slice  ``write_word`` loses its reset                   Only the word count loses its reset, and
+       (``csirx_chunk_buffer.sv``:72)                   ``write_slot`` keeps its own. Only a chunk word and
+                                                        a chunk entry use the count, since a marker entry's
+                                                        copy is never read. After a core reset the demux
+                                                        writes a marker to every tile before any word,
+                                                        because it writes words only inside a line and a
+                                                        line opens with LS. That marker clears the count.
+Slice  LS case select inverted in the next value of     A taken LS keeps ``skipping`` as it was, and the
+       ``skipping`` (``csirx_chunk_buffer.sv``:261)     codes 6 and 7, which no demux writes, would clear it.
+                                                        ``skipping`` is set only while ``fetch_in_line`` is
+                                                        1, and a taken LE, LE_CUT, FS or FE clears both, so
+                                                        it is 0 at every LS behind one of them. That leaves
+                                                        an LS behind an LS with no LE between them, which the
+                                                        demux never writes, because the link ends a line
+                                                        with a line end or a cut before it accepts the next
+                                                        header.
+Top    Bit 4 of the overflow delta stuck at 0           The delta reaches 16 only with 16 overflows between
+       (``csirx_event_count.sv``:40)                    two transfers, which start at most about 37 ns (16
+                                                        word cycles) apart. A word is flagged only when it is
+                                                        the first written after a loss, so each flagged word
+                                                        needs its buffer to fill and then be read. A buffer
+                                                        fills only while the align waits for another trio,
+                                                        for its start word outside a packet, where every
+                                                        other word is discarded at once, or for its words
+                                                        inside a packet, which the first flagged word then
+                                                        aborts. At most two trios wait at a time, and each
+                                                        wait ends in one read that lets each of them flag
+                                                        one word. With the word clocks at one rate, a
+                                                        waiting trio must be written faster than it is read,
+                                                        which limits it to about one flagged word every four
+                                                        word cycles, roughly eight for two trios between
+                                                        transfers. This is an estimate at the specified
+                                                        clock rates, not a proof.
 ====== ================================================ =====================================================
 
 6. Coverage
@@ -216,8 +275,8 @@ figures, where every run passed at both levels.
 ======= ======================= ======================= ==================
 Level   Lines                   Branches                Simulation time
 ======= ======================= ======================= ==================
-Slice   98.7% (542 of 549)      98.3% (232 of 236)      3.7 s
-Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      3.9 s
+Slice   98.7% (542 of 549)      98.3% (232 of 236)      2.7 s
+Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      2.7 s
 ======= ======================= ======================= ==================
 
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
