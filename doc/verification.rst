@@ -127,7 +127,7 @@ logic at each level, and every run must pass with no mutant on. The results
 are shown in the following table. The figures come from ``signoff run
 signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
 signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
-on the tree that adds the short core resets of the ``reset_core`` run and the
+on the tree of commit 23ffdca, which adds the short core resets of the ``reset_core`` run and the
 cut RAW lines of the ``apb`` run. Both runs draw the same mutants as before
 these changes.
 
