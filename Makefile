@@ -63,28 +63,121 @@ early:
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# The signed-off layout of the top with its netlist, parasitics at each
-# corner, constraints of both modes, LEF, Liberty for each corner (written
-# in a session of its own) and the routed skew schedule.
-HANDOFF     ?= build/handoff
-HANDOFF_SRC ?= $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.gds),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+# Each level hands off the layout that sign-off judged, with the netlist and
+# parasitics of sign-off's own extraction, the LEF and the Liberty view of
+# each corner from its flow, and a standalone SDC of each mode and corner.
+# The views are then read back, and the target fails on any miss or on a
+# read-back that did not run.
+HANDOFF          ?= build/handoff
+HANDOFF_SIGNOFF  ?= build/signoff
+HANDOFF_SCHEDULE ?= build/measure/skew_schedule.csv
+HANDOFF_THREADS  ?= 2
+HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_TECH      = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_OPENROAD  = openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA       = sta -no_init -threads $(HANDOFF_THREADS) -exit
 
+.PHONY: handoff-slice handoff-top handoff-level
+
+# Both levels are handed off even when the tile misses, and the target
+# fails after. A level that stopped ahead of its read-back is recorded.
 handoff:
-	test -f $(HANDOFF_SRC)/6_final.gds
-	test -f build/signoff/csirx/parasitics/SS.spef
-	test -f build/measure/skew_schedule.csv
+	rm -rf $(HANDOFF)
+	status=0; \
+	$(MAKE) --no-print-directory handoff-slice || status=1; \
+	$(MAKE) --no-print-directory handoff-top || status=1; \
+	for level in csirx_slice csirx; do \
+	  if [ ! -f $(HANDOFF)/readback/$$level.txt ]; then \
+	    echo "FAIL  $$level: hand-off stopped ahead of its read-back" >> $(HANDOFF)/readback.txt; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The tile's LEF must be newer than its routed database, since the placed
+# abstract has the same names.
+handoff-slice:
+	rm -f $(HANDOFF)/readback/csirx_slice.txt
+	test -f $(HANDOFF_SIGNOFF)/csirx_slice/report.json
+	test $(SLICE_WORK)/csirx_slice.lef -nt $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/csirx_slice.gds
+	cp $(SLICE_WORK)/csirx_slice.lef $(HANDOFF)/csirx_slice.lef
+	cp $(SLICE_WORK)/csirx_slice_slow.lib $(HANDOFF)/csirx_slice_ss.lib
+	cp $(SLICE_WORK)/csirx_slice_typical.lib $(HANDOFF)/csirx_slice_tt.lib
+	cp $(SLICE_WORK)/csirx_slice_fast.lib $(HANDOFF)/csirx_slice_ff.lib
+	$(MAKE) --no-print-directory handoff-level HANDOFF_DESIGN=csirx_slice
+
+# The top is timed with the tile's hand-off views, which handoff-slice
+# writes. Its own views come from the ECO's database, one corner a session.
+handoff-top: TOP_CORES = $(HANDOFF_THREADS)
+handoff-top:
+	rm -f $(HANDOFF)/readback/csirx.txt
+	test -f $(HANDOFF_SIGNOFF)/csirx/report.json
+	test -f $(TOP_ECO_RESULTS)/6_final.gds
+	test -f $(HANDOFF)/csirx_slice_ss.lib
+	test -f $(HANDOFF_SCHEDULE)
+	mkdir -p $(HANDOFF)/logs
+	rm -f $(HANDOFF)/csirx.lef $(HANDOFF)/csirx_ss.lib $(HANDOFF)/csirx_tt.lib $(HANDOFF)/csirx_ff.lib
 	for corner in slow fast typical; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	    CORNERS=$$corner TOP_VIEW_SOURCE=$(abspath $(HANDOFF_SRC)) TOP_VIEW_OUT=$(abspath $(HANDOFF)) \
-	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/csirx_slice_typical.lib' || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    LOG_DIR=$(abspath $(HANDOFF))/logs CORNERS=$$corner \
+	    TOP_VIEW_SOURCE=$(TOP_ECO_RESULTS) TOP_VIEW_OUT=$(abspath $(HANDOFF)) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/csirx_slice_typical.lib' > /dev/null; \
 	done
-	cp $(HANDOFF_SRC)/6_final.gds $(HANDOFF)/csirx.gds
-	cp $(HANDOFF_SRC)/6_final.v $(HANDOFF)/csirx.v
-	for corner in SS TT FF; do cp build/signoff/csirx/parasitics/$$corner.spef $(HANDOFF)/csirx_$$corner.spef; done
-	cp constraints/csirx.sdc $(HANDOFF)/csirx.sdc
-	cp build/measure/skew_schedule.csv $(HANDOFF)/skew_schedule.csv
-	ls -l $(HANDOFF)
+	test -s $(HANDOFF)/csirx.lef
+	test -s $(HANDOFF)/csirx_ss.lib
+	test -s $(HANDOFF)/csirx_tt.lib
+	test -s $(HANDOFF)/csirx_ff.lib
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/csirx.gds
+	cp $(HANDOFF_SCHEDULE) $(HANDOFF)/skew_schedule.csv
+	$(MAKE) --no-print-directory handoff-level HANDOFF_DESIGN=csirx
+
+# ============================================================================
+# Hand-off of one level and its read-back
+# ============================================================================
+# The project's SDC takes its mode and reference pins from this machine's
+# sign-off install, so the SDC of each mode and corner is written from a
+# session that read it on the signed-off layout with the clock tree and
+# that corner's parasitics.
+HANDOFF_LEVEL = $(HANDOFF_SIGNOFF)/$(HANDOFF_DESIGN)
+HANDOFF_ENV   = FLOW_HOME=$(FLOW_HOME) HANDOFF_DESIGN=$(HANDOFF_DESIGN) HANDOFF_OUT=$(HANDOFF) \
+                HANDOFF_SIGNOFF=$(HANDOFF_LEVEL) HANDOFF_REPORT=$(HANDOFF_LEVEL)/report.json
+
+handoff-level:
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/readback
+	cp $(HANDOFF_LEVEL)/layout/final.v $(HANDOFF)/$(HANDOFF_DESIGN).v
+	cp $(HANDOFF_LEVEL)/parasitics/SS.spef $(HANDOFF)/$(HANDOFF_DESIGN)_ss.spef
+	cp $(HANDOFF_LEVEL)/parasitics/TT.spef $(HANDOFF)/$(HANDOFF_DESIGN)_tt.spef
+	cp $(HANDOFF_LEVEL)/parasitics/FF.spef $(HANDOFF)/$(HANDOFF_DESIGN)_ff.spef
+	rm -f $(HANDOFF)/$(HANDOFF_DESIGN)_func_*.sdc $(HANDOFF)/$(HANDOFF_DESIGN)_shift_*.sdc
+	record=$(HANDOFF)/readback/$(HANDOFF_DESIGN).txt; : > $$record; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    log=$(HANDOFF)/logs/sdc_$(HANDOFF_DESIGN)_$${mode}_$$corner.log; \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      || echo "FAIL  sdc $(HANDOFF_DESIGN) $$mode $$corner: not written, see $$log" >> $$record; \
+	  done; \
+	done; \
+	log=$(HANDOFF)/logs/gds_$(HANDOFF_DESIGN).log; \
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF)/$(HANDOFF_DESIGN).gds \
+	  --lef $(HANDOFF)/$(HANDOFF_DESIGN).lef --cell $(HANDOFF_DESIGN) --tech $(HANDOFF_TECH) > $$log 2>&1 \
+	  || echo "FAIL  gds $(HANDOFF_DESIGN): read-back ended early, see $$log" >> $$record; \
+	grep -E '^(PASS|FAIL)  ' $$log >> $$record; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    log=$(HANDOFF)/logs/readback_$(HANDOFF_DESIGN)_$${mode}_$$corner.log; \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      $(HANDOFF_STA) scripts/handoff_readback.tcl > $$log 2>&1 \
+	      || echo "FAIL  timing $(HANDOFF_DESIGN) $$mode $$corner: read-back ended early, see $$log" >> $$record; \
+	    grep -E '^(PASS|FAIL)  ' $$log >> $$record; \
+	  done; \
+	done; \
+	for level in csirx_slice csirx; do \
+	  if [ -f $(HANDOFF)/readback/$$level.txt ]; then cat $(HANDOFF)/readback/$$level.txt; fi; \
+	done > $(HANDOFF)/readback.txt; \
+	cat $$record; \
+	! grep -q '^FAIL' $$record
 
 # ============================================================================
 # Sign-off
