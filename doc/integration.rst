@@ -314,37 +314,38 @@ Test           ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
 8. Hand-off views
 =================
 
-``make handoff`` collects the views of the routed top into one folder, as
-shown in the following table. It takes the ECO's database when the ECO has
-written one, and the base database otherwise.
+``make handoff`` collects the views of both levels as sign-off judged them,
+the top's after its ECO, as shown in the following table. NAME is ``csirx``
+for the top and ``csirx_slice`` for the tile, and CORNER is ``ss``, ``tt`` or
+``ff``.
 
-===================== ================================================================
-File                  Content
-===================== ================================================================
-``csirx.gds``         Layout, with the four tiles merged
-``csirx.lef``         Abstract with the pins, the M9 supply pins and every used layer
-                      obstructed
-``csirx_slow.lib``    Timing model at SS, with the clock trees inside and no source
-                      latency
-``csirx_typical.lib`` Timing model at TT, in the same way
-``csirx_fast.lib``    Timing model at FF, in the same way
-``csirx.v``           Routed netlist of the top level
-``csirx_SS.spef``     Parasitics at SS from sign-off's extraction
-``csirx_TT.spef``     Parasitics at TT from sign-off's extraction
-``csirx_FF.spef``     Parasitics at FF from sign-off's extraction
-``csirx.sdc``         Constraints of both modes
-``skew_schedule.csv`` Intended and routed offsets of the 16 SRAM clock pins in the four
-                      tiles
-===================== ================================================================
+============================ ===========================================================
+File                         Content
+============================ ===========================================================
+``NAME.gds``                 Layout; the top's has the four tiles merged
+``NAME.lef``                 Abstract with the signal pins, the supply pins and every
+                             used layer obstructed
+``NAME_CORNER.lib``          Timing model with the clock trees inside and no source
+                             latency, written one corner a session
+``NAME.v``                   Routed netlist; the top's holds each tile as an instance
+                             of ``csirx_slice``
+``NAME_CORNER.spef``         Parasitics from sign-off's extraction, with ``|`` as the
+                             path divider
+``NAME_MODE_CORNER.sdc``     Constraints of ``func`` and ``shift`` at each corner, with
+                             the port budgets' reference registers resolved
+``skew_schedule.csv``        Intended and routed offsets of the 16 SRAM clock pins in
+                             the four tiles, with the path each serves
+``readback.txt``             Read-back of every view
+============================ ===========================================================
 
-The netlist holds each tile as an instance of ``csirx_slice``. The tile's own
-netlist is not part of the hand-off yet, and ATPG needs it for chains 0 to 7.
-The SDC takes its mode from the environment variable ``SIGNOFF_MODE``
-(``func`` or ``shift``) and takes its clock references from a procedure that
-comes with the sign-off command, so it loads only where that command is
-installed. No run
-record lists a hand-off yet, and run 0043's ECO stopped before it wrote a
-database.
+The port budgets count from the mean clock arrival at the level's own
+registers, and the register nearest that mean differs between corners, so
+each corner has its SDC. Each view is read back once: OpenSTA on the netlist,
+SPEF and SDC of each mode and corner reproduces sign-off's worst setup and
+hold slack within 1 ps, each Liberty view holds every port of its netlist,
+and KLayout finds the LEF's outline and every LEF pin in the GDS. The three
+tile views share the library name ``csirx_slice``, so a timing session loads
+one corner's view.
 
 9. Software
 ===========

@@ -56,11 +56,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The flow closes func with margins of its own, so this step repairs only
+# what is left under the limits, and it then leaves the routing as it is.
+# Shift was repaired on placement estimates, so it gets a 5 ps margin here.
 global_route -start_incremental
 if { $step eq "func" } {
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design
+  repair_timing -hold -hold_margin 2 -repair_tns 100
+} else {
+  repair_timing -hold -hold_margin 5 -repair_tns 100
 }
-repair_timing -hold -hold_margin 5 -repair_tns 100
 
 # Legalization of new and resized cells
 # A resized cell keeps the LOCKED status of its old size, and legalization
@@ -94,20 +99,84 @@ foreach inst $changed {
     }
   }
 }
+
+# Nets of the changed cells' neighbours
+# A cell placed against an old one can take its pins' access points, and
+# the router then stops on an untouched net (DRT-1231), so the nets of every
+# cell within 1 um of a changed one are routed again too.
+set dbu    [$block getDefUnits]
+set reach  [expr { round(1.0 * $dbu) }]
+set boxes  [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr { [$box xMin] - $reach }] [$box yMin] [expr { [$box xMax] + $reach }] [$box yMax]
+}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+          dict set touched [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 440 "ECO $step: [dict size $touched] nets of new and resized cells routed again."
+utl::info FLW 440 "ECO $step: [llength $changed] cells changed, [dict size $touched] nets of theirs and of $neighbours neighbours routed again."
 global_route -end_incremental
 
 # Routing, fill and supplies
-# A step that changed nothing leaves the routing as it is.
+# A step that changed nothing leaves the routing as it is. Where the router
+# still stops on a pin without an access point, that pin's net is routed
+# again as well, a few times at most.
 set_thread_count $::env(NUM_CORES)
-if { [dict size $touched] > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${step}_drc.rpt -verbose 1
+set log $::env(LOG_DIR)/6_0_eco_${step}.log
+set attempt 0
+while { [dict size $touched] > 0 } {
+  incr attempt
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${step}_drc.rpt -verbose 1 } message] } {
+    break
+  }
+  set pins {}
+  if { [file readable $log] } {
+    set handle [open $log r]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+  }
+  if { $attempt >= 4 || [llength $pins] == 0 } {
+    error "ECO $step: detailed routing stopped: $message"
+  }
+  # The router prints the name as the database holds it, with escapes.
+  foreach {match name} $pins {
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if { $iterm eq "NULL" } {
+      error "ECO $step: no pin $name in the database after DRT-1231"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 441 "ECO $step: nets of [[$iterm getInst] getName] routed again after DRT-1231."
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
