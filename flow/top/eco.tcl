@@ -16,7 +16,7 @@ if { $step eq "func" } {
 set block [ord::get_db_block]
 
 # Constraints and parasitics
-# The shift step extracts the func step's result again, so that the nets
+# The shift step reads the func step's own extraction, so that the nets
 # that the func step added are timed with their wires.
 set ::clock_tree_built 1
 if { $step eq "shift" } {
@@ -30,9 +30,6 @@ if { $step eq "func" } {
   set spef $source_dir/6_final.spef
 } else {
   set spef $::env(RESULTS_DIR)/6_0_eco_func.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -122,7 +119,10 @@ foreach inst [$block getInsts] {
       incr neighbours
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
+        # A port's net is left as it is, since the router broke one such
+        # net's connectivity and stopped (scan_out[8])
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+             && [llength [$net getBTerms]] == 0 } {
           dict set touched [$net getName] $net
         }
       }
@@ -182,8 +182,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so it follows the database.
 if { $step eq "func" } {
   write_db $::env(RESULTS_DIR)/6_0_eco_func.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_func.spef
 } else {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. 0045-top-final.rst  Top on the routed-size outline, with its ECO
+.. ----------------------------------------------------------------------------
+
+=============================================
+0045 Top on the routed-size outline and ECO
+=============================================
+
+The top was rebuilt from synthesis to GDS on the tile of run 0044 (``make
+top-final``, 8 threads, commit 47f20a4), with its outline sized for the
+routed cells. Its base layout was judged whole with a scratch configuration
+(``signoff run --out build/signoff_0045b/csirx``) and measured across both
+levels (``make measure``). The ECO then ran on the routed base database
+(``make top-eco``, 8 threads).
+
+.. image:: 0045-top-final.png
+
+1. Outline
+==========
+
+The die is 324.0 x 129.6 um (41,990 um2, aspect 2.50), from 321.3 x 128.52
+um, with the top's routed cells taken as 1.14 times its scan netlist's. The
+flat utilization of the routed layouts is 53.7%, inside the window of 53%
++/- 1.6 points, where run 0044 read 54.6%.
+
+2. Base layout
+==============
+
+Sign-off ended ``SIGNOFF FAIL`` with 28 checks passed and ``slack`` and
+``record`` failed::
+
+    fail hold/func/FF: -0.001742 ns (at least 0), u_demux/gen_slice[3].u_slice/skid_valid$_SDFF_PN0_/QN to
+         u_demux/gen_slice[2].u_slice/cw_data[59]$_DFFE_PP_/SI; 3 of 7516 endpoints miss
+    fail hold/shift/FF: -0.007039 ns (at least 0), u_link/u_eb0/wr_ptr[3]$_SDFFE_PN0P_/QN to
+         u_link/u_eb0/g_wr_gray_sync[3].u_sync/stage1$_DFF_P_/D; 28 of 11264 endpoints miss
+    fail output_hold/shift/FF: -0.005157 ns (at least 0), u_link/u_eb0/words[72]$_DFFE_PP_/QN to scan_out[12]
+
+The measurements across both levels are shown in the following table.
+
+=============================== ============== ==========================
+Figure                          Run 0045 base  Limit
+=============================== ============== ==========================
+core_clk insertion, SS          322.2 ps       350 ps
+Skew across both levels, SS     41.8 ps        80 ps
+Skew across both levels, FF     44.0 ps        80 ps
+Largest routed offset           88.3 ps        120 ps
+IR drop, top and tile           1.62%, 0.93%   2%, 1%, 3% summed (2.55%)
+Hold buffers, both levels       3.20%          8%
+SLVT cells, both levels         3.55%          28%
+Flat utilization                53.7%          53% +/- 1.6
+Setup, func, SS                 +120.6 ps      0
+Hold, func, FF                  -1.7 ps        0
+Hold, shift, FF                 -7.0 ps        0 (flat: -10.4 ps)
+=============================== ============== ==========================
+
+Flat timing reads 3.4 ps more in shift at FF than sign-off at the top, since
+it times the tiles' own flops and trees in place of their views.
+
+3. ECO
+======
+
+The ECO's func step found the same three func endpoints at -1.74 ps on its
+own extraction, added 11 hold buffers and routed 62 nets again. Its first
+two attempts stopped in the router's second pass on a pin without an access
+point (DRT-1231 on ``u_link/u_eb1/words[20]$_DFFE_PP_/SE``), a pin of an
+untouched cell, and so did run 0044's ECO. The step now routes that cell's
+nets again and restarts the router, which then finished.
+
+The shift step found 106 endpoints under its 5 ps margin and added 37 hold
+buffers. Its first attempt stopped when the router broke the connectivity of
+``scan_out[8]``, a port's net that was routed again only as a neighbour of a
+changed cell, and the process then crashed. Port nets are no longer taken as
+neighbours.
