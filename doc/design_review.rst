@@ -90,24 +90,32 @@ Case  Failing case                                 Severity Fix                 
 IM-1  Synthesis gave 11,830 cells a tile and       Serious  The plan's size is corrected to about 66,000 Runs 0002, 0003, 0041 (66,261
       19,912 at the top, against 8,000 and 16,000           placed instances, with EB_DEPTH at 8. The    placed at EB_DEPTH 12)
       planned (runs 0001, 0002)                             design is neither padded nor cut
-IM-2  The stock tree put the tiles' clock pins     Serious  The tiles get a trunk of their own, and the  Run 0043, 324.4 ps at SS
+IM-2  The stock tree put the tiles' clock pins     Serious  The tiles get a trunk of their own, and the  Run 0045, 322.2 ps at SS
       behind the top's registers and moved the              mux is held at its pin
       core clock mux 114 um, so insertion reached
       485.6 ps (run 0041)
 IM-3  The flow's clock buffers gave a net and an   Serious  Nets of the flow's clock buffers take a      Run 0043, where sign-off reads
       instance one name, and sign-off could not             ``_clock`` suffix                            the netlist and equiv passes
       read the netlist (run 0042)
-IM-4  The first standard-cell row above the tiles  Serious  Grid halo change over the strip (fix under   Open, for the top's ir check
-      got no via to the grid, and its drop read             way)                                         in the next run
-      43.77% (run 0043)
-IM-5  Hold in shift missed at two scan inputs by   Serious  Shift hold repair with a margin that         Open, for the top's slack
-      6.3 ps at SS (run 0043)                               survives routing (fix under way)             check in shift in the next run
-IM-6  Flat timing took its port budgets against    Serious  Port budgets against the top's own           Open, for flat timing in shift
-      the mean of every register, the tiles'                registers, as sign-off takes them (fix under against sign-off in the next
-      included, and did not see the shift hold              way)                                         run
+IM-4  The first standard-cell row above the tiles  Serious  Half a halo on the tiles' north side in the  Run 0044, 1.64% at the top
+      got no via to the grid, and its drop read             top's grid                                   (2.57% summed); run 0045,
+      43.77% (run 0043)                                                                                  1.62%
+IM-5  Hold in shift missed at two scan inputs by   Serious  The tester's inputs get 15 ps more margin in Run 0044, no scan input
+      6.3 ps at SS (run 0043)                               the shift repair, and the ECO's shift step   among the misses; the ECO's
+                                                            repairs the rest on extracted parasitics     shift step for the rest
+IM-6  Flat timing took its port budgets against    Serious  Port budgets from the reference registers    Run 0044, flat timing fails
+      the mean of every register, the tiles'                that the top's own sign-off takes            at -11.3 ps in shift at FF,
+      included, and did not see the shift hold                                                           as sign-off does
       misses of IM-5 (run 0043)
-IM-7  Six pins at the top over the 0.32 ns slew    Serious  Slew margin in the top's repair (fix under   Open, for the top's electrical
-      limit, worst 0.404 ns (run 0043)                      way)                                         check in the next run
-IM-8  Skew across both levels 80.9 ps at SS        Minor    Under investigation                          Open, for the skew measurement
-      against 80 ps (run 0043)                                                                           of the next run
+IM-7  Six pins at the top over the 0.32 ns slew    Serious  20% slew margin in the top's repair          Runs 0044 and 0045, electrical
+      limit, worst 0.404 ns (run 0043)                                                                   passes
+IM-8  Skew across both levels 80.9 ps at SS        Minor    Each group of registers on one clock driver  Run 0045, 41.8 ps at SS and
+      against 80 ps (run 0043)                              is delayed to within 18 ps of the latest     44.0 ps at FF
+IM-9  The trio tree, balanced to the core tree in  Serious  Hold repair of the ECO's shift step on the   Run 0045's ECO
+      shift at SS only, launches trio 0's buffer            extracted layout
+      words 7 to 11 ps early at FF (runs 0044,
+      0045)
+IM-10 The outline allowed 4% of growth, and the    Minor    The outline allows 14%, from the routed      Run 0045, 53.7%
+      routed layout read 54.6% of flat                      top of run 0044
+      utilization (run 0044)
 ===== ============================================ ======== ============================================ ==============================

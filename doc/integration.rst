@@ -13,7 +13,7 @@ ISP front end from the same edge. Four copies of the slice tile
 fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
-The block is not signed off yet. The figures below come from run 0043, and
+The block is not signed off yet. The figures below come from run 0045, and
 its open findings are listed in the design review, section 3.
 
 1. Outline and pins
@@ -23,8 +23,8 @@ its open findings are listed in the design review, section 3.
 -----------
 
 The die is derived at the floorplan of every build, so it follows the
-netlist. It is sized so that the top's cells, with 4% added for placement,
-and the cells and SRAMs of the four tiles fill 53% of the core. The die is
+netlist. It is sized so that the top's cells, with 14% added for the
+clock, repair and hold buffers of the routed layout, and the cells and SRAMs of the four tiles fill 53% of the core. The die is
 2.5 times as wide as it is high, with its long side north, and the core
 stands 1.08 um inside it on every side. The height is rounded up to a
 multiple of 0.54 um, and it grows further if the tile row would leave less
@@ -32,11 +32,11 @@ than 30 um for the west region or 12 um for the north strip. The outline of
 the current database is shown in the following table.
 
 ==================== ==================================
-Figure               Run 0043
+Figure               Run 0045
 ==================== ==================================
-Die                  321.30 x 128.52 um (41,293 um2)
-Core                 319.14 x 126.36 um
-Flat utilization     54.5%
+Die                  324.00 x 129.60 um (41,990 um2)
+Core                 321.84 x 127.44 um
+Flat utilization     53.7% of the routed layouts
 ==================== ==================================
 
 1.2 Pin order
@@ -96,17 +96,18 @@ Order Pins
 The block takes five functional clocks and one test clock, as shown in the
 following table. No phase relation is assumed between any two of them, and
 a word clock may stop while its trio is idle. Insertion is taken at SS from
-the clock pin on the routed and extracted database of run 0043.
+the clock pin, for ``core_clk`` on the routed and extracted layouts of run
+0045 and for the other clocks at the tree of the same run.
 
 ============ ============== ========= ======================== =====================================
-Clock        Port           Frequency Source                   Insertion at SS, run 0043
+Clock        Port           Frequency Source                   Insertion at SS, run 0045
 ============ ============== ========= ======================== =====================================
-``core_clk`` ``core_clk``   850 MHz   Chip clock controller    324.4 ps to the latest sink of both
-                                                               levels, tile clock pins 139.1 to
-                                                               156.5 ps
-``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  128 to 138 ps
+``core_clk`` ``core_clk``   850 MHz   Chip clock controller    322.2 ps to the latest sink of both
+                                                               levels, tile clock pins 142.8 to
+                                                               156.2 ps at the tree
+``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  131.0 to 148.2 ps
              ``tw2_clk``              each trio
-``pclk``     ``pclk``       200 MHz   APB bridge               Not recorded
+``pclk``     ``pclk``       200 MHz   APB bridge               173.9 to 184.2 ps
 ``scan_clk`` ``scan_clk``   100 MHz   Tester, in test only     Not recorded
 ============ ============== ========= ======================== =====================================
 
@@ -115,8 +116,10 @@ by the insertion above, so that the chip's registers at the pixel streams
 and at APB line up with the block's. The Liberty views hold the block's
 trees, so chip timing sees these delays without added latency. The
 specification plans at most 350 ps for ``core_clk``, 100 ps for the trio
-clocks and 250 ps for ``pclk`` at SS (section 9.3), and the trio trees of
-run 0043 exceed their plan. Insertion at FF was not recorded.
+clocks and 250 ps for ``pclk`` at SS (section 9.3). The trio trees exceed
+their plan by up to 48 ps, because each starts at its test clock mux and an
+SLVT root buffer. The PPI ports are timed at the pin and meet both setup and
+hold with that tree, so the plan's figure was not enforced.
 
 3. Resets
 =========
@@ -228,12 +231,11 @@ this budget. The results are shown in the following table.
 Level Share  Result                                                   Run
 ===== ====== ======================================================== =====
 Tile  1%     0.93% on VDD, 0.54% on VSS                               0013
-Top   2%     Missed, 43.77% on VDD along the first cell row of the    0043
-             north strip
+Top   2%     1.62%                                                    0045
 ===== ====== ======================================================== =====
 
-Sign-off reads 21.2 mW at TT for one tile (run 0013). The top's power was
-not recorded in run 0043.
+Sign-off reads 21.2 mW at TT for one tile (run 0013) and 90.3 mW for the
+whole block in the workload run (run 0045).
 
 6. Test
 =======
@@ -257,8 +259,9 @@ Chains   Ports                                        Domain       Place
 15       ``scan_in[15]``, ``scan_out[15]``            ``pclk``     Top level
 ======== ============================================ ============ ==================
 
-The chain lengths of run 0043's netlists were not recorded. ATPG traces them
-from the netlists of both levels.
+The tile's chains hold 740 and 741 flip-flops (``make scan-flush`` on the
+routed tile of run 0044). ATPG traces the chains from the netlists of both
+levels.
 
 6.2 Shift
 ---------
@@ -286,10 +289,8 @@ reference is the mean arrival of ``scan_clk`` at the top's own registers.
 ``scan_en`` is left free in the shift mode, so shift
 and capture are both timed at 100 MHz.
 
-Run 0043 misses hold in shift from ``scan_in[13]`` and ``scan_in[10]``, by
-6.3 ps at SS and 3.6 ps at FF. Until a run proves the repair, the chip's
-path to these two pins must add at least 6.3 ps at SS and 3.6 ps at FF
-outside the block.
+The shift repair gives the tester's inputs 15 ps more hold margin than
+the rest, so the scan inputs need no delay outside the block.
 
 7. Two instances
 ================
