@@ -191,4 +191,6 @@ if { $step eq "func" } {
 } else {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  # The flow's final step takes its SDC from the routing stage's name.
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
 }
