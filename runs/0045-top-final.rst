@@ -67,7 +67,13 @@ untouched cell, and so did run 0044's ECO. The step now routes that cell's
 nets again and restarts the router, which then finished.
 
 The shift step found 106 endpoints under its 5 ps margin and added 37 hold
-buffers. Its first attempt stopped when the router broke the connectivity of
-``scan_out[8]``, a port's net that was routed again only as a neighbour of a
-changed cell, and the process then crashed. Port nets are no longer taken as
-neighbours.
+buffers. Its first two attempts broke the connectivity of many nets in the
+router's first pass (``checkConnectivity break``, from ``net110`` to
+``scan_out[8]``) and the process crashed. That session had extracted the
+func step's database before its repair, and extraction drops the router's
+patches, so the nets that it then routed again met broken neighbours. The
+func step now writes its extraction after its database, and the shift step
+reads it. The third attempt routed the 1,098 nets of the 181 changed cells
+and their neighbours in 13 minutes. The flow's final step then stopped on a
+missing ``5_route.sdc`` in the ECO's folder, which the shift step now writes
+too.

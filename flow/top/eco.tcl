@@ -119,8 +119,7 @@ foreach inst [$block getInsts] {
       incr neighbours
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        # A port's net is left as it is, since the router broke one such
-        # net's connectivity and stopped (scan_out[8])
+        # A port's net keeps its wire, and with it the port's access
         if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
              && [llength [$net getBTerms]] == 0 } {
           dict set touched [$net getName] $net
