@@ -11,7 +11,8 @@ top-final``, 8 threads, commit 47f20a4), with its outline sized for the
 routed cells. Its base layout was judged whole with a scratch configuration
 (``signoff run --out build/signoff_0045b/csirx``) and measured across both
 levels (``make measure``). The ECO then ran on the routed base database
-(``make top-eco``, 8 threads).
+(``flow/top/eco.tcl``, 8 threads), and its layout was judged whole by
+``signoff run signoff/csirx.toml --record``, which ended ``SIGNOFF PASS``.
 
 .. image:: 0045-top-final.png
 
@@ -77,3 +78,45 @@ reads it. The third attempt routed the 1,098 nets of the 181 changed cells
 and their neighbours in 13 minutes. The flow's final step then stopped on a
 missing ``5_route.sdc`` in the ECO's folder, which the shift step now writes
 too.
+
+4. Sign-off of the ECO layout
+=============================
+
+The top's whole sign-off on the ECO layout ended ``SIGNOFF PASS`` with 29
+checks, the figures recorded in ``runs/signoff.csv``::
+
+    PASS  slack        33 of 33 items passed, 67 s
+    PASS  ir           2 of 2 items passed, 298 s
+    SIGNOFF PASS csirx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's whole sign-off on the same tree ended ``SIGNOFF PASS`` with 28
+checks. The figures before and after the ECO are shown in the following
+table, with those of ``make measure`` on the final layouts.
+
+=============================== ============== ============== ==============
+Figure                          Base           ECO            Limit
+=============================== ============== ============== ==============
+Setup, func, SS                 +120.6 ps      +123.4 ps      0
+Hold, func, SS and FF           +5.2, -1.7 ps  +8.9, +2.3 ps  0
+Hold, shift, SS and FF          +5.2, -7.0 ps  +8.9, +3.9 ps  0
+Flat hold, shift, FF            -10.4 ps       +2.8 ps        0
+Placed cells at the top         21,526         21,718
+Hold buffers, both levels       3.20%          3.34%          8%
+Skew across both levels, SS, FF 41.8, 44.0 ps  41.8, 44.4 ps  80 ps
+core_clk insertion, SS          322.2 ps       322.3 ps       350 ps
+IR drop, summed                 2.55%          2.55%          3%
+Flat utilization                53.7%          53.7%          53% +/- 1.6
+=============================== ============== ============== ==============
+
+``make scan-flush`` passes through all 16 chains of the routed netlists, the
+tile's final one and the top's after the ECO.
+
+5. Not done
+===========
+
+The ECO ran from ``flow/top/eco.tcl`` by hand after its fixes above, in the
+order that ``make top-eco`` runs it, and not from one ``make signoff`` on a
+clean checkout, which takes about three hours here. The func step's result
+that the shift step read was written before the func step kept its own
+extraction, so the shift step read the extraction that the second shift
+attempt wrote from that database.

@@ -31,5 +31,5 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0042  top     sign-off    +102.3  0.0     +0.6    0        0     3,516      20,177    ``0042-top-routed-signoff.rst``
 0043  top     sign-off    +149.9  0.0     +0.2    0        0     3,051      20,850    ``0043-top-signoff.rst``
 0044  top     sign-off    +118.8  0.0     +2.5    0        0     3,106      21,587    ``0044-top-groups-grid.rst``
-0045  top     sign-off    +120.6  0.0     -1.7    0        0     3,103      21,526    ``0045-top-final.rst``
+0045  top     sign-off    +123.4  0.0     +2.3    0        0     3,117      21,718    ``0045-top-final.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
