@@ -540,7 +540,12 @@ stands fixed at its clock pin. One buffer beside the ``core_clk`` mux drives
 a chain of buffers to each tile's clock pin, one stage for every 65 um, and
 the chains of the nearer tiles get extra stages until every tile is within
 20 ps of the farthest. The top's own registers hang on the mux through root
-delay buffers that bring their mean to that of the tiles' registers. Every
+delay buffers that bring their latest to that of the tiles' registers. The
+builder gives each clock gate a subtree of its own and leaves the groups of
+registers on one driver up to 62 ps apart, so each group whose latest
+register is 18 ps or more ahead of the top's latest gets SLVT buffer stages
+ahead of its driver. The top's registers then lie within about 20 ps of each
+other at SS. Every
 clock buffer, clock gate and mux cell is SLVT.
 
 9.4 Scheduled offsets
@@ -585,7 +590,8 @@ Predictor, lane 1  14        +307.9 ps    +40.8 ps    +699.9 ps    +13.5 ps
 The die is a rectangle of 2.5:1 with its long side north. Its size follows
 from 53% utilization, taken as the flat figure: standard cells of both levels
 plus the SRAMs, over the top's core area. The plan's estimate of 300 x 120 um
-grew with the cell count to 324.0 x 129.6 um (run 0041). The top's own logic
+grew with the cell count to 324.0 x 129.6 um (run 0045), sized for the top's
+routed cells, which are 1.14 times its scan netlist's. The top's own logic
 fills a west region of 41.0 um under the PPI pins, beside the APB and test
 pins on the west edge. The four tiles stand in a row under their own streams'
 pins, each sized from its own cells at 65% utilization of its rows (runs 0003
