@@ -111,7 +111,20 @@ Flat utilization                53.7%          53.7%          53% +/- 1.6
 ``make scan-flush`` passes through all 16 chains of the routed netlists, the
 tile's final one and the top's after the ECO.
 
-5. Not done
+5. Hand-off
+===========
+
+``make handoff`` wrote both levels' views from the signed-off layouts and
+read each back, with 58 lines passed and none failed
+(``build/handoff/readback.txt``)::
+
+    PASS  gds csirx: bounding box (0.0000 0.0000) to (324.0000 129.6000) um, LEF SIZE 324.0000 BY 129.6000
+    PASS  gds csirx: 360 of 360 LEF pins on their layers (360 by shape, 360 by label)
+    PASS  slack csirx func SS setup: 123.4 ps, sign-off 123.4 ps
+    PASS  slack csirx shift FF hold: 3.9 ps, sign-off 3.9 ps
+    PASS  liberty csirx_ss.lib: 358 of 358 ports with their directions
+
+6. Not done
 ===========
 
 The ECO ran from ``flow/top/eco.tcl`` by hand after its fixes above, in the
