@@ -534,6 +534,11 @@ Clock        Root                             Insertion at SS  Skew
 ``pclk``     West edge                        At most 250 ps   At most 80 ps
 ============ ================================ ================ =============
 
+As built, the trio trees are 131 to 148 ps at SS (run 0045), above their plan,
+because each starts at its test clock mux and an SLVT root buffer. The PPI
+ports are timed at the pin with these trees and meet setup and hold, so the
+trio figure is a plan and not a limit.
+
 The ``core_clk`` insertion is split as about 150 ps at the top, along a trunk
 in the strip above the tiles, and 180 ps inside a tile. Each test clock mux
 stands fixed at its clock pin. One buffer beside the ``core_clk`` mux drives

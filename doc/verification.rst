@@ -49,8 +49,9 @@ Run               Sends                                           Checks        
                   block, then one-block slice lines with a line   whose above word is still on its way to the
                   cut after its first chunks and a bare header    line store when its prefetch starts
                   behind it
-``reset_core``    Core reset in the middle of a line              Idle outputs in reset, later frames exact,     DR-10
-                                                                  counters within the lines near the reset
+``reset_core``    Core reset in the middle of a line, and core    Idle outputs in reset, later frames exact,     DR-10
+                  reset pulses shorter than one cycle at each     counters within the lines near the reset
+                  edge around a line start
 ``reset_trio``    Each trio reset alone in the middle of a line   The open line cut in every stream, the next    DR-9
                                                                   line whole, 12 cut lines counted
 ``reset_pclk``    APB reset in the middle of a frame              Register reset values, ``apb_pready`` low in   DR-10
@@ -78,6 +79,8 @@ Sequence                                                 Expected
 48 RAW lines of 1 to 24 groups                           A short chunk in every order-queue entry, all pixels
 RAW line stopped by the next packet's start              A pad pair with ``px_le`` in every stream, four cut
                                                          lines, and the frame end behind it
+16 rounds of a full RAW line and a RAW line cut after    Every line and pad pair, 64 cut lines, and the
+32 groups                                                frame end behind them
 Line with three padding chunks, a pause, then a line     Both lines whole
 Line of 128 blocks in five chunks, then a line of two    Both lines whole, and the second line's first pair
 chunks received in full while the first is decoded       within the bound of specification section 5.4 in
@@ -112,8 +115,8 @@ Command                  Check
 ======================== =========================================================================
 ``make xcheck``          Four-state simulation of the top RTL in Icarus from an unknown start.
                          Every output must be known once its domain's reset has acted.
-``make scan-flush``      Shift simulation of each placed level, a pattern through every scan
-                         chain, with each chain's length compared with the expected one
+``make scan-flush``      Shift simulation of each routed level's netlist, a pattern through every
+                         scan chain, with each chain's length compared with the expected one
 ``scripts/measure_*``    Figures of the placed and routed levels that the sign-off does not give,
                          such as flat utilization, clock insertion and skew, SLVT share, hold
                          buffer area and static IR drop, run by the targets of ``flow/measure.mk``
