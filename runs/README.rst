@@ -32,4 +32,6 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0043  top     sign-off    +149.9  0.0     +0.2    0        0     3,051      20,850    ``0043-top-signoff.rst``
 0044  top     sign-off    +118.8  0.0     +2.5    0        0     3,106      21,587    ``0044-top-groups-grid.rst``
 0045  top     sign-off    +123.4  0.0     +2.3    0        0     3,117      21,718    ``0045-top-final.rst``
+0046  tile    release     +129.9  0.0     +2.8    0        0     1,637      12,446    ``0046-release.rst``
+0046  top     release     +123.4  0.0     +2.3    0        0     3,117      21,718    ``0046-release.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

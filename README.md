@@ -2,9 +2,19 @@
 
 Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes PPI words from three trios, checks and merges the packets, and delivers four slice streams of two pixels a cycle, decoding compressed lines in four hardened slice tiles. It is built in ASAP7 at 850 MHz as a top level `csirx` with four copies of the tile `csirx_slice`, each with three SRAMs.
 
-![Routed top level with its four tiles, run 0045](runs/0045-top-final.png)
+![Routed top level after its ECO, with its four tiles, run 0046](runs/0046-release.png)
 
-Both levels sign off: the tile (`SIGNOFF PASS`, 28 checks) and the top level after its ECO (`SIGNOFF PASS`, 29 checks, run 0045), each recorded in `runs/signoff.csv`, and every target that the command does not measure passes the project's own scripts on the final layouts. These results were reached stage by stage on the committed flow. One `make signoff` from a clean checkout, which rebuilds and judges everything in one go, has not yet been run, and release 1.0 waits for it. `signoff/pending` is empty.
+Both levels sign off. One `make signoff` from a clean checkout of commit 6ddaa97 rebuilt both levels to GDS, ran the ECO, and ended with `SIGNOFF PASS` for the tile (27 checks) and the top (29 checks), with every project check passing (run 0046). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` (tile 28 checks, top 30 checks, lock included). `signoff/pending` is empty.
+
+## Release 1.0
+
+Version 1.0 is commit a19dc11, tagged `v1.0`. Its RTL, constraints, flow and sign-off configuration are those of 6ddaa97, on which the clean `make signoff` of run 0046 ran. It contains the RTL frozen at 88f04b0, the testbench and reference model, the flows of the tile and the top with the top's scripted ECO, the sign-off configurations of both levels, and `make handoff`, which writes GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and corner, and the skew schedule, and reads each one back. The following items stay open or are estimates:
+
+- DRC is judged on samples of 10 um windows (36 of 77 at the tile, 86 of 429 at the top in each run). Four more draws at the tile and seven at the top passed too (run 0046), but the windows that no draw reached are unchecked.
+- LVS traces metal and vias to the pins but extracts no device, and the SRAMs are black boxes taken as their LEF pins.
+- The SRAMs have only the kit's typical Liberty view, derated by 10%, so slack at SRAM pins is an estimate.
+- The trio clock trees are 131 to 148 ps at SS, above the specification's plan of 100 ps (section 9.3). The PPI ports meet their budgets with these trees.
+- The mutant runs leave 2 of 20 control mutants in the tile and 1 of 20 at the top, each with its reason in the verification plan.
 
 ## Documents
 
@@ -26,24 +36,24 @@ The RTL is frozen at commit 88f04b0. Coverage at that RTL is 98.7% of lines and 
 
 ## Targets against measured results
 
-The targets of the requirements and the figures measured on the final layouts are listed below. Each figure names its run record in `runs/` and the commit of the flow that made it. Top figures come from the whole sign-off of run 0045's ECO layout and from `make measure` on the extracted layouts of both levels.
+The targets of the requirements and the figures measured on the final layouts are listed below. Every figure comes from run 0046, the clean `make signoff` of commit 6ddaa97 and the `--release` runs on its build, through the sign-off of both levels and `make measure` on the extracted layouts. That run rebuilt the tile of run 0044 and the top of run 0045, ECO included, bit for bit, so their records hold the same figures.
 
 | Target | Required | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) on `core_clk` | met at both levels, routed and extracted | 0044 (1878447), 0045 (47f20a4, ECO 0e24ee8) |
-| Size | about 48,000 instances and 12 SRAMs as placed | 4 x 12,446 in the tiles and 21,718 at the top (sign-off's placed cells) and 12 SRAMs, 48% over, with `EB_DEPTH` at its least value of 8 | 0044, 0045 |
-| Throughput | 8 pixels a cycle in the workload run | 8.0 (`bench_pixels_per_cycle`) | 0045 |
-| Setup at SS, 5% OCV, both modes | no negative slack | tile +129.9 ps; top +123.4 ps func, +5,000 ps shift; flat across both levels +123.4 ps | 0044, 0045 |
-| Hold at SS and FF, both modes | no negative slack | tile +2.8 ps; top +2.3 ps func and +3.9 ps shift at FF; flat +2.3 ps func and +2.8 ps shift | 0044, 0045 |
-| Insertion delay, `core_clk` | at most 350 ps before offsets | 322.3 ps at SS at the latest sink of both levels | 0045 |
-| Skew | at most 80 ps outside scheduled offsets | 41.8 ps at SS and 44.4 ps at FF over 8,277 sinks | 0045 |
-| Scheduled offsets | within +/-120 ps | routed SRAM offsets at most 88.3 ps, within 12.2 ps of the schedule; the loops need none | 0044, 0045 |
-| Hold buffers | at most 8% of standard-cell area | 3.34% over both levels | 0045 |
-| SLVT cells | at most 28% of cells | 3.54% over both levels | 0045 |
-| Outline | rectangle of 2.5:1, long side north, 53% utilization | 324.0 x 129.6 um (41,990 um2), 53.7% flat | 0045 |
-| Routing layers | signals on M1 to M7, M8 and M9 for power | tile signals on M2 to M6, top on M2 to M7; grid to M9 | 0044, 0045 |
-| Static IR drop | at most 3% per rail, 1% in the tile and 2% at the top | 2.55% summed: tile 0.93%, top 1.62% | 0044, 0045 |
-| Electrical | slew, capacitance and fanout within limits | pass at both levels | 0044, 0045 |
-| DRC and LVS | no error beyond a stock block's | pass at both levels | 0044, 0045 |
+| Clock | 850 MHz (1.176 ns) on `core_clk` | met at both levels, routed and extracted | 0046 (6ddaa97) |
+| Size | about 48,000 instances and 12 SRAMs as placed | 4 x 12,446 in the tiles and 21,718 at the top (sign-off's placed cells) and 12 SRAMs, 48% over, with `EB_DEPTH` at its least value of 8 | 0046 (6ddaa97) |
+| Throughput | 8 pixels a cycle in the workload run | 8.0 (`bench_pixels_per_cycle`) | 0046 (6ddaa97) |
+| Setup at SS, 5% OCV, both modes | no negative slack | tile +129.9 ps; top +123.4 ps func, +5,000 ps shift; flat across both levels +123.4 ps | 0046 (6ddaa97) |
+| Hold at SS and FF, both modes | no negative slack | tile +2.8 ps; top +2.3 ps func and +3.9 ps shift at FF; flat +2.3 ps func and +2.8 ps shift | 0046 (6ddaa97) |
+| Insertion delay, `core_clk` | at most 350 ps before offsets | 322.3 ps at SS at the latest sink of both levels | 0046 (6ddaa97) |
+| Skew | at most 80 ps outside scheduled offsets | 41.8 ps at SS and 44.4 ps at FF over 8,277 sinks | 0046 (6ddaa97) |
+| Scheduled offsets | within +/-120 ps | routed SRAM offsets at most 88.3 ps, within 12.2 ps of the schedule; the loops need none | 0046 (6ddaa97) |
+| Hold buffers | at most 8% of standard-cell area | 3.34% over both levels | 0046 (6ddaa97) |
+| SLVT cells | at most 28% of cells | 3.54% over both levels | 0046 (6ddaa97) |
+| Outline | rectangle of 2.5:1, long side north, 53% utilization | 324.0 x 129.6 um (41,990 um2), 53.7% flat | 0046 (6ddaa97) |
+| Routing layers | signals on M1 to M7, M8 and M9 for power | tile signals on M2 to M6, top on M2 to M7; grid to M9 | 0046 (6ddaa97) |
+| Static IR drop | at most 3% per rail, 1% in the tile and 2% at the top | 2.55% summed: tile 0.93%, top 1.62% | 0046 (6ddaa97) |
+| Electrical | slew, capacitance and fanout within limits | pass at both levels | 0046 (6ddaa97) |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (DRC on sampled windows, LVS without device extraction) | 0046 (6ddaa97) |
 
 Run 0044's tile is the flow of commit 2f7b909 rebuilt, with run 0013's figures. Scan has 16 chains, flushed on the routed netlists by `make scan-flush` (passes). The four-state reset check passes on the RTL. Flat timing across both levels takes the top's port budgets from the reference registers that the top's own sign-off takes, and it failed where sign-off did on run 0044. The loops close without scheduled offsets (`make measure-loops`, specification section 9.4). The scripted ECO (`make top-eco`) repairs what the base layout leaves in func and then in shift, each step on extracted parasitics with every old cell locked. `make handoff` writes the hand-off views of both levels and reads each back.
