@@ -56,6 +56,10 @@ foreach pattern [env_var_or_empty SYNTH_DONT_USE_CELLS] {
 dfflibmap {*}$lib_args {*}$lib_dont_use_args {*}$map_dont_use
 opt
 setundef -zero
+# The mapping script replaces the flow's choice of speed or area script
+if { [env_var_exists_and_non_empty SYNTH_ABC_SCRIPT] } {
+  set abc_args [lreplace $abc_args 1 1 $::env(SYNTH_ABC_SCRIPT)]
+}
 abc {*}$abc_args {*}$map_dont_use
 
 splitnets

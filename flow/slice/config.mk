@@ -52,6 +52,13 @@ export SYNTH_KEEP_MODULES      = csirx_chunk_ram csirx_line_ram csirx_sync csirx
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
+
+# ABC maps once for area under the 1,176 ps period (&dch, &nf) and then
+# buffers and sizes for it. The stock speed script restructures every
+# module five times more for depth (&syn2, &if -g, &synch2), which 1.0's
+# slack of over 120 ps at SS did not need. The stock area script's older
+# mapper gave 3% more placed area than the speed script in the tile.
+export SYNTH_ABC_SCRIPT        = $(COMMON_HOOKS)/abc_map.script
 export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
 
 # The SDC sets its period through a variable, which the flow cannot read

@@ -48,6 +48,13 @@ export SYNTH_KEEP_MODULES      = csirx_sync csirx_reset_sync csirx_clock_mux
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
+
+# ABC maps once for area under the 1,176 ps period (&dch, &nf) and then
+# buffers and sizes for it. The stock speed script restructures every
+# module five times more for depth (&syn2, &if -g, &synch2), which 1.0's
+# slack of over 120 ps at SS did not need. The stock area script's older
+# mapper gave 3% more placed area than the speed script in the tile.
+export SYNTH_ABC_SCRIPT        = $(COMMON_HOOKS)/abc_map.script
 export SYNTH_DONT_USE_CELLS    = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS    = 4
@@ -58,12 +65,16 @@ export SCAN_EXCLUDED_MODULES   = csirx_sync csirx_reset_sync
 # ============================================================================
 # The outline is derived in the PRE_FLOORPLAN hook from the scan netlist's
 # cell area and the tiles' views, so DIE_AREA and CORE_AREA are not set here.
-# The top's routed cells and taps came to 1.135 times its scan netlist's
-# area, with clock, group delay and hold buffers, so the growth is set to
-# bring the routed layout to 53% and not the netlist.
+# Both growths bring the routed layout to 53% and not the netlist, and both
+# come from the routed layouts of 1.0 (run 0046). The top's routed cells and
+# taps, with clock, group delay and hold buffers, came to 1.140 times its
+# scan netlist (3,163.2 against 2,775.5 um2). A tile's routed cells, taps and
+# SRAMs came to 1.021 times the area of its placed Liberty view (4,715.7
+# against 4,618.5 um2).
 export TOP_UTILIZATION     = 53
 export TOP_ASPECT          = 2.5
 export TOP_PLACE_GROWTH    = 1.14
+export TOP_TILE_GROWTH     = 1.021
 export TOP_MARGIN          = 1.08
 export TOP_WEST_MIN        = 30
 export TOP_STRIP_MIN       = 12

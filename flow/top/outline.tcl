@@ -34,12 +34,12 @@ set tile_width  [expr { double([$tile getWidth]) / $dbu }]
 set tile_height [expr { double([$tile getHeight]) / $dbu }]
 
 # Die from the flat utilization
-# Cells of both levels and the SRAMs fill TOP_UTILIZATION of the core, and the
+# Routed cells of both levels and the SRAMs fill TOP_UTILIZATION of the core, and the
 # die is TOP_ASPECT to 1. The height solves (aspect h - 2m)(h - 2m) = core area
 # for the margin m, rounded up to two rows.
 set margin    $::env(TOP_MARGIN)
 set aspect    $::env(TOP_ASPECT)
-set flat_area [expr { $cell_area * $::env(TOP_PLACE_GROWTH) + $tile_count * $tile_cells }]
+set flat_area [expr { $cell_area * $::env(TOP_PLACE_GROWTH) + $tile_count * $tile_cells * $::env(TOP_TILE_GROWTH) }]
 set core_area [expr { $flat_area * 100.0 / $::env(TOP_UTILIZATION) }]
 set b [expr { 2 * $margin * ($aspect + 1) }]
 set c [expr { 4 * $margin * $margin - $core_area }]
