@@ -38,8 +38,8 @@ DR-4  A delay cell at FF is 0.57 of its SS delay,  Serious  The schedule gives e
       and SRAM hold                                         FF                                           at SS and 27.8 ps at FF
 DR-5  The command's utilization counts each tile   Serious  53% is the flat figure over the top's core,  Flat utilization script, 52.7%
       as a macro and reads about 79%                        measured by the project's own script         at placement (run 0041)
-DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      66,261 placed at EB_DEPTH 12,
-                                                            clock tree, EB_DEPTH trims the count         38% over (runs 0003, 0041)
+DR-6  The instance estimate leaves out growth      Minor    Instances counted as placed, before the      64,334 placed at EB_DEPTH 8,
+                                                            clock tree, EB_DEPTH trims the count         34% over (run 0047)
 DR-7  A 24-state Gray pointer changes three bits   Serious  Cyclic single-step Gray code of 2 x          Gray assertion in the
       at its wrap                                           EB_DEPTH states                              elastic-buffer unit bench at
                                                                                                          depths 8, 12 and 24
@@ -87,9 +87,9 @@ with the check that will cover it.
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
 ===== ============================================ ======== ============================================ ==============================
-IM-1  Synthesis gave 11,830 cells a tile and       Serious  The plan's size is corrected to about 66,000 Runs 0002, 0003, 0041 (66,261
-      19,912 at the top, against 8,000 and 16,000           placed instances, with EB_DEPTH at 8. The    placed at EB_DEPTH 12)
-      planned (runs 0001, 0002)                             design is neither padded nor cut
+IM-1  Synthesis gave 11,830 cells a tile and       Serious  The plan's size is corrected to the size as  Run 0047 (64,334 placed at
+      19,912 at the top, against 8,000 and 16,000           built, with EB_DEPTH at its least value of   EB_DEPTH 8 for release 1.0)
+      planned (runs 0001, 0002)                             8. The design is neither padded nor cut
 IM-2  The stock tree put the tiles' clock pins     Serious  The tiles get a trunk of their own, and the  Run 0045, 322.2 ps at SS
       behind the top's registers and moved the              mux is held at its pin
       core clock mux 114 um, so insertion reached

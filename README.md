@@ -15,6 +15,8 @@ Version 1.0 is commit a19dc11, tagged `v1.0`. Its RTL, constraints, flow and sig
 - The SRAMs have only the kit's typical Liberty view, derated by 10%, so slack at SRAM pins is an estimate.
 - The trio clock trees are 131 to 148 ps at SS, above the specification's plan of 100 ps (section 9.3). The PPI ports meet their budgets with these trees.
 - The mutant runs leave 2 of 20 control mutants in the tile and 1 of 20 at the top, each with its reason in the verification plan.
+- The equivalence of the top's RTL and its netlist is not a full proof. Sign-off's RTL check proves 11,433 of its 11,446 compare points, and the other 13, the header checks' `header_fixed` and `header_good` registers, rest on 20,000 random cycles.
+- No testbench run toggles `scan_clk`, so shift is not simulated by the bench. The scan flush on the routed netlists of both levels (`make scan-flush`) stands in for it.
 
 ## Documents
 
