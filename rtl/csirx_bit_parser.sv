@@ -36,54 +36,61 @@ module csirx_bit_parser
   // Window of four items
   // ==========================================================================
 
+  // Entry 0 is the head, and the entries move down by the pop count
   logic [3:0][63:0] window_data;
   logic [3:0][2:0]  window_kind;
-  logic [1:0]       window_head;
   logic [2:0]       window_count;
-  logic [1:0]       window_tail;
   logic [2:0]       pop_count;
+  logic [3:0][63:0] refill_data;
+  logic [3:0][2:0]  refill_kind;
+  logic [3:0][3:0]  refill_from;
 
-  assign window_tail = window_head + window_count[1:0];
+  // Entry j moves to entry i, and the item fills the first free entry
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      refill_from[i] = 4'd0;
+      for (int j = i + 1; j < 4; j++) begin
+        refill_from[i][j] = (pop_count == 3'(j - i)) && (window_count > 3'(j));
+      end
+      refill_data[i] = {64{refill_from[i] == 4'd0}} & item_data;
+      refill_kind[i] = {3{refill_from[i] == 4'd0}} & item_kind;
+      for (int j = i + 1; j < 4; j++) begin
+        refill_data[i] = refill_data[i] | ({64{refill_from[i][j]}} & window_data[j]);
+        refill_kind[i] = refill_kind[i] | ({3{refill_from[i][j]}} & window_kind[j]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (item_valid && window_tail == 2'(i)) begin
-        window_data[i] <= item_data;
-        window_kind[i] <= item_kind;
+      if (pop_count != 3'd0 || (item_valid && window_count == 3'(i))) begin
+        window_data[i] <= refill_data[i];
+        window_kind[i] <= refill_kind[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      window_head  <= 2'd0;
       window_count <= 3'd0;
       window_pop   <= 3'd0;
     end else begin
-      window_head  <= window_head + pop_count[1:0];
       window_count <= window_count + 3'(item_valid) - pop_count;
       window_pop   <= pop_count;
     end
   end
 
-  // Items in order from the head
-  logic [2:0][63:0] near_data;
-  logic [3:0][2:0]  near_kind;
-  logic [3:0]       near_word;
+  logic [3:0] near_word;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      near_kind[i] = window_kind[window_head + 2'(i)];
-      near_word[i] = (window_count > 3'(i)) && (near_kind[i] == ITEM_WORD);
-    end
-    for (int i = 0; i < 3; i++) begin
-      near_data[i] = window_data[window_head + 2'(i)];
+      near_word[i] = (window_count > 3'(i)) && (window_kind[i] == ITEM_WORD);
     end
   end
 
   assign head_valid = window_count != 3'd0;
-  assign head_kind  = near_kind[0];
-  assign head_data  = near_data[0];
+  assign head_kind  = window_kind[0];
+  assign head_data  = window_data[0];
 
   // Words at the head, and whether a marker ends them
   logic [2:0] run;
@@ -98,7 +105,7 @@ module csirx_bit_parser
   assign run_ended = window_count > run;
 
   // ==========================================================================
-  // Bit extraction
+  // Bitstream
   // ==========================================================================
 
   // Byte 0 of a chunk word is in bits 7 to 0 and is read MSB first
@@ -108,16 +115,24 @@ module csirx_bit_parser
     end
   endfunction
 
-  logic [5:0]   bit_offset;
+  // Stream bit n is in bit 191 - n
   logic [191:0] stream;
-  logic [126:0] aligned;
+  logic [5:0]   bit_offset;
+  logic [69:0]  header_bits;
   logic [6:0]   header_field;
-  logic [119:0] body_field;
 
-  assign stream       = {stream_order(near_data[0]), stream_order(near_data[1]), stream_order(near_data[2])};
-  assign aligned      = 127'((stream << bit_offset) >> 65);
-  assign header_field = aligned[126:120];
-  assign body_field   = aligned[119:0];
+  assign stream = {stream_order(window_data[0]), stream_order(window_data[1]), stream_order(window_data[2])};
+
+  // Shifters are written stage by stage, largest first, because the mapped
+  // shift operator came out at about twice the area.
+  always_comb begin
+    header_bits = stream[191:122];
+    for (int k = 5; k >= 0; k--) begin
+      header_bits = bit_offset[k] ? header_bits << (1 << k) : header_bits;
+    end
+  end
+
+  assign header_field = header_bits[69:63];
 
   // ==========================================================================
   // Header loop
@@ -142,7 +157,7 @@ module csirx_bit_parser
   assign next_bit = 8'(bit_offset) + 8'd7 + {1'b0, header_width[3:0], 3'b000};
 
   // The pointer update and the header extraction are registered apart, so
-  // the 192-bit shift never follows the 7 + 8w add in one cycle.
+  // the header shift never follows the 7 + 8w add in one cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       header_valid <= 1'b0;
@@ -203,9 +218,12 @@ module csirx_bit_parser
   // Residual pairs
   // ==========================================================================
 
+  // The body keeps stream bits 7 to 189 of the three head words as loaded,
+  // and each pair is taken at its own end bit, so no body bit ever moves.
   logic         busy;
   logic [1:0]   pair;
-  logic [119:0] body;
+  logic [182:0] body;
+  logic [7:0]   pair_end;
   logic [3:0]   body_width;
   logic [1:0]   body_predictor;
 
@@ -224,31 +242,49 @@ module csirx_bit_parser
 
   always_ff @(posedge clk) begin
     if (load_block) begin
-      body           <= body_field;
+      body           <= stream[184:2];
       body_width     <= header_width[3:0];
       body_predictor <= header_predictor;
-    end else if (busy) begin
-      body <= body << {body_width, 1'b0};
     end
   end
 
-  // A w-bit field at the top of a 15-bit value, sign extended
-  function automatic logic [14:0] residual(input logic [14:0] field, input logic [3:0] width);
-    if (width == 4'd0) begin
-      residual = 15'd0;
-    end else begin
-      residual = 15'($signed(field) >>> (4'd15 - width));
+  always_ff @(posedge clk) begin
+    if (load_block) begin
+      pair_end <= 8'(bit_offset) + {3'd0, header_width[3:0], 1'b0};
+    end else if (busy) begin
+      pair_end <= pair_end + {3'd0, body_width, 1'b0};
     end
+  end
+
+  // Both residuals of the pair, right-aligned, the second in bits w-1 to 0
+  logic [212:0] pair_bits;
+  logic [29:0]  first_bits;
+  logic [14:0]  width_mask;
+
+  always_comb begin
+    pair_bits = {30'd0, body};
+    for (int k = 7; k >= 0; k--) begin
+      pair_bits = pair_end[k] ? pair_bits << (1 << k) : pair_bits;
+    end
+    first_bits = pair_bits[212:183];
+    for (int k = 3; k >= 0; k--) begin
+      first_bits = body_width[k] ? first_bits >> (1 << k) : first_bits;
+    end
+  end
+
+  assign width_mask = ~(15'h7fff << body_width);
+
+  // Bits w-1 to 0 sign extended, and 0 when w is 0
+  function automatic logic [14:0] residual(input logic [14:0] bits, input logic [14:0] mask);
+    logic sign;
+    sign     = |(bits & mask & ~(mask >> 1));
+    residual = (bits & mask) | ({15{sign}} & ~mask);
   endfunction
-
-  logic [14:0] second_field;
-
-  assign second_field = 15'((body[119:90] << body_width) >> 15);
 
   assign pair_busy      = busy;
   assign pair_index     = pair;
   assign pair_predictor = body_predictor;
-  assign pair_residual0 = residual(body[119:105], body_width);
-  assign pair_residual1 = residual(second_field, body_width);
+  assign pair_residual0 = residual(first_bits[14:0], width_mask);
+  assign pair_residual1 = residual(pair_bits[197:183], width_mask);
 
 endmodule
