@@ -218,12 +218,13 @@ module csirx_bit_parser
   // Residual pairs
   // ==========================================================================
 
-  // The body keeps stream bits 7 to 189 of the three head words as loaded,
-  // and each pair is taken at its own end bit, so no body bit ever moves.
+  // The body holds 151 stream bits from bit 7, or from bit 39 when the block
+  // starts in the second half of the head word. It moves up by 32 bits once
+  // a pair ends past its bit 32, so the pair shifter spans 61 bits only.
   logic         busy;
   logic [1:0]   pair;
-  logic [182:0] body;
-  logic [7:0]   pair_end;
+  logic [150:0] body;
+  logic [5:0]   pair_end;
   logic [3:0]   body_width;
   logic [1:0]   body_predictor;
 
@@ -242,7 +243,6 @@ module csirx_bit_parser
 
   always_ff @(posedge clk) begin
     if (load_block) begin
-      body           <= stream[184:2];
       body_width     <= header_width[3:0];
       body_predictor <= header_predictor;
     end
@@ -250,23 +250,31 @@ module csirx_bit_parser
 
   always_ff @(posedge clk) begin
     if (load_block) begin
-      pair_end <= 8'(bit_offset) + {3'd0, header_width[3:0], 1'b0};
+      body <= bit_offset[5] ? stream[152:2] : stream[184:34];
+    end else if (busy && pair_end[5]) begin
+      body <= body << 32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_block) begin
+      pair_end <= {1'b0, bit_offset[4:0]} + {1'b0, header_width[3:0], 1'b0};
     end else if (busy) begin
-      pair_end <= pair_end + {3'd0, body_width, 1'b0};
+      pair_end <= {1'b0, pair_end[4:0]} + {1'b0, body_width, 1'b0};
     end
   end
 
   // Both residuals of the pair, right-aligned, the second in bits w-1 to 0
-  logic [212:0] pair_bits;
-  logic [29:0]  first_bits;
-  logic [14:0]  width_mask;
+  logic [90:0] pair_bits;
+  logic [29:0] first_bits;
+  logic [14:0] width_mask;
 
   always_comb begin
-    pair_bits = {30'd0, body};
-    for (int k = 7; k >= 0; k--) begin
+    pair_bits = {30'd0, body[150:90]};
+    for (int k = 5; k >= 0; k--) begin
       pair_bits = pair_end[k] ? pair_bits << (1 << k) : pair_bits;
     end
-    first_bits = pair_bits[212:183];
+    first_bits = pair_bits[90:61];
     for (int k = 3; k >= 0; k--) begin
       first_bits = body_width[k] ? first_bits >> (1 << k) : first_bits;
     end
@@ -285,6 +293,6 @@ module csirx_bit_parser
   assign pair_index     = pair;
   assign pair_predictor = body_predictor;
   assign pair_residual0 = residual(first_bits[14:0], width_mask);
-  assign pair_residual1 = residual(pair_bits[197:183], width_mask);
+  assign pair_residual1 = residual(pair_bits[75:61], width_mask);
 
 endmodule
