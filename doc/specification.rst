@@ -327,6 +327,13 @@ residuals, and the predictor rebuilds one pixel in each of its two color
 lanes. A block takes exactly four cycles. When no data is at hand the decoder
 waits, and the stream shows ``px_valid`` low.
 
+The window holds four chunk words with the head word in entry 0, and the
+words behind a pop move down. The header is read from the first two words.
+A loaded block's body is copied as it stands, 151 bits from bit 7 of the head
+word, or from bit 39 when the header starts in the word's second half. Each
+residual pair is taken at the position of its last bit, which stays below 62
+because the copy moves up by 32 bits whenever a pair ends at bit 32 or later.
+
 The predictor's loop is the left neighbor *a*, which is the lane's own result
 of the previous cycle. Everything that does not depend on *a* is computed a
 stage earlier: *b*, *c*, the residual *r*, *b* + *r*, the comparison of *b*
