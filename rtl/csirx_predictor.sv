@@ -27,30 +27,10 @@ module csirx_predictor
   output logic [TAG_WIDTH-1:0] pixel_tag
 );
 
-  // Depth limits
-  logic [13:0] pixel_max;
-  logic [13:0] pixel_half;
-  logic [16:0] over_mask;
+  // Depth at least 12 bits, and 14 bits
+  logic [1:0] depth_wide;
 
-  always_comb begin
-    case (depth)
-      2'd0: begin
-        pixel_max  = 14'h03FF;
-        pixel_half = 14'h0200;
-        over_mask  = 17'h1FC00;
-      end
-      2'd1: begin
-        pixel_max  = 14'h0FFF;
-        pixel_half = 14'h0800;
-        over_mask  = 17'h1F000;
-      end
-      default: begin
-        pixel_max  = 14'h3FFF;
-        pixel_half = 14'h2000;
-        over_mask  = 17'h1C000;
-      end
-    endcase
-  end
+  assign depth_wide = {depth[1], depth[1] | depth[0]};
 
   // Edge rules replace the block's predictor
   logic [1:0]  mode;
@@ -64,12 +44,13 @@ module csirx_predictor
 
   assign corner     = slot_first & slot_top & ~slot_flat;
   assign median     = slot_predictor == MODE_MEDIAN;
-  assign above_pair = slot_flat ? 28'd0 : above_word[28 * slot_pair +: 28];
+  assign above_pair = above_word[28 * slot_pair +: 28];
 
   // Stage registers shared by the lanes
   logic                 stage_valid;
   logic [1:0]           stage_mode;
   logic [TAG_WIDTH-1:0] stage_tag;
+  logic [3:0]           stage_pick;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -91,11 +72,12 @@ module csirx_predictor
     end
   end
 
+  assign stage_pick = {stage_mode == MODE_MEDIAN, stage_mode == MODE_AVERAGE,
+                       stage_mode == MODE_ABOVE, stage_mode == MODE_LEFT};
+
   csirx_predictor_lane u_lane0 (
     .clk           (clk),
-    .pixel_max     (pixel_max),
-    .pixel_half    (pixel_half),
-    .over_mask     (over_mask),
+    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
@@ -103,15 +85,13 @@ module csirx_predictor
     .slot_residual (slot_residual0),
     .slot_above    (above_pair[13:0]),
     .stage_valid   (stage_valid),
-    .stage_mode    (stage_mode),
+    .stage_pick    (stage_pick),
     .pixel         (pixel0)
   );
 
   csirx_predictor_lane u_lane1 (
     .clk           (clk),
-    .pixel_max     (pixel_max),
-    .pixel_half    (pixel_half),
-    .over_mask     (over_mask),
+    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
@@ -119,7 +99,7 @@ module csirx_predictor
     .slot_residual (slot_residual1),
     .slot_above    (above_pair[27:14]),
     .stage_valid   (stage_valid),
-    .stage_mode    (stage_mode),
+    .stage_pick    (stage_pick),
     .pixel         (pixel1)
   );
 

@@ -1,13 +1,9 @@
 // ----------------------------------------------------------------------------
 // csirx_predictor_lane.sv  One color lane of the predictor
 // ----------------------------------------------------------------------------
-module csirx_predictor_lane
-  import csirx_slice_pkg::*;
-(
+module csirx_predictor_lane (
   input  logic        clk,
-  input  logic [13:0] pixel_max,
-  input  logic [13:0] pixel_half,
-  input  logic [16:0] over_mask,
+  input  logic [1:0]  depth_wide,
 
   input  logic        slot_valid,
   input  logic        slot_flat,
@@ -17,66 +13,73 @@ module csirx_predictor_lane
   input  logic [13:0] slot_above,
 
   input  logic        stage_valid,
-  input  logic [1:0]  stage_mode,
+  input  logic [3:0]  stage_pick,
   output logic [13:0] pixel
 );
 
-  function automatic logic [13:0] clip(input logic [17:0] value, input logic [16:0] mask,
-                                       input logic [13:0] limit);
-    if (value[17]) begin
+  // A sum is over the rail when a bit at or above the depth is set. Bits 14
+  // and up arrive ORed in high, bits 13 to 10 count only at lower depths.
+  function automatic logic over(input logic high, input logic [3:0] middle,
+                                input logic [1:0] wide);
+    over = high | (~wide[1] & (middle[3] | middle[2])) | (~wide[0] & (middle[1] | middle[0]));
+  endfunction
+
+  function automatic logic [13:0] clip(input logic negative, input logic over,
+                                       input logic [13:0] value, input logic [13:0] limit);
+    if (negative) begin
       clip = 14'd0;
-    end else if ((value[16:0] & mask) != 17'd0) begin
+    end else if (over) begin
       clip = limit;
     end else begin
-      clip = value[13:0];
+      clip = value;
     end
   endfunction
+
+  // Depth limits
+  logic [13:0] pixel_max;
+  logic [13:0] pixel_half;
+
+  assign pixel_max  = {{2{depth_wide[1]}}, {2{depth_wide[0]}}, 10'h3FF};
+  assign pixel_half = {depth_wide[1], 1'b0, depth_wide[0] & ~depth_wide[1], 1'b0,
+                       ~depth_wide[0], 9'd0};
 
   // ==========================================================================
   // Stage 1: terms that do not depend on the left neighbor
   // ==========================================================================
 
-  logic [17:0] residual;
+  logic [13:0] above;
   logic [13:0] above_left;
   logic [13:0] base;
-  logic [17:0] above_sum;
+  logic [15:0] above_sum;
+  logic        above_over;
   logic [13:0] above_clip;
-  logic [17:0] offset;
-  logic [17:0] term;
+  logic [16:0] offset;
+  logic [16:0] term;
 
-  assign residual   = 18'($signed(slot_residual));
   assign base       = slot_corner ? pixel_half : slot_above;
-  assign above_sum  = 18'(base) + residual;
-  assign above_clip = slot_flat ? slot_residual[13:0] : clip(above_sum, over_mask, pixel_max);
+  assign above_sum  = 16'(base) + 16'($signed(slot_residual));
+  assign above_over = over(above_sum[14], above_sum[13:10], depth_wide);
+  assign above_clip = slot_flat ? slot_residual[13:0]
+                    : clip(above_sum[15], above_over, above_sum[13:0], pixel_max);
 
-  // Median edge adds b - c + r, average adds b + 2r
-  assign offset = slot_median ? residual - 18'(above_left) : {residual[16:0], 1'b0};
-  assign term   = 18'(slot_above) + offset;
+  // Median edge adds (b + r) - c, average adds (b + r) + r
+  assign offset = slot_median ? ~17'(above) : 17'($signed(slot_residual));
+  assign term   = 17'($signed(above_sum)) + offset + 17'(slot_median);
 
-  // Above-left is the above pixel of the lane's previous pair
-  always_ff @(posedge clk) begin
-    if (slot_valid && !slot_flat) begin
-      above_left <= slot_above;
-    end
-  end
-
-  logic [17:0] stage_residual;
-  logic [13:0] stage_above;
-  logic [13:0] stage_above_left;
+  // The lane's previous above pixel is the above-left one of this pair
+  logic [14:0] stage_residual;
   logic [13:0] stage_above_clip;
-  logic [17:0] stage_term;
+  logic [16:0] stage_term;
   logic        stage_corner_ge;
-  logic        stage_corner_le;
 
   always_ff @(posedge clk) begin
     if (slot_valid) begin
-      stage_residual   <= residual;
-      stage_above      <= slot_above;
-      stage_above_left <= above_left;
+      above            <= slot_above;
+      above_left       <= above;
+      stage_residual   <= slot_residual;
       stage_above_clip <= above_clip;
       stage_term       <= term;
-      stage_corner_ge  <= above_left >= slot_above;
-      stage_corner_le  <= above_left <= slot_above;
+      stage_corner_ge  <= above >= slot_above;
     end
   end
 
@@ -84,44 +87,51 @@ module csirx_predictor_lane
   // Stage 2: loop through the left neighbor
   // ==========================================================================
 
-  logic [17:0] left_sum;
-  logic [17:0] term_sum;
-  logic [13:0] left_clip;
-  logic [13:0] term_clip;
-  logic [13:0] half_clip;
-  logic        left_le_above;
-  logic        corner_high;
-  logic        corner_low;
-  logic [13:0] median;
-  logic [13:0] result;
+  logic [15:0] left_sum;
+  logic [16:0] term_sum;
+  logic        left_over;
+  logic        term_over;
+  logic        half_over;
 
-  assign left_sum  = 18'(pixel) + stage_residual;
-  assign term_sum  = 18'(pixel) + stage_term;
-  assign left_clip = clip(left_sum, over_mask, pixel_max);
-  assign term_clip = clip(term_sum, over_mask, pixel_max);
-  assign half_clip = clip({term_sum[17], term_sum[17:1]}, over_mask, pixel_max);
+  assign left_sum  = 16'(pixel) + 16'($signed(stage_residual));
+  assign term_sum  = 17'(pixel) + stage_term;
+  assign left_over = over(left_sum[14], left_sum[13:10], depth_wide);
+  assign term_over = over(term_sum[15] | term_sum[14], term_sum[13:10], depth_wide);
+  assign half_over = over(term_sum[15], term_sum[14:11], depth_wide);
 
-  // c at or above both neighbors picks the lower one, at or below both the higher
-  assign left_le_above = pixel <= stage_above;
-  assign corner_high   = (pixel <= stage_above_left) & stage_corner_ge;
-  assign corner_low    = (pixel >= stage_above_left) & stage_corner_le;
+  // Median edge: c on the same side of a as of b gives min or max of a and b
+  logic left_le_above;
+  logic left_le_corner;
+  logic corner;
+  logic pick_left;
+  logic pick_above;
+  logic pick_term;
+  logic pick_half;
 
-  assign median = corner_high ? (left_le_above ? left_clip : stage_above_clip)
-                : corner_low  ? (left_le_above ? stage_above_clip : left_clip)
-                :               term_clip;
+  assign left_le_above  = pixel <= above;
+  assign left_le_corner = pixel <= above_left;
+  assign corner         = left_le_corner == stage_corner_ge;
 
-  always_comb begin
-    case (stage_mode)
-      MODE_LEFT:    result = left_clip;
-      MODE_ABOVE:   result = stage_above_clip;
-      MODE_AVERAGE: result = half_clip;
-      default:      result = median;
-    endcase
-  end
+  assign pick_left  = stage_pick[0] | (stage_pick[3] & corner & (left_le_above == stage_corner_ge));
+  assign pick_above = stage_pick[1] | (stage_pick[3] & corner & (left_le_above != stage_corner_ge));
+  assign pick_half  = stage_pick[2];
+  assign pick_term  = stage_pick[3] & ~corner;
+
+  // Select, then clip once
+  logic [13:0] value;
+  logic        negative;
+  logic        saturate;
+
+  assign value    = ({14{pick_left}} & left_sum[13:0])
+                  | ({14{pick_above}} & stage_above_clip)
+                  | ({14{pick_half}} & term_sum[14:1])
+                  | ({14{pick_term}} & term_sum[13:0]);
+  assign negative = (pick_left & left_sum[15]) | ((pick_half | pick_term) & term_sum[16]);
+  assign saturate = (pick_left & left_over) | (pick_half & half_over) | (pick_term & term_over);
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      pixel <= result;
+      pixel <= clip(negative, saturate, value, pixel_max);
     end
   end
 
