@@ -36,7 +36,8 @@ module csirx_predictor
   logic [1:0]  mode;
   logic        corner;
   logic        median;
-  logic [27:0] above_pair;
+  logic [55:0] above_even;
+  logic [55:0] above_odd;
 
   assign mode = (slot_flat | slot_first) ? MODE_ABOVE
               : slot_top                 ? MODE_LEFT
@@ -44,7 +45,8 @@ module csirx_predictor
 
   assign corner     = slot_first & slot_top & ~slot_flat;
   assign median     = slot_predictor == MODE_MEDIAN;
-  assign above_pair = above_word[28 * slot_pair +: 28];
+  assign above_even = {above_word[97:84], above_word[69:56], above_word[41:28], above_word[13:0]};
+  assign above_odd  = {above_word[111:98], above_word[83:70], above_word[55:42], above_word[27:14]};
 
   // Stage registers shared by the lanes
   logic                 stage_valid;
@@ -83,7 +85,8 @@ module csirx_predictor
     .slot_corner   (corner),
     .slot_median   (median),
     .slot_residual (slot_residual0),
-    .slot_above    (above_pair[13:0]),
+    .slot_pair     (slot_pair),
+    .slot_word     (above_even),
     .stage_valid   (stage_valid),
     .stage_pick    (stage_pick),
     .pixel         (pixel0)
@@ -97,7 +100,8 @@ module csirx_predictor
     .slot_corner   (corner),
     .slot_median   (median),
     .slot_residual (slot_residual1),
-    .slot_above    (above_pair[27:14]),
+    .slot_pair     (slot_pair),
+    .slot_word     (above_odd),
     .stage_valid   (stage_valid),
     .stage_pick    (stage_pick),
     .pixel         (pixel1)

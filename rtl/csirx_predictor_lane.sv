@@ -10,7 +10,8 @@ module csirx_predictor_lane (
   input  logic        slot_corner,
   input  logic        slot_median,
   input  logic [14:0] slot_residual,
-  input  logic [13:0] slot_above,
+  input  logic [1:0]  slot_pair,
+  input  logic [55:0] slot_word,
 
   input  logic        stage_valid,
   input  logic [3:0]  stage_pick,
@@ -47,6 +48,7 @@ module csirx_predictor_lane (
   // Stage 1: terms that do not depend on the left neighbor
   // ==========================================================================
 
+  logic [13:0] slot_above;
   logic [13:0] above;
   logic [13:0] above_left;
   logic [13:0] base;
@@ -56,6 +58,7 @@ module csirx_predictor_lane (
   logic [16:0] offset;
   logic [16:0] term;
 
+  assign slot_above = slot_word[14 * slot_pair +: 14];
   assign base       = slot_corner ? pixel_half : slot_above;
   assign above_sum  = 16'(base) + 16'($signed(slot_residual));
   assign above_over = over(above_sum[14], above_sum[13:10], depth_wide);
@@ -106,7 +109,6 @@ module csirx_predictor_lane (
   logic pick_left;
   logic pick_above;
   logic pick_term;
-  logic pick_half;
 
   assign left_le_above  = pixel <= above;
   assign left_le_corner = pixel <= above_left;
@@ -114,8 +116,14 @@ module csirx_predictor_lane (
 
   assign pick_left  = stage_pick[0] | (stage_pick[3] & corner & (left_le_above == stage_corner_ge));
   assign pick_above = stage_pick[1] | (stage_pick[3] & corner & (left_le_above != stage_corner_ge));
-  assign pick_half  = stage_pick[2];
-  assign pick_term  = stage_pick[3] & ~corner;
+  assign pick_term  = stage_pick[2] | (stage_pick[3] & ~corner);
+
+  // Average takes a + X halved
+  logic [13:0] term_value;
+  logic        term_saturate;
+
+  assign term_value    = stage_pick[2] ? term_sum[14:1] : term_sum[13:0];
+  assign term_saturate = stage_pick[2] ? half_over : term_over;
 
   // Select, then clip once
   logic [13:0] value;
@@ -124,10 +132,9 @@ module csirx_predictor_lane (
 
   assign value    = ({14{pick_left}} & left_sum[13:0])
                   | ({14{pick_above}} & stage_above_clip)
-                  | ({14{pick_half}} & term_sum[14:1])
-                  | ({14{pick_term}} & term_sum[13:0]);
-  assign negative = (pick_left & left_sum[15]) | ((pick_half | pick_term) & term_sum[16]);
-  assign saturate = (pick_left & left_over) | (pick_half & half_over) | (pick_term & term_over);
+                  | ({14{pick_term}} & term_value);
+  assign negative = (pick_left & left_sum[15]) | (pick_term & term_sum[16]);
+  assign saturate = (pick_left & left_over) | (pick_term & term_saturate);
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
