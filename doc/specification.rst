@@ -238,7 +238,7 @@ Code Predictor   Prediction *P*
 ==== =========== =================================================================
 
 The pixel is *P* + *r* clipped to 0 and 2^depth - 1, with the depth of
-``FORMAT.DEPTH`` (10, 12 or 14 bits). The sum is formed in 18 bits so that it
+``FORMAT.DEPTH`` (10, 12 or 14 bits). The sum is formed wide enough that it
 never wraps before the clip.
 
 4.3 Edge rules
@@ -329,11 +329,13 @@ waits, and the stream shows ``px_valid`` low.
 
 The predictor's loop is the left neighbor *a*, which is the lane's own result
 of the previous cycle. Everything that does not depend on *a* is computed a
-stage earlier: *b*, *c*, the residual *r*, *b* + *r*, the comparison of *b*
-with *c*, and the term *X*, which is *b* - *c* + *r* for median edge or
-*b* + 2 *r* for average. The loop is then two 18-bit adds in parallel
-(*a* + *r* and *a* + *X*), the comparisons of *a* with *b* and *c*, a select
-among *a* + *r*, *b* + *r*, (*a* + *X*)/2 and *a* + *X*, and the clip.
+stage earlier: *b*, *c*, the residual *r*, *b* + *r* clipped, the comparison
+of *b* with *c*, and the term *X*, which is (*b* + *r*) - *c* for median edge
+or (*b* + *r*) + *r* for average. The loop is then two adds in parallel
+(*a* + *r* and *a* + *X*) and the comparisons of *a* with *b* and *c*. They
+select one of *a* + *r*, *b* + *r* and *a* + *X* (halved for average), with
+its sign and whether it reaches the depth, and a single clip follows. The
+lane's register of *b* holds *c* for the next pair.
 
 5.3 Line store
 --------------
@@ -656,9 +658,10 @@ total by about 180 cells a word and is set, within 8 to 24, to come nearest
 
 The loop's logic must fit in 750 ps at SS. The rest of the 1,176 ps covers
 the flip-flop's clock-to-output and setup (about 120 ps), the uncertainty
-(35 ps), OCV (about 40 ps) and a margin for wires and placement. The sums need
-18 bits because *a* + *X* spans -32,768 to 65,532 at depth 14, and a narrower
-sum wraps and clips to the wrong rail.
+(35 ps), OCV (about 40 ps) and a margin for wires and placement. The sum
+*a* + *X* spans -32,768 to 65,532 at depth 14 and needs 17 bits, while
+*a* + *r* and *b* + *r* span -16,384 to 32,766 and need 16. A narrower sum
+wraps and clips to the wrong rail.
 
 12.3 Chunk buffer
 -----------------

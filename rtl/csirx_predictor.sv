@@ -27,7 +27,7 @@ module csirx_predictor
   output logic [TAG_WIDTH-1:0] pixel_tag
 );
 
-  // Depth at least 12 bits, and 14 bits
+  // Depth of 12 bits or more, and of 14 bits
   logic [1:0] depth_wide;
 
   assign depth_wide = {depth[1], depth[1] | depth[0]};
@@ -36,8 +36,6 @@ module csirx_predictor
   logic [1:0]  mode;
   logic        corner;
   logic        median;
-  logic [55:0] above_even;
-  logic [55:0] above_odd;
 
   assign mode = (slot_flat | slot_first) ? MODE_ABOVE
               : slot_top                 ? MODE_LEFT
@@ -45,6 +43,11 @@ module csirx_predictor
 
   assign corner     = slot_first & slot_top & ~slot_flat;
   assign median     = slot_predictor == MODE_MEDIAN;
+
+  // Above pixels of each lane, one per pair of the word
+  logic [55:0] above_even;
+  logic [55:0] above_odd;
+
   assign above_even = {above_word[97:84], above_word[69:56], above_word[41:28], above_word[13:0]};
   assign above_odd  = {above_word[111:98], above_word[83:70], above_word[55:42], above_word[27:14]};
 

@@ -69,7 +69,9 @@ module csirx_predictor_lane (
   assign offset = slot_median ? ~17'(above) : 17'($signed(slot_residual));
   assign term   = 17'($signed(above_sum)) + offset + 17'(slot_median);
 
-  // The lane's previous above pixel is the above-left one of this pair
+  // Stage registers
+  // The above register is b in the loop and c for the next pair. It loads on
+  // flat pairs too, because the first pair of a line never reads c.
   logic [14:0] stage_residual;
   logic [13:0] stage_above_clip;
   logic [16:0] stage_term;
@@ -102,7 +104,10 @@ module csirx_predictor_lane (
   assign term_over = over(term_sum[15] | term_sum[14], term_sum[13:10], depth_wide);
   assign half_over = over(term_sum[15], term_sum[14:11], depth_wide);
 
-  // Median edge: c on the same side of a as of b gives min or max of a and b
+  // Median edge
+  // With c at or above b, a up to b gives a + r, a up to c gives b + r and a
+  // above c gives a + X. With c below b the order is mirrored. A tie gives the
+  // same pixel on either side, so one compare of a with c serves.
   logic left_le_above;
   logic left_le_corner;
   logic corner;
