@@ -27,36 +27,15 @@ module csirx_predictor
   output logic [TAG_WIDTH-1:0] pixel_tag
 );
 
-  // Depth limits
-  logic [13:0] pixel_max;
-  logic [13:0] pixel_half;
-  logic [16:0] over_mask;
+  // Depth of 12 bits or more, and of 14 bits
+  logic [1:0] depth_wide;
 
-  always_comb begin
-    case (depth)
-      2'd0: begin
-        pixel_max  = 14'h03FF;
-        pixel_half = 14'h0200;
-        over_mask  = 17'h1FC00;
-      end
-      2'd1: begin
-        pixel_max  = 14'h0FFF;
-        pixel_half = 14'h0800;
-        over_mask  = 17'h1F000;
-      end
-      default: begin
-        pixel_max  = 14'h3FFF;
-        pixel_half = 14'h2000;
-        over_mask  = 17'h1C000;
-      end
-    endcase
-  end
+  assign depth_wide = {depth[1], depth[1] | depth[0]};
 
   // Edge rules replace the block's predictor
   logic [1:0]  mode;
   logic        corner;
   logic        median;
-  logic [27:0] above_pair;
 
   assign mode = (slot_flat | slot_first) ? MODE_ABOVE
               : slot_top                 ? MODE_LEFT
@@ -64,12 +43,19 @@ module csirx_predictor
 
   assign corner     = slot_first & slot_top & ~slot_flat;
   assign median     = slot_predictor == MODE_MEDIAN;
-  assign above_pair = slot_flat ? 28'd0 : above_word[28 * slot_pair +: 28];
+
+  // Above pixels of each lane, one per pair of the word
+  logic [55:0] above_even;
+  logic [55:0] above_odd;
+
+  assign above_even = {above_word[97:84], above_word[69:56], above_word[41:28], above_word[13:0]};
+  assign above_odd  = {above_word[111:98], above_word[83:70], above_word[55:42], above_word[27:14]};
 
   // Stage registers shared by the lanes
   logic                 stage_valid;
   logic [1:0]           stage_mode;
   logic [TAG_WIDTH-1:0] stage_tag;
+  logic [3:0]           stage_pick;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -91,35 +77,36 @@ module csirx_predictor
     end
   end
 
+  assign stage_pick = {stage_mode == MODE_MEDIAN, stage_mode == MODE_AVERAGE,
+                       stage_mode == MODE_ABOVE, stage_mode == MODE_LEFT};
+
   csirx_predictor_lane u_lane0 (
     .clk           (clk),
-    .pixel_max     (pixel_max),
-    .pixel_half    (pixel_half),
-    .over_mask     (over_mask),
+    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
     .slot_median   (median),
     .slot_residual (slot_residual0),
-    .slot_above    (above_pair[13:0]),
+    .slot_pair     (slot_pair),
+    .slot_word     (above_even),
     .stage_valid   (stage_valid),
-    .stage_mode    (stage_mode),
+    .stage_pick    (stage_pick),
     .pixel         (pixel0)
   );
 
   csirx_predictor_lane u_lane1 (
     .clk           (clk),
-    .pixel_max     (pixel_max),
-    .pixel_half    (pixel_half),
-    .over_mask     (over_mask),
+    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
     .slot_median   (median),
     .slot_residual (slot_residual1),
-    .slot_above    (above_pair[27:14]),
+    .slot_pair     (slot_pair),
+    .slot_word     (above_odd),
     .stage_valid   (stage_valid),
-    .stage_mode    (stage_mode),
+    .stage_pick    (stage_pick),
     .pixel         (pixel1)
   );
 
