@@ -33,36 +33,6 @@ module csirx_chunk_buffer
   // Write side
   // ==========================================================================
 
-  // Input capture
-  logic        in_valid;
-  logic        in_last;
-  logic        in_mark_valid;
-  logic [2:0]  in_mark;
-  logic [63:0] in_data;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      in_valid      <= 1'b0;
-      in_mark_valid <= 1'b0;
-    end else begin
-      in_valid      <= cw_valid;
-      in_mark_valid <= cw_mark_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cw_valid) begin
-      in_last <= cw_last;
-      in_data <= cw_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cw_mark_valid) begin
-      in_mark <= cw_mark;
-    end
-  end
-
   // Slot ring
   logic [2:0] write_slot;
   logic [2:0] write_word;
@@ -72,10 +42,10 @@ module csirx_chunk_buffer
     if (!reset_n) begin
       write_slot <= 3'd0;
       write_word <= 3'd0;
-    end else if (in_mark_valid) begin
+    end else if (cw_mark_valid) begin
       write_word <= 3'd0;
-    end else if (in_valid) begin
-      if (in_last) begin
+    end else if (cw_valid) begin
+      if (cw_last) begin
         write_slot <= write_slot + 3'd1;
         write_word <= 3'd0;
       end else begin
@@ -84,28 +54,44 @@ module csirx_chunk_buffer
     end
   end
 
+  // Entry capture
+  // Words go to the SRAM as they arrive, and the queue entry follows a cycle
+  // later, so reads still see a chunk only once its last word is stored.
+  logic       push_valid;
+  logic       push_mark;
+  logic [2:0] push_field;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= (cw_valid & cw_last) | cw_mark_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_mark  <= cw_mark_valid;
+    push_field <= cw_mark_valid ? cw_mark : write_word;
+  end
+
   // ==========================================================================
   // Order queue
   // ==========================================================================
 
-  // An entry is a marker with its code, or a chunk with its slot and last word
+  // An entry is a marker with its code, or a chunk with its last word. Chunks
+  // are read in the order of their slots, so the slot is not kept.
   logic [QUEUE_DEPTH-1:0]      queue_mark;
-  logic [QUEUE_DEPTH-1:0][2:0] queue_code;
-  logic [QUEUE_DEPTH-1:0][2:0] queue_last;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_field;
   logic [3:0]                  queue_head;
   logic [3:0]                  queue_tail;
   logic [4:0]                  queue_count;
-  logic                        queue_push;
   logic [1:0]                  queue_pops;
-
-  assign queue_push = (in_valid & in_last) | in_mark_valid;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && queue_tail == 4'(i)) begin
-        queue_mark[i] <= in_mark_valid;
-        queue_code[i] <= in_mark_valid ? in_mark : write_slot;
-        queue_last[i] <= write_word;
+      if (push_valid && queue_tail == 4'(i)) begin
+        queue_mark[i]  <= push_mark;
+        queue_field[i] <= push_field;
       end
     end
   end
@@ -117,33 +103,31 @@ module csirx_chunk_buffer
       queue_count <= 5'd0;
     end else begin
       queue_head  <= queue_head + 4'(queue_pops);
-      queue_tail  <= queue_tail + 4'(queue_push);
-      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pops);
+      queue_tail  <= queue_tail + 4'(push_valid);
+      queue_count <= queue_count + 5'(push_valid) - 5'(queue_pops);
     end
   end
 
   // First entries of the queue
   logic       entry0_mark;
-  logic [2:0] entry0_code;
-  logic [2:0] entry0_last;
+  logic [2:0] entry0_field;
   logic       entry1_mark;
-  logic [2:0] entry1_code;
+  logic [2:0] entry1_field;
   logic       entry2_mark;
   logic       entry0_raw;
   logic       entry0_frame_end;
   logic       entry1_raw;
   logic       entry1_start;
 
-  assign entry0_mark  = queue_mark[queue_head];
-  assign entry0_code  = queue_code[queue_head];
-  assign entry0_last  = queue_last[queue_head];
-  assign entry1_mark  = queue_mark[queue_head + 4'd1];
-  assign entry1_code  = queue_code[queue_head + 4'd1];
-  assign entry2_mark  = queue_mark[queue_head + 4'd2];
-  assign entry0_raw   = entry0_code == MARK_LS_RAW;
-  assign entry0_frame_end   = entry0_code == MARK_FE;
-  assign entry1_raw   = entry1_code == MARK_LS_RAW;
-  assign entry1_start = entry1_mark & (entry1_code == MARK_LS || entry1_raw);
+  assign entry0_mark      = queue_mark[queue_head];
+  assign entry0_field     = queue_field[queue_head];
+  assign entry1_mark      = queue_mark[queue_head + 4'd1];
+  assign entry1_field     = queue_field[queue_head + 4'd1];
+  assign entry2_mark      = queue_mark[queue_head + 4'd2];
+  assign entry0_raw       = entry0_field == MARK_LS_RAW;
+  assign entry0_frame_end = entry0_field == MARK_FE;
+  assign entry1_raw       = entry1_field == MARK_LS_RAW;
+  assign entry1_start     = entry1_mark & (entry1_field == MARK_LS || entry1_raw);
 
   // A compressed line starts once two chunks are complete or its data has
   // ended. The decoder then never waits for a slice's next chunk within a
@@ -159,7 +143,7 @@ module csirx_chunk_buffer
   // ==========================================================================
 
   logic       reading;
-  logic [2:0] read_slot;
+  logic [2:0] fetch_slot;
   logic [2:0] read_word;
   logic [2:0] read_last;
   logic       fetch_in_line;
@@ -181,7 +165,6 @@ module csirx_chunk_buffer
   logic [1:0] slot_release;
 
   logic       reading_next;
-  logic [2:0] read_slot_next;
   logic [2:0] read_word_next;
   logic [2:0] read_last_next;
   logic       fetch_in_line_next;
@@ -196,13 +179,12 @@ module csirx_chunk_buffer
 
   always_comb begin
     read_enable        = 1'b0;
-    read_address       = {read_slot, read_word};
+    read_address       = {fetch_slot, read_word};
     issue              = 1'b0;
     issue_kind         = ITEM_WORD;
     queue_pops         = 2'd0;
     slot_release       = 2'd0;
     reading_next       = reading;
-    read_slot_next     = read_slot;
     read_word_next     = read_word;
     read_last_next     = read_last;
     fetch_in_line_next = fetch_in_line;
@@ -241,22 +223,21 @@ module csirx_chunk_buffer
           end else if (have_credit) begin
             queue_pops   = 2'd1;
             read_enable  = 1'b1;
-            read_address = {entry0_code, 3'd0};
+            read_address = {fetch_slot, 3'd0};
             issue        = 1'b1;
-            if (entry0_last == 3'd0) begin
+            if (entry0_field == 3'd0) begin
               slot_release = slot_release + 2'd1;
             end else begin
               reading_next   = 1'b1;
-              read_slot_next = entry0_code;
               read_word_next = 3'd1;
-              read_last_next = entry0_last;
+              read_last_next = entry0_field;
             end
           end
 
         end else begin
 
           // Marker entry
-          case (entry0_code)
+          case (entry0_field)
             MARK_LS, MARK_LS_RAW: begin
               if (have_credit && parity_match && start0_ready) begin
                 queue_pops         = 2'd1;
@@ -305,12 +286,14 @@ module csirx_chunk_buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reading       <= 1'b0;
+      fetch_slot    <= 3'd0;
       fetch_in_line <= 1'b0;
       fetch_parity  <= 1'b0;
       skipping      <= 1'b0;
       credit        <= WINDOW_DEPTH;
     end else begin
       reading       <= reading_next;
+      fetch_slot    <= fetch_slot + 3'(slot_release);
       fetch_in_line <= fetch_in_line_next;
       fetch_parity  <= fetch_parity_next;
       skipping      <= skipping_next;
@@ -320,7 +303,6 @@ module csirx_chunk_buffer
 
   always_ff @(posedge clk) begin
     if (reading_next) begin
-      read_slot <= read_slot_next;
       read_word <= read_word_next;
       read_last <= read_last_next;
     end
@@ -358,9 +340,9 @@ module csirx_chunk_buffer
 
   csirx_chunk_ram u_chunk_ram (
     .clk           (clk),
-    .write_enable  (in_valid),
+    .write_enable  (cw_valid),
     .write_address ({write_slot, write_word}),
-    .write_data    (in_data),
+    .write_data    (cw_data),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (item_data)
