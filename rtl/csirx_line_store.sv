@@ -23,25 +23,30 @@ module csirx_line_store (
   // Block packing and write
   // ==========================================================================
 
-  logic [111:0] pack;
+  // The block's last pair goes to the SRAM with the three held before it
+  logic [83:0]  pack;
+  logic         write_now;
   logic         write_pending;
   logic [7:0]   write_index;
   logic         write_odd;
 
+  assign write_now = pixel_valid & (pixel_pair == 2'd3);
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       if (pixel_valid && pixel_pair == 2'(i)) begin
         pack[28 * i +: 28] <= {pixel1, pixel0};
       end
     end
   end
 
+  // The block stays in flight until the cycle after its write
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pending <= 1'b0;
       write_index   <= 8'd0;
     end else begin
-      write_pending <= pixel_valid & (pixel_pair == 2'd3);
+      write_pending <= write_now;
       if (pixel_valid && pixel_first && pixel_pair == 2'd0) begin
         write_index <= 8'd0;
       end else if (write_pending) begin
@@ -93,14 +98,13 @@ module csirx_line_store (
   logic         in_flight_odd;
   logic         word_valid;
   logic         word_odd;
-  logic [111:0] word0;
-  logic [111:0] word1;
+  logic [111:0] word;
   logic         read_blocked;
   logic         issue;
 
   // Word 0 of a row may still be on its way to the SRAM from a short line
   // two rows back, so it waits until no block of that SRAM is in flight.
-  assign read_blocked = (write_pending & (write_odd == read_odd))
+  assign read_blocked = (write_now & (write_odd == read_odd))
                       | ((read_index == 8'd0)
                          & (((flight_count != 2'd0) & (flight_odd[0] == read_odd))
                             | ((flight_count == 2'd2) & (flight_odd[1] == read_odd))));
@@ -155,8 +159,8 @@ module csirx_line_store (
   logic [1:0]         bank_read;
   logic [1:0][111:0]  bank_data;
 
-  assign bank_write[0] = write_pending & ~write_odd;
-  assign bank_write[1] = write_pending & write_odd;
+  assign bank_write[0] = write_now & ~write_odd;
+  assign bank_write[1] = write_now & write_odd;
   assign bank_read[0]  = issue & ~read_odd;
   assign bank_read[1]  = issue & read_odd;
 
@@ -165,7 +169,7 @@ module csirx_line_store (
     .enable       (bank_write[0] | bank_read[0]),
     .write_enable (bank_write[0]),
     .address      (bank_write[0] ? write_index : read_index),
-    .write_data   (pack),
+    .write_data   ({pixel1, pixel0, pack}),
     .read_data    (bank_data[0])
   );
 
@@ -174,24 +178,27 @@ module csirx_line_store (
     .enable       (bank_write[1] | bank_read[1]),
     .write_enable (bank_write[1]),
     .address      (bank_write[1] ? write_index : read_index),
-    .write_data   (pack),
+    .write_data   ({pixel1, pixel0, pack}),
     .read_data    (bank_data[1])
   );
 
-  // Read data is registered at each SRAM before it travels to the loops
+  // Prefetched word
   always_ff @(posedge clk) begin
-    if (in_flight && !in_flight_odd) begin
-      word0 <= bank_data[0];
-    end
-    if (in_flight && in_flight_odd) begin
-      word1 <= bank_data[1];
+    if (in_flight) begin
+      word <= bank_data[in_flight_odd];
     end
   end
 
+  // The library's flops have an inverted output only, so the above word is
+  // held inverted and drives the pins without inverters.
+  logic [111:0] above_inverse;
+
   always_ff @(posedge clk) begin
     if (above_take) begin
-      above_word <= word_odd ? word1 : word0;
+      above_inverse <= ~word;
     end
   end
+
+  assign above_word = ~above_inverse;
 
 endmodule
