@@ -264,28 +264,28 @@ module csirx_slice (
   // Output registers
   // ==========================================================================
 
+  // The library's flops have an inverted output only. The output flops hold
+  // the complement, so the pins need no inverters.
+  logic [6:0]  flag_inverse;
+  logic [27:0] data_inverse;
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      po_valid       <= 1'b0;
-      po_data        <= 28'd0;
-      po_fs          <= 1'b0;
-      po_fe          <= 1'b0;
-      po_ls          <= 1'b0;
-      po_le          <= 1'b0;
-      st_width_error <= 1'b0;
-      st_line_cut    <= 1'b0;
+      flag_inverse <= 7'h7F;
     end else begin
-      po_valid       <= pixel_valid;
-      po_fs          <= pixel_fs;
-      po_fe          <= pixel_fe;
-      po_ls          <= pixel_valid & pixel_ls;
-      po_le          <= pixel_valid & pixel_le;
-      st_width_error <= pixel_width_error;
-      st_line_cut    <= pixel_cut;
-      if (pixel_valid) begin
-        po_data <= {pixel1, pixel0};
-      end
+      flag_inverse <= ~{pixel_valid, pixel_fs, pixel_fe, pixel_valid & pixel_ls,
+                        pixel_valid & pixel_le, pixel_width_error, pixel_cut};
     end
   end
+
+  // Pixel data holds between pairs and clears in reset
+  always_ff @(posedge core_clk) begin
+    if (pixel_valid || !reset_n) begin
+      data_inverse <= ~({pixel1, pixel0} & {28{reset_n}});
+    end
+  end
+
+  assign {po_valid, po_fs, po_fe, po_ls, po_le, st_width_error, st_line_cut} = ~flag_inverse;
+  assign po_data = ~data_inverse;
 
 endmodule
