@@ -54,24 +54,23 @@ module csirx_chunk_buffer
     end
   end
 
-  // Entry capture
-  // Words go to the SRAM as they arrive, and the queue entry follows a cycle
-  // later, so reads still see a chunk only once its last word is stored.
+  // Entry write
+  // Words go to the SRAM as they arrive. An entry is written with its chunk's
+  // last word or its marker and counted a cycle later, which keeps the
+  // tile's port timing.
+  logic       entry_write;
+  logic [2:0] entry_field;
   logic       push_valid;
-  logic       push_mark;
-  logic [2:0] push_field;
+
+  assign entry_write = (cw_valid & cw_last) | cw_mark_valid;
+  assign entry_field = cw_mark_valid ? cw_mark : write_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       push_valid <= 1'b0;
     end else begin
-      push_valid <= (cw_valid & cw_last) | cw_mark_valid;
+      push_valid <= entry_write;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    push_mark  <= cw_mark_valid;
-    push_field <= cw_mark_valid ? cw_mark : write_word;
   end
 
   // ==========================================================================
@@ -79,19 +78,20 @@ module csirx_chunk_buffer
   // ==========================================================================
 
   // An entry is a marker with its code, or a chunk with its last word. Chunks
-  // are read in the order of their slots, so the slot is not kept.
-  logic [QUEUE_DEPTH-1:0]      queue_mark;
-  logic [QUEUE_DEPTH-1:0][2:0] queue_field;
-  logic [3:0]                  queue_head;
-  logic [3:0]                  queue_tail;
-  logic [4:0]                  queue_count;
-  logic [1:0]                  queue_pops;
+  // are read in the order of their slots, so the slot is not kept. Entries
+  // alternate between two banks, so the first three come from two rows.
+  localparam int QUEUE_ROWS = QUEUE_DEPTH / 2;
+
+  logic [QUEUE_ROWS-1:0][1:0][3:0] queue_entry;
+  logic [3:0]                      queue_head;
+  logic [3:0]                      queue_tail;
+  logic [4:0]                      queue_count;
+  logic [1:0]                      queue_pops;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_valid && queue_tail == 4'(i)) begin
-        queue_mark[i]  <= push_mark;
-        queue_field[i] <= push_field;
+      if (entry_write && queue_tail == 4'(i)) begin
+        queue_entry[i / 2][i % 2] <= {cw_mark_valid, entry_field};
       end
     end
   end
@@ -103,27 +103,37 @@ module csirx_chunk_buffer
       queue_count <= 5'd0;
     end else begin
       queue_head  <= queue_head + 4'(queue_pops);
-      queue_tail  <= queue_tail + 4'(push_valid);
+      queue_tail  <= queue_tail + 4'(entry_write);
       queue_count <= queue_count + 5'(push_valid) - 5'(queue_pops);
     end
   end
 
   // First entries of the queue
-  logic       entry0_mark;
-  logic [2:0] entry0_field;
-  logic       entry1_mark;
-  logic [2:0] entry1_field;
-  logic       entry2_mark;
-  logic       entry0_raw;
-  logic       entry0_frame_end;
-  logic       entry1_raw;
-  logic       entry1_start;
+  logic [2:0]      head_row;
+  logic [2:0]      next_row;
+  logic [1:0][3:0] row0;
+  logic [3:0]      next_even;
+  logic            next_odd_mark;
+  logic            entry0_mark;
+  logic [2:0]      entry0_field;
+  logic            entry1_mark;
+  logic [2:0]      entry1_field;
+  logic            entry2_mark;
+  logic            entry0_raw;
+  logic            entry0_frame_end;
+  logic            entry1_raw;
+  logic            entry1_start;
 
-  assign entry0_mark      = queue_mark[queue_head];
-  assign entry0_field     = queue_field[queue_head];
-  assign entry1_mark      = queue_mark[queue_head + 4'd1];
-  assign entry1_field     = queue_field[queue_head + 4'd1];
-  assign entry2_mark      = queue_mark[queue_head + 4'd2];
+  assign head_row      = queue_head[3:1];
+  assign next_row      = head_row + 3'd1;
+  assign row0          = queue_entry[head_row];
+  assign next_even     = queue_entry[next_row][0];
+  assign next_odd_mark = queue_entry[next_row][1][3];
+
+  assign {entry0_mark, entry0_field} = queue_head[0] ? row0[1] : row0[0];
+  assign {entry1_mark, entry1_field} = queue_head[0] ? next_even : row0[1];
+  assign entry2_mark                 = queue_head[0] ? next_odd_mark : next_even[3];
+
   assign entry0_raw       = entry0_field == MARK_LS_RAW;
   assign entry0_frame_end = entry0_field == MARK_FE;
   assign entry1_raw       = entry1_field == MARK_LS_RAW;
