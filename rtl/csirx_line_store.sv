@@ -94,8 +94,8 @@ module csirx_line_store (
 
   logic         read_odd;
   logic [7:0]   read_index;
+  logic [1:0]   bank_valid;
   logic         in_flight;
-  logic         in_flight_odd;
   logic         word_valid;
   logic         word_odd;
   logic [111:0] word;
@@ -109,6 +109,7 @@ module csirx_line_store (
                          & (((flight_count != 2'd0) & (flight_odd[0] == read_odd))
                             | ((flight_count == 2'd2) & (flight_odd[1] == read_odd))));
 
+  assign in_flight   = bank_valid[0] | bank_valid[1];
   assign issue       = (~word_valid | above_take) & ~in_flight & ~read_blocked & ~above_restart;
   assign above_ready = word_valid | in_flight;
   assign take_odd    = word_odd;
@@ -117,15 +118,12 @@ module csirx_line_store (
     if (!reset_n) begin
       read_odd   <= 1'b0;
       read_index <= 8'd0;
-      in_flight  <= 1'b0;
       word_valid <= 1'b0;
     end else if (above_restart) begin
       read_odd   <= above_restart_odd;
       read_index <= 8'd0;
-      in_flight  <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      in_flight <= issue;
       if (issue) begin
         if (read_index == last_block) begin
           read_index <= 8'd0;
@@ -143,11 +141,8 @@ module csirx_line_store (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      in_flight_odd <= read_odd;
-    end
     if (in_flight) begin
-      word_odd <= in_flight_odd;
+      word_odd <= bank_valid[1];
     end
   end
 
@@ -163,6 +158,15 @@ module csirx_line_store (
   assign bank_write[1] = write_now & write_odd;
   assign bank_read[0]  = issue & ~read_odd;
   assign bank_read[1]  = issue & read_odd;
+
+  // The SRAM read in the previous cycle, one-hot
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bank_valid <= 2'b00;
+    end else begin
+      bank_valid <= bank_read;
+    end
+  end
 
   csirx_line_ram u_line_ram0 (
     .clk          (clk),
@@ -185,7 +189,7 @@ module csirx_line_store (
   // Prefetched word
   always_ff @(posedge clk) begin
     if (in_flight) begin
-      word <= bank_data[in_flight_odd];
+      word <= (bank_data[0] & {112{bank_valid[0]}}) | (bank_data[1] & {112{bank_valid[1]}});
     end
   end
 
