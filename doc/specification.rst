@@ -281,10 +281,11 @@ predict from stale pixels. The next frame decodes correctly.
 --------------------------------
 
 Each tile holds eight chunk slots of eight 64-bit words in a 64 x 64 two-port
-SRAM, and an order queue of 16 entries. An entry is either a chunk (a slot,
-filled in ring order, with its word count) or a marker. Markers need no slot,
-so line and frame boundaries keep their order with the data even when every
-slot is full. The markers are shown in the following table.
+SRAM, and an order queue of 16 entries. An entry is either a chunk, which
+holds the index of its last word, or a marker. Slots are filled and read in
+ring order, so an entry carries no slot number. Markers need no slot, so line
+and frame boundaries keep their order with the data even when every slot is
+full. The markers are shown in the following table.
 
 ===== ========== ===========================================================
 Code  Marker     Meaning
@@ -313,9 +314,10 @@ counted as a drop.
 A marker discards a chunk whose last word has not arrived, so a line that is
 aborted in the middle of a chunk leaves no partial chunk behind.
 
-The demux writes a slot only while it is free and the tile reads it only
-after its chunk entry is complete, so a read and a write never meet on one
-word.
+Words are written to the SRAM in the cycle that they arrive. A chunk's entry
+is written with its last word and counted one cycle later. The demux writes a
+slot only while it is free and the tile reads it only after its chunk entry
+is counted, so a read and a write never meet on one word.
 
 5.2 Decoder
 -----------
@@ -343,6 +345,10 @@ Row *y* is kept in SRAM *y* mod 2, eight pixels of 14 bits to a word (bits
 SRAM, and word *k* of row *y* - 2 is read at least two cycles before it is
 needed and before word *k* of row *y* overwrites it. Each block reads one word
 and writes one word, so the single port has two of every four cycles free.
+One register in front of both SRAMs holds the prefetched word until its block
+takes it. A block's last pixel pair is written with the three pairs held
+before it, in the cycle that the pair leaves the predictor, and the block
+counts as in flight until the next cycle.
 
 5.4 Line end
 ------------
