@@ -147,7 +147,7 @@ module csirx_line_store (
   end
 
   // ==========================================================================
-  // SRAMs and their read registers
+  // SRAMs and prefetch register
   // ==========================================================================
 
   logic [1:0]         bank_write;
