@@ -28,11 +28,9 @@ module csirx_unpack (
     endcase
   end
 
-  // Held words followed by the new beat
-  logic [5:0][15:0] held;
+  // Words waiting for their group
   logic [2:0]       fill;
   logic [3:0][15:0] beat_words;
-  logic [9:0][15:0] joined;
   logic [3:0]       count;
   logic             complete;
 
@@ -40,23 +38,6 @@ module csirx_unpack (
   assign count      = 4'(fill) + 4'(beat_size) + 4'd1;
   assign complete   = count >= group_words;
   assign residual   = fill != 3'd0;
-
-  function automatic logic [9:0][15:0] join_words(input logic [5:0][15:0] first,
-                                                  input logic [3:0][15:0] second,
-                                                  input logic [2:0]       first_count);
-    logic [9:0][15:0] result;
-    for (int p = 0; p < 10; p++) begin
-      result[p] = (p < 6) ? first[p] : second[0];
-      for (int s = 0; s < 7; s++) begin
-        if (first_count == 3'(s) && p >= s && p < s + 4) begin
-          result[p] = second[p-s];
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  assign joined = join_words(held, beat_words, fill);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -66,28 +47,31 @@ module csirx_unpack (
     end
   end
 
+  // Last six words of the line, newest in [5]
+  // Only a line's last beat can be short, so the waiting words are always
+  // the newest ones. Beats shift in without any selection, and the group is
+  // picked from the last beats and the new one by the fill.
+  logic [5:0][15:0] recent;
+  logic [9:0][15:0] window;
+  logic [2:0]       start;
+  logic [9:0][15:0] aligned;
+
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      for (int q = 0; q < 6; q++) begin
-        if (!complete) begin
-          held[q] <= joined[q];
-        end else if (mode == MODE_RAW10) begin
-          held[q] <= joined[(q + 5) % 10];
-        end else if (mode == MODE_RAW12) begin
-          held[q] <= joined[(q + 6) % 10];
-        end else begin
-          held[q] <= joined[(q + 7) % 10];
-        end
-      end
+      recent <= {beat_words, recent[5:4]};
     end
   end
+
+  assign window  = {beat_words, recent};
+  assign start   = 3'd6 - fill;
+  assign aligned = window >> {start, 4'd0};
 
   // Pixels of a complete group, right-aligned in 14 bits
   logic [13:0][7:0] bytes;
   logic [1:0][23:0] low_bits;
   logic [7:0][13:0] pixels;
 
-  assign bytes       = joined[6:0];
+  assign bytes       = aligned[6:0];
   assign low_bits[0] = {bytes[6], bytes[5], bytes[4]};
   assign low_bits[1] = {bytes[13], bytes[12], bytes[11]};
 
