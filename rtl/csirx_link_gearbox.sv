@@ -25,42 +25,23 @@ module csirx_link_gearbox (
                        {read_data[31:16], read_data[79:64]},
                        {read_data[47:32], read_data[15:0]}};
 
-  // Held units, beat count and last beat size
-  logic [3:0][31:0] held;
-  logic [2:0]       fill;
-  logic [13:0]      beats_left;
-  logic [1:0]       last_size;
-  logic             draining;
+  // Beat count and last beat size
+  logic [13:0] beats_left;
+  logic [1:0]  last_size;
+  logic        draining;
 
-  // Held units followed by the new read
-  logic [5:0][31:0] joined;
-  logic [2:0]       count;
-  logic             last_beat;
-  logic [2:0]       need;
-  logic             emit;
-  logic [2:0]       fill_next;
+  // Units in the gearbox and the beat to emit
+  logic [2:0] fill;
+  logic [2:0] count;
+  logic       last_beat;
+  logic [2:0] need;
+  logic       emit;
+  logic [2:0] fill_next;
 
   assign count     = fill + (read_valid ? 3'd3 : 3'd0);
   assign last_beat = beats_left == 14'd1;
   assign need      = (last_beat && last_size < 2'd2) ? 3'd1 : 3'd2;
   assign emit      = ~flush & (beats_left != 14'd0) & (count >= need);
-
-  function automatic logic [5:0][31:0] join_units(input logic [3:0][31:0] first,
-                                                  input logic [2:0][31:0] second,
-                                                  input logic [2:0]       first_count);
-    logic [5:0][31:0] result;
-    for (int p = 0; p < 6; p++) begin
-      result[p] = (p < 4) ? first[p] : second[0];
-      for (int s = 0; s < 5; s++) begin
-        if (first_count == 3'(s) && p >= s && p < s + 3) begin
-          result[p] = second[p-s];
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  assign joined = join_units(held, read_units, fill);
 
   // Units after the payload are the CRC and filler, and are dropped
   always_comb begin
@@ -84,15 +65,22 @@ module csirx_link_gearbox (
     end
   end
 
+  // Last four units read, newest in [3]
+  // A read arrives only with room, so at most four units wait and they are
+  // always the newest ones. Reads shift in without any selection, and the
+  // beat is picked from the last read and the new one by the fill.
+  logic [3:0][31:0] recent;
+  logic [6:0][31:0] window;
+  logic [2:0]       start;
+
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (emit) begin
-        held[q] <= joined[q+2];
-      end else if (read_valid) begin
-        held[q] <= joined[q];
-      end
+    if (read_valid) begin
+      recent <= {read_units, recent[3]};
     end
   end
+
+  assign window = {read_units, recent};
+  assign start  = 3'd4 - fill;
 
   // Beat count from the word count
   always_ff @(posedge clk) begin
@@ -142,7 +130,7 @@ module csirx_link_gearbox (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      beat_data <= {joined[1], joined[0]};
+      beat_data <= {window[start + 3'd1], window[start]};
       beat_size <= last_beat ? last_size : 2'd3;
     end
   end
