@@ -60,7 +60,6 @@ module csirx_demux_slice
   logic        held_valid;
   logic [27:0] held_pair;
   logic        half_valid;
-  logic [27:0] half_pair;
 
   // Room checks
   logic room_frame;
@@ -81,7 +80,6 @@ module csirx_demux_slice
   logic        word_go;
   logic        chunk_start;
   logic        refund;
-  logic [63:0] raw_word;
 
   assign line_close    = line_open && (line_end || line_cut);
   assign raw_flush     = line_close && held_valid;
@@ -96,15 +94,6 @@ module csirx_demux_slice
   // so its slot and entry come back here rather than from the tile.
   assign refund = line_close && chunk_open && !held_valid;
 
-  // RAW word: the earlier pair in [27:0], the later in [55:28]
-  assign raw_word[27:0]  = half_valid ? half_pair : held_pair;
-  assign raw_word[55:28] = half_valid ? held_pair : 28'd0;
-  assign raw_word[56]    = 1'b1;
-  assign raw_word[57]    = half_valid;
-  assign raw_word[58]    = line_end && !half_valid;
-  assign raw_word[59]    = line_end && half_valid;
-  assign raw_word[63:60] = 4'd0;
-
   // --------------------------------------------------------------------------
   // Items of this cycle
   // --------------------------------------------------------------------------
@@ -113,7 +102,6 @@ module csirx_demux_slice
   logic        item_a_valid;
   logic        item_a_mark;
   logic [2:0]  item_a_code;
-  logic [63:0] item_a_data;
   logic        item_b_valid;
   logic [2:0]  close_code;
   logic        frame_go;
@@ -125,7 +113,6 @@ module csirx_demux_slice
 
   assign item_a_valid = word_go || frame_go || line_go || chunk_refused || line_close;
   assign item_a_mark  = !word_go;
-  assign item_a_data  = beat_valid ? beat_data : raw_word;
   assign item_b_valid = line_close && word_go;
 
   always_comb begin
@@ -203,16 +190,10 @@ module csirx_demux_slice
     end
   end
 
-  // Pair registers hold data only
+  // Pair register holds data only
   always_ff @(posedge core_clk) begin
     if (line_open && group_valid) begin
       held_pair <= group_pair;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (line_open && group_valid && held_valid && !half_valid) begin
-      half_pair <= held_pair;
     end
   end
 
@@ -230,6 +211,7 @@ module csirx_demux_slice
   logic        skid_last;
   logic [2:0]  skid_code;
   logic [63:0] skid_data;
+  logic [63:0] word_data;
   logic        skid_load_a;
   logic        skid_load_b;
 
@@ -263,7 +245,7 @@ module csirx_demux_slice
       end
     end
   end else begin : gen_no_data_skid
-    assign skid_data = item_a_data;
+    assign skid_data = word_data;
   end
 
   // Port register
@@ -271,7 +253,6 @@ module csirx_demux_slice
   logic       port_mark;
   logic       port_last;
   logic [2:0] port_code;
-  logic       data_load;
 
   assign port_valid = skid_valid || item_a_valid;
   assign port_mark  = skid_valid ? skid_mark : item_a_mark;
@@ -295,13 +276,35 @@ module csirx_demux_slice
     end
   end
 
-  // The data enable is taken straight from the inputs for timing, so the word
-  // register also loads in cycles that write no word.
-  assign data_load = skid_valid || beat_valid || group_valid || line_end || line_cut;
+  // RAW word: the earlier pair in [27:0], the later in [55:28]
+  // The earlier pair of a RAW word waits in the low half of the word register,
+  // which no other item loads while half_valid is set. A RAW word that is
+  // written then takes only its later pair and its flags.
+  logic low_load;
+  logic high_load;
+
+  assign word_data[27:0]  = beat_valid ? beat_data[27:0] : held_pair;
+  assign word_data[55:28] = beat_valid ? beat_data[55:28] : (half_valid ? held_pair : 28'd0);
+  assign word_data[56]    = beat_valid ? beat_data[56] : 1'b1;
+  assign word_data[57]    = beat_valid ? beat_data[57] : half_valid;
+  assign word_data[58]    = beat_valid ? beat_data[58] : line_end && !half_valid;
+  assign word_data[59]    = beat_valid ? beat_data[59] : line_end && half_valid;
+  assign word_data[63:60] = beat_valid ? beat_data[63:60] : 4'd0;
+
+  // The data enables are taken straight from the inputs for timing, so the
+  // word register also loads in cycles that write no word.
+  assign high_load = skid_valid || beat_valid || group_valid || line_end || line_cut;
+  assign low_load  = skid_valid || beat_valid || ((group_valid || line_end || line_cut) && !half_valid);
 
   always_ff @(posedge core_clk) begin
-    if (data_load) begin
-      cw_data <= skid_valid ? skid_data : item_a_data;
+    if (low_load) begin
+      cw_data[27:0] <= skid_valid ? skid_data[27:0] : word_data[27:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (high_load) begin
+      cw_data[63:28] <= skid_valid ? skid_data[63:28] : word_data[63:28];
     end
   end
 
