@@ -68,10 +68,10 @@ module csirx_link_gearbox (
   // Last four units read, newest in [3]
   // A read arrives only with room, so at most four units wait and they are
   // always the newest ones. Reads shift in without any selection, and the
-  // beat is picked from the last read and the new one by the fill.
+  // beat is picked from the last reads and the new one by the fill.
   logic [3:0][31:0] recent;
   logic [6:0][31:0] window;
-  logic [2:0]       start;
+  logic [63:0]      beat_next;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -80,7 +80,13 @@ module csirx_link_gearbox (
   end
 
   assign window = {read_units, recent};
-  assign start  = 3'd4 - fill;
+
+  always_comb begin
+    beat_next = 64'd0;
+    for (int f = 0; f < 5; f++) begin
+      beat_next |= {64{fill == 3'(f)}} & {window[5-f], window[4-f]};
+    end
+  end
 
   // Beat count from the word count
   always_ff @(posedge clk) begin
@@ -130,7 +136,7 @@ module csirx_link_gearbox (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      beat_data <= {window[start + 3'd1], window[start]};
+      beat_data <= beat_next;
       beat_size <= last_beat ? last_size : 2'd3;
     end
   end
