@@ -27,14 +27,36 @@ module csirx_demux (
   output logic [3:0]   ev_drop
 );
 
-  // Beat position in the line: chunk tile in [4:3], word in [2:0]
+  // Word position in the line: chunk tile in [4:3], word in [2:0]
+  // A compressed line counts its beats and a RAW line its words. RAW words
+  // go to every tile at once, so the word count serves all of them.
   logic [4:0] beat_count;
+  logic       held_valid;
+  logic       half_valid;
+  logic       raw_full;
+  logic       chunk_end;
+
+  assign raw_full  = lk_group_valid && held_valid && half_valid;
+  assign chunk_end = beat_count[2:0] == 3'd7;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || lk_line_start) begin
       beat_count <= 5'd0;
-    end else if (lk_beat_valid) begin
+    end else if (lk_beat_valid || raw_full) begin
       beat_count <= beat_count + 5'd1;
+    end
+  end
+
+  // RAW pairs waiting in the writers
+  // Every tile sees the same groups, and a tile whose line is closed ignores
+  // the pair state, so one copy serves all tiles.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || lk_line_start) begin
+      held_valid <= 1'b0;
+      half_valid <= 1'b0;
+    end else if (lk_group_valid) begin
+      held_valid <= 1'b1;
+      half_valid <= held_valid && !half_valid;
     end
   end
 
@@ -59,6 +81,9 @@ module csirx_demux (
       .beat_data     (lk_beat_data),
       .group_valid   (lk_group_valid),
       .group_pair    (lk_group_data[28*s +: 28]),
+      .held_valid    (held_valid),
+      .half_valid    (half_valid),
+      .chunk_end     (chunk_end),
       .cw_valid      (cw_valid[s]),
       .cw_data       (cw_data[64*s +: 64]),
       .cw_last       (cw_last[s]),

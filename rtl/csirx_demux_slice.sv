@@ -19,6 +19,9 @@ module csirx_demux_slice
   input  logic [63:0] beat_data,
   input  logic        group_valid,
   input  logic [27:0] group_pair,
+  input  logic        held_valid,
+  input  logic        half_valid,
+  input  logic        chunk_end,
 
   output logic        cw_valid,
   output logic [63:0] cw_data,
@@ -56,10 +59,7 @@ module csirx_demux_slice
   logic [4:0]  entry_credit;
   logic        line_open;
   logic        chunk_open;
-  logic [2:0]  chunk_words;
-  logic        held_valid;
   logic [27:0] held_pair;
-  logic        half_valid;
 
   // Room checks
   logic room_frame;
@@ -85,7 +85,7 @@ module csirx_demux_slice
   assign raw_flush     = line_close && held_valid;
   assign raw_full      = line_open && group_valid && held_valid && half_valid;
   assign want_word     = (line_open && beat_valid) || raw_full || raw_flush;
-  assign word_last     = (chunk_open && (chunk_words == 3'd7)) || raw_flush;
+  assign word_last     = (chunk_open && chunk_end) || raw_flush;
   assign chunk_refused = want_word && !chunk_open && !room_chunk;
   assign word_go       = want_word && !chunk_refused;
   assign chunk_start   = word_go && !chunk_open;
@@ -157,7 +157,7 @@ module csirx_demux_slice
   end
 
   // --------------------------------------------------------------------------
-  // Line, chunk and RAW pair state
+  // Line and chunk state
   // --------------------------------------------------------------------------
   logic line_stop;
 
@@ -165,34 +165,19 @@ module csirx_demux_slice
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      line_open   <= 1'b0;
-      chunk_open  <= 1'b0;
-      chunk_words <= 3'd0;
-      held_valid  <= 1'b0;
-      half_valid  <= 1'b0;
+      line_open  <= 1'b0;
+      chunk_open <= 1'b0;
     end else if (line_stop) begin
-      line_open   <= line_go;
-      chunk_open  <= 1'b0;
-      chunk_words <= 3'd0;
-      held_valid  <= 1'b0;
-      half_valid  <= 1'b0;
-    end else begin
-      if (word_go) begin
-        chunk_open  <= !word_last;
-        chunk_words <= word_last ? 3'd0 : chunk_words + 3'd1;
-      end
-      if (line_open && group_valid) begin
-        held_valid <= 1'b1;
-      end
-      if (line_open && group_valid && held_valid) begin
-        half_valid <= !half_valid;
-      end
+      line_open  <= line_go;
+      chunk_open <= 1'b0;
+    end else if (word_go) begin
+      chunk_open <= !word_last;
     end
   end
 
   // Pair register holds data only
   always_ff @(posedge core_clk) begin
-    if (line_open && group_valid) begin
+    if (group_valid) begin
       held_pair <= group_pair;
     end
   end
@@ -228,23 +213,32 @@ module csirx_demux_slice
 
   always_ff @(posedge core_clk) begin
     if (skid_load_a) begin
-      skid_mark <= item_a_mark;
-      skid_last <= word_last;
       skid_code <= item_a_code;
     end else if (skid_load_b) begin
-      skid_mark <= 1'b1;
-      skid_last <= 1'b0;
       skid_code <= close_code;
     end
   end
 
+  // The other tiles' skids only ever hold markers
   if (DATA_SKID) begin : gen_data_skid
+    always_ff @(posedge core_clk) begin
+      if (skid_load_a) begin
+        skid_mark <= item_a_mark;
+        skid_last <= word_last;
+      end else if (skid_load_b) begin
+        skid_mark <= 1'b1;
+        skid_last <= 1'b0;
+      end
+    end
+
     always_ff @(posedge core_clk) begin
       if (skid_valid && beat_valid) begin
         skid_data <= beat_data;
       end
     end
   end else begin : gen_no_data_skid
+    assign skid_mark = 1'b1;
+    assign skid_last = 1'b0;
     assign skid_data = word_data;
   end
 
