@@ -57,11 +57,16 @@ module csirx_link_gearbox (
   assign room = fill_next <= 3'd3;
   assign busy = draining | read_valid | flush | (beats_left != 14'd0);
 
+  // The fill is also kept one-hot to pick the beat
+  logic [4:0] fill_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 3'd0;
+      fill        <= 3'd0;
+      fill_select <= 5'd1;
     end else begin
-      fill <= fill_next;
+      fill        <= fill_next;
+      fill_select <= 5'd1 << fill_next;
     end
   end
 
@@ -84,7 +89,7 @@ module csirx_link_gearbox (
   always_comb begin
     beat_next = 64'd0;
     for (int f = 0; f < 5; f++) begin
-      beat_next |= {64{fill == 3'(f)}} & {window[5-f], window[4-f]};
+      beat_next |= {64{fill_select[f]}} & {window[5-f], window[4-f]};
     end
   end
 

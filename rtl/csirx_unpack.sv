@@ -39,11 +39,23 @@ module csirx_unpack (
   assign complete   = count >= group_words;
   assign residual   = fill != 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      fill <= 3'd0;
+  logic [2:0] fill_next;
+
+  always_comb begin
+    if (clear) begin
+      fill_next = 3'd0;
     end else if (beat_valid) begin
-      fill <= complete ? 3'(count - group_words) : 3'(count);
+      fill_next = complete ? 3'(count - group_words) : 3'(count);
+    end else begin
+      fill_next = fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 3'd0;
+    end else begin
+      fill <= fill_next;
     end
   end
 
@@ -53,7 +65,6 @@ module csirx_unpack (
   // picked from the last beats and the new one by the fill.
   logic [5:0][15:0] recent;
   logic [159:0]     window;
-  logic [2:0]       start;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
@@ -62,7 +73,6 @@ module csirx_unpack (
   end
 
   assign window = {beat_words, recent};
-  assign start  = 3'd6 - fill;
 
   // Pixels of a group, right-aligned in 14 bits
   function automatic logic [7:0][13:0] raw10_pixels(input logic [9:0][7:0] bytes);
@@ -92,38 +102,44 @@ module csirx_unpack (
     return result;
   endfunction
 
-  // Group start by format
-  // A complete RAW10 group starts at window word 2 to 5 and a RAW14 group at
-  // word 0 to 3. A RAW12 group starts only at word 2 or 4, because every beat
-  // before a line's last is whole and keeps the fill even.
+  // Group start
+  // A complete RAW14 group starts at window word 0 to 3, and a RAW10 or RAW12
+  // group at word 2 to 5, so a shift of 0 to 3 words serves all formats. The
+  // shift is decoded a cycle ahead from the next fill. The format changes
+  // only at a RAW line's header, two cycles before the line's first beat can
+  // arrive.
   logic             raw10;
   logic             raw12;
   logic             raw14;
+  logic [3:0]       shift;
+  logic [7:0][15:0] shifted;
   logic [7:0][13:0] pixels;
 
   assign raw10 = mode == MODE_RAW10;
   assign raw12 = mode == MODE_RAW12;
   assign raw14 = !raw10 && !raw12;
 
-  logic [3:0][111:0] raw10_picks;
-  logic [1:0][111:0] raw12_picks;
-  logic [3:0][111:0] raw14_picks;
-
-  for (genvar w = 0; w < 4; w++) begin : g_pick
-    assign raw10_picks[w] = {112{raw10 && start == 3'(w + 2)}} & raw10_pixels(window[16*(w+2) +: 80]);
-    assign raw14_picks[w] = {112{raw14 && start == 3'(w)}} & raw14_pixels(window[16*w +: 112]);
-  end
-
-  for (genvar w = 0; w < 2; w++) begin : g_pick_raw12
-    assign raw12_picks[w] = {112{raw12 && start == 3'(2*w + 2)}} & raw12_pixels(window[32*(w+1) +: 96]);
-  end
-
-  always_comb begin
-    pixels = raw12_picks[0] | raw12_picks[1];
-    for (int w = 0; w < 4; w++) begin
-      pixels |= raw10_picks[w] | raw14_picks[w];
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      shift[u] <= fill_next == (raw14 ? 3'(6 - u) : 3'(4 - u));
     end
   end
+
+  // Only RAW12 uses word 7, and its groups start at word 2 or 4
+  always_comb begin
+    shifted = 128'd0;
+    for (int u = 0; u < 4; u++) begin
+      for (int k = 0; k < 7; k++) begin
+        shifted[k] |= {16{shift[u]}} & window[16*(k+u) +: 16];
+      end
+    end
+    shifted[7] |= {16{shift[0]}} & window[16*7 +: 16];
+    shifted[7] |= {16{shift[2]}} & window[16*9 +: 16];
+  end
+
+  assign pixels = ({112{raw10}} & raw10_pixels(shifted[6:2]))
+                | ({112{raw12}} & raw12_pixels(shifted[7:2]))
+                | ({112{raw14}} & raw14_pixels(shifted[6:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
