@@ -130,21 +130,27 @@ module csirx_demux_slice
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
+  // Each count moves by a small signed step a cycle
+  logic [2:0] slot_step;
+  logic [2:0] entry_step;
+  logic [2:0] entry_debit;
   logic [3:0] slot_credit_next;
   logic [4:0] entry_credit_next;
-  logic [4:0] entry_debit;
 
   always_comb begin
-    entry_debit = 5'd0;
+    entry_debit = 3'd0;
     if (line_go) begin
-      entry_debit = 5'd2;
+      entry_debit = 3'd2;
     end else if (frame_go || chunk_start) begin
-      entry_debit = 5'd1;
+      entry_debit = 3'd1;
     end
   end
 
-  assign slot_credit_next  = slot_credit - {3'd0, chunk_start} + {3'd0, slot_return} + {3'd0, refund};
-  assign entry_credit_next = entry_credit - entry_debit + {4'd0, entry_return} + {4'd0, refund};
+  assign slot_step  = 3'(slot_return) + 3'(refund) - 3'(chunk_start);
+  assign entry_step = 3'(entry_return) + 3'(refund) - entry_debit;
+
+  assign slot_credit_next  = slot_credit + {slot_step[2], slot_step};
+  assign entry_credit_next = entry_credit + {{2{entry_step[2]}}, entry_step};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -172,13 +178,6 @@ module csirx_demux_slice
       chunk_open <= 1'b0;
     end else if (word_go) begin
       chunk_open <= !word_last;
-    end
-  end
-
-  // Pair register holds data only
-  always_ff @(posedge core_clk) begin
-    if (group_valid) begin
-      held_pair <= group_pair;
     end
   end
 
@@ -231,12 +230,30 @@ module csirx_demux_slice
       end
     end
 
+    // The skid word also holds the RAW pair, which is never needed while
+    // the skid holds a beat.
     always_ff @(posedge core_clk) begin
-      if (skid_valid && beat_valid) begin
-        skid_data <= beat_data;
+      if (group_valid) begin
+        skid_data[27:0] <= group_pair;
+      end else if (skid_valid && beat_valid) begin
+        skid_data[27:0] <= beat_data[27:0];
       end
     end
+
+    always_ff @(posedge core_clk) begin
+      if (skid_valid && beat_valid) begin
+        skid_data[63:28] <= beat_data[63:28];
+      end
+    end
+
+    assign held_pair = skid_data[27:0];
   end else begin : gen_no_data_skid
+    always_ff @(posedge core_clk) begin
+      if (group_valid) begin
+        held_pair <= group_pair;
+      end
+    end
+
     assign skid_mark = 1'b1;
     assign skid_last = 1'b0;
     assign skid_data = word_data;
