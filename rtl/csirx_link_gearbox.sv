@@ -26,7 +26,12 @@ module csirx_link_gearbox (
                        {read_data[47:32], read_data[15:0]}};
 
   // Beat count and last beat size
-  logic [13:0] beats_left;
+  // The count is kept as whole beats and one short beat, so that the load
+  // needs no rounding. The short beat is counted off first, and the size of
+  // the last beat comes from last_size whichever count ends.
+  logic [12:0] whole_left;
+  logic        short_left;
+  logic        beats_left;
   logic [1:0]  last_size;
   logic        draining;
 
@@ -39,13 +44,14 @@ module csirx_link_gearbox (
   logic [2:0] fill_next;
 
   assign count     = fill + (read_valid ? 3'd3 : 3'd0);
-  assign last_beat = beats_left == 14'd1;
+  assign beats_left = (whole_left != 13'd0) | short_left;
+  assign last_beat  = short_left ? (whole_left == 13'd0) : (whole_left == 13'd1);
   assign need      = (last_beat && last_size < 2'd2) ? 3'd1 : 3'd2;
-  assign emit      = ~flush & (beats_left != 14'd0) & (count >= need);
+  assign emit      = ~flush & beats_left & (count >= need);
 
   // Units after the payload are the CRC and filler, and are dropped
   always_comb begin
-    if (flush || beats_left == 14'd0 || (emit && last_beat)) begin
+    if (flush || !beats_left || (emit && last_beat)) begin
       fill_next = 3'd0;
     end else if (emit) begin
       fill_next = count - 3'd2;
@@ -55,7 +61,7 @@ module csirx_link_gearbox (
   end
 
   assign room = fill_next <= 3'd3;
-  assign busy = draining | read_valid | flush | (beats_left != 14'd0);
+  assign busy = draining | read_valid | flush | beats_left;
 
   // The fill is also kept one-hot to pick the beat
   logic [4:0] fill_select;
@@ -96,13 +102,18 @@ module csirx_link_gearbox (
   // Beat count from the word count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beats_left <= 14'd0;
+      whole_left <= 13'd0;
+      short_left <= 1'b0;
     end else if (flush) begin
-      beats_left <= 14'd0;
+      whole_left <= 13'd0;
+      short_left <= 1'b0;
     end else if (load) begin
-      beats_left <= {1'b0, load_wc[15:3]} + 14'(load_wc[2:0] != 3'd0);
+      whole_left <= load_wc[15:3];
+      short_left <= load_wc[2:0] != 3'd0;
+    end else if (emit && short_left) begin
+      short_left <= 1'b0;
     end else if (emit) begin
-      beats_left <= beats_left - 14'd1;
+      whole_left <= whole_left - 13'd1;
     end
   end
 
@@ -123,7 +134,7 @@ module csirx_link_gearbox (
         draining <= 1'b0;
       end else if (read_valid && read_last) begin
         draining <= 1'b1;
-      end else if (draining && beats_left == 14'd0) begin
+      end else if (draining && !beats_left) begin
         draining <= 1'b0;
         done     <= 1'b1;
       end
