@@ -36,43 +36,41 @@ module csirx_link_gearbox (
   logic        draining;
 
   // Units in the gearbox and the beat to emit
-  logic [2:0] fill;
-  logic [2:0] count;
+  // The unit counts are one-hot, so that adding a read and taking a beat
+  // are plain shifts. A read arrives only with room, so at most six units
+  // are counted.
+  logic [4:0] fill;
+  logic [7:0] count;
   logic       last_beat;
-  logic [2:0] need;
+  logic       need_one;
   logic       emit;
-  logic [2:0] fill_next;
+  logic [4:0] fill_next;
 
-  assign count     = fill + (read_valid ? 3'd3 : 3'd0);
+  assign count      = read_valid ? {fill, 3'd0} : {3'd0, fill};
   assign beats_left = (whole_left != 13'd0) | short_left;
   assign last_beat  = short_left ? (whole_left == 13'd0) : (whole_left == 13'd1);
-  assign need      = (last_beat && last_size < 2'd2) ? 3'd1 : 3'd2;
-  assign emit      = ~flush & beats_left & (count >= need);
+  assign need_one   = last_beat && last_size < 2'd2;
+  assign emit       = ~flush & beats_left & ~count[0] & (need_one | ~count[1]);
 
   // Units after the payload are the CRC and filler, and are dropped
   always_comb begin
     if (flush || !beats_left || (emit && last_beat)) begin
-      fill_next = 3'd0;
+      fill_next = 5'd1;
     end else if (emit) begin
-      fill_next = count - 3'd2;
+      fill_next = count[6:2];
     end else begin
-      fill_next = count;
+      fill_next = count[4:0];
     end
   end
 
-  assign room = fill_next <= 3'd3;
+  assign room = ~fill_next[4];
   assign busy = draining | read_valid | flush | beats_left;
-
-  // The fill is also kept one-hot to pick the beat
-  logic [4:0] fill_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill        <= 3'd0;
-      fill_select <= 5'd1;
+      fill <= 5'd1;
     end else begin
-      fill        <= fill_next;
-      fill_select <= 5'd1 << fill_next;
+      fill <= fill_next;
     end
   end
 
@@ -95,7 +93,7 @@ module csirx_link_gearbox (
   always_comb begin
     beat_next = 64'd0;
     for (int f = 0; f < 5; f++) begin
-      beat_next |= {64{fill_select[f]}} & {window[5-f], window[4-f]};
+      beat_next |= {64{fill[f]}} & {window[5-f], window[4-f]};
     end
   end
 
