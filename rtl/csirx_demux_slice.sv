@@ -218,7 +218,7 @@ module csirx_demux_slice
     end
   end
 
-  // The other tiles' skids only ever hold markers
+  // Only tile 0's skid can hold a word
   if (DATA_SKID) begin : gen_data_skid
     always_ff @(posedge core_clk) begin
       if (skid_load_a) begin

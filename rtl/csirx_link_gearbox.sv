@@ -27,8 +27,8 @@ module csirx_link_gearbox (
 
   // Beat count and last beat size
   // The count is kept as whole beats and one short beat, so that the load
-  // needs no rounding. The short beat is counted off first, and the size of
-  // the last beat comes from last_size whichever count ends.
+  // needs no rounding. The short beat is counted off first. Only the total
+  // matters, because last_size applies to whichever beat ends the count.
   logic [12:0] whole_left;
   logic        short_left;
   logic        beats_left;

@@ -33,13 +33,12 @@ module csirx_unpack (
   logic [3:0][15:0] beat_words;
   logic [3:0]       count;
   logic             complete;
+  logic [2:0]       fill_next;
 
   assign beat_words = beat_data;
   assign count      = 4'(fill) + 4'(beat_size) + 4'd1;
   assign complete   = count >= group_words;
   assign residual   = fill != 3'd0;
-
-  logic [2:0] fill_next;
 
   always_comb begin
     if (clear) begin
