@@ -19,6 +19,9 @@ module csirx_demux_slice
   input  logic [63:0] beat_data,
   input  logic        group_valid,
   input  logic [27:0] group_pair,
+  input  logic        held_valid,
+  input  logic        half_valid,
+  input  logic        chunk_end,
 
   output logic        cw_valid,
   output logic [63:0] cw_data,
@@ -56,11 +59,7 @@ module csirx_demux_slice
   logic [4:0]  entry_credit;
   logic        line_open;
   logic        chunk_open;
-  logic [2:0]  chunk_words;
-  logic        held_valid;
   logic [27:0] held_pair;
-  logic        half_valid;
-  logic [27:0] half_pair;
 
   // Room checks
   logic room_frame;
@@ -81,13 +80,12 @@ module csirx_demux_slice
   logic        word_go;
   logic        chunk_start;
   logic        refund;
-  logic [63:0] raw_word;
 
   assign line_close    = line_open && (line_end || line_cut);
   assign raw_flush     = line_close && held_valid;
   assign raw_full      = line_open && group_valid && held_valid && half_valid;
   assign want_word     = (line_open && beat_valid) || raw_full || raw_flush;
-  assign word_last     = (chunk_open && (chunk_words == 3'd7)) || raw_flush;
+  assign word_last     = (chunk_open && chunk_end) || raw_flush;
   assign chunk_refused = want_word && !chunk_open && !room_chunk;
   assign word_go       = want_word && !chunk_refused;
   assign chunk_start   = word_go && !chunk_open;
@@ -95,15 +93,6 @@ module csirx_demux_slice
   // A compressed chunk cut short is discarded by the tile at the next marker,
   // so its slot and entry come back here rather than from the tile.
   assign refund = line_close && chunk_open && !held_valid;
-
-  // RAW word: the earlier pair in [27:0], the later in [55:28]
-  assign raw_word[27:0]  = half_valid ? half_pair : held_pair;
-  assign raw_word[55:28] = half_valid ? held_pair : 28'd0;
-  assign raw_word[56]    = 1'b1;
-  assign raw_word[57]    = half_valid;
-  assign raw_word[58]    = line_end && !half_valid;
-  assign raw_word[59]    = line_end && half_valid;
-  assign raw_word[63:60] = 4'd0;
 
   // --------------------------------------------------------------------------
   // Items of this cycle
@@ -113,7 +102,6 @@ module csirx_demux_slice
   logic        item_a_valid;
   logic        item_a_mark;
   logic [2:0]  item_a_code;
-  logic [63:0] item_a_data;
   logic        item_b_valid;
   logic [2:0]  close_code;
   logic        frame_go;
@@ -125,7 +113,6 @@ module csirx_demux_slice
 
   assign item_a_valid = word_go || frame_go || line_go || chunk_refused || line_close;
   assign item_a_mark  = !word_go;
-  assign item_a_data  = beat_valid ? beat_data : raw_word;
   assign item_b_valid = line_close && word_go;
 
   always_comb begin
@@ -143,21 +130,27 @@ module csirx_demux_slice
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
+  // Each count moves by a small signed step a cycle
+  logic [2:0] slot_step;
+  logic [2:0] entry_step;
+  logic [2:0] entry_debit;
   logic [3:0] slot_credit_next;
   logic [4:0] entry_credit_next;
-  logic [4:0] entry_debit;
 
   always_comb begin
-    entry_debit = 5'd0;
+    entry_debit = 3'd0;
     if (line_go) begin
-      entry_debit = 5'd2;
+      entry_debit = 3'd2;
     end else if (frame_go || chunk_start) begin
-      entry_debit = 5'd1;
+      entry_debit = 3'd1;
     end
   end
 
-  assign slot_credit_next  = slot_credit - {3'd0, chunk_start} + {3'd0, slot_return} + {3'd0, refund};
-  assign entry_credit_next = entry_credit - entry_debit + {4'd0, entry_return} + {4'd0, refund};
+  assign slot_step  = 3'(slot_return) + 3'(refund) - 3'(chunk_start);
+  assign entry_step = 3'(entry_return) + 3'(refund) - entry_debit;
+
+  assign slot_credit_next  = slot_credit + {slot_step[2], slot_step};
+  assign entry_credit_next = entry_credit + {{2{entry_step[2]}}, entry_step};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -170,7 +163,7 @@ module csirx_demux_slice
   end
 
   // --------------------------------------------------------------------------
-  // Line, chunk and RAW pair state
+  // Line and chunk state
   // --------------------------------------------------------------------------
   logic line_stop;
 
@@ -178,41 +171,13 @@ module csirx_demux_slice
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      line_open   <= 1'b0;
-      chunk_open  <= 1'b0;
-      chunk_words <= 3'd0;
-      held_valid  <= 1'b0;
-      half_valid  <= 1'b0;
+      line_open  <= 1'b0;
+      chunk_open <= 1'b0;
     end else if (line_stop) begin
-      line_open   <= line_go;
-      chunk_open  <= 1'b0;
-      chunk_words <= 3'd0;
-      held_valid  <= 1'b0;
-      half_valid  <= 1'b0;
-    end else begin
-      if (word_go) begin
-        chunk_open  <= !word_last;
-        chunk_words <= word_last ? 3'd0 : chunk_words + 3'd1;
-      end
-      if (line_open && group_valid) begin
-        held_valid <= 1'b1;
-      end
-      if (line_open && group_valid && held_valid) begin
-        half_valid <= !half_valid;
-      end
-    end
-  end
-
-  // Pair registers hold data only
-  always_ff @(posedge core_clk) begin
-    if (line_open && group_valid) begin
-      held_pair <= group_pair;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (line_open && group_valid && held_valid && !half_valid) begin
-      half_pair <= held_pair;
+      line_open  <= line_go;
+      chunk_open <= 1'b0;
+    end else if (word_go) begin
+      chunk_open <= !word_last;
     end
   end
 
@@ -230,6 +195,7 @@ module csirx_demux_slice
   logic        skid_last;
   logic [2:0]  skid_code;
   logic [63:0] skid_data;
+  logic [63:0] word_data;
   logic        skid_load_a;
   logic        skid_load_b;
 
@@ -246,24 +212,51 @@ module csirx_demux_slice
 
   always_ff @(posedge core_clk) begin
     if (skid_load_a) begin
-      skid_mark <= item_a_mark;
-      skid_last <= word_last;
       skid_code <= item_a_code;
     end else if (skid_load_b) begin
-      skid_mark <= 1'b1;
-      skid_last <= 1'b0;
       skid_code <= close_code;
     end
   end
 
+  // Only tile 0's skid can hold a word
   if (DATA_SKID) begin : gen_data_skid
     always_ff @(posedge core_clk) begin
-      if (skid_valid && beat_valid) begin
-        skid_data <= beat_data;
+      if (skid_load_a) begin
+        skid_mark <= item_a_mark;
+        skid_last <= word_last;
+      end else if (skid_load_b) begin
+        skid_mark <= 1'b1;
+        skid_last <= 1'b0;
       end
     end
+
+    // The skid word also holds the RAW pair, which is never needed while
+    // the skid holds a beat.
+    always_ff @(posedge core_clk) begin
+      if (group_valid) begin
+        skid_data[27:0] <= group_pair;
+      end else if (skid_valid && beat_valid) begin
+        skid_data[27:0] <= beat_data[27:0];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (skid_valid && beat_valid) begin
+        skid_data[63:28] <= beat_data[63:28];
+      end
+    end
+
+    assign held_pair = skid_data[27:0];
   end else begin : gen_no_data_skid
-    assign skid_data = item_a_data;
+    always_ff @(posedge core_clk) begin
+      if (group_valid) begin
+        held_pair <= group_pair;
+      end
+    end
+
+    assign skid_mark = 1'b1;
+    assign skid_last = 1'b0;
+    assign skid_data = word_data;
   end
 
   // Port register
@@ -271,7 +264,6 @@ module csirx_demux_slice
   logic       port_mark;
   logic       port_last;
   logic [2:0] port_code;
-  logic       data_load;
 
   assign port_valid = skid_valid || item_a_valid;
   assign port_mark  = skid_valid ? skid_mark : item_a_mark;
@@ -295,13 +287,35 @@ module csirx_demux_slice
     end
   end
 
-  // The data enable is taken straight from the inputs for timing, so the word
-  // register also loads in cycles that write no word.
-  assign data_load = skid_valid || beat_valid || group_valid || line_end || line_cut;
+  // RAW word: the earlier pair in [27:0], the later in [55:28]
+  // The earlier pair of a RAW word waits in the low half of the word register,
+  // which no other item loads while half_valid is set. A RAW word that is
+  // written then takes only its later pair and its flags.
+  logic low_load;
+  logic high_load;
+
+  assign word_data[27:0]  = beat_valid ? beat_data[27:0] : held_pair;
+  assign word_data[55:28] = beat_valid ? beat_data[55:28] : (half_valid ? held_pair : 28'd0);
+  assign word_data[56]    = beat_valid ? beat_data[56] : 1'b1;
+  assign word_data[57]    = beat_valid ? beat_data[57] : half_valid;
+  assign word_data[58]    = beat_valid ? beat_data[58] : line_end && !half_valid;
+  assign word_data[59]    = beat_valid ? beat_data[59] : line_end && half_valid;
+  assign word_data[63:60] = beat_valid ? beat_data[63:60] : 4'd0;
+
+  // The data enables are taken straight from the inputs for timing, so the
+  // word register also loads in cycles that write no word.
+  assign high_load = skid_valid || beat_valid || group_valid || line_end || line_cut;
+  assign low_load  = skid_valid || beat_valid || ((group_valid || line_end || line_cut) && !half_valid);
 
   always_ff @(posedge core_clk) begin
-    if (data_load) begin
-      cw_data <= skid_valid ? skid_data : item_a_data;
+    if (low_load) begin
+      cw_data[27:0] <= skid_valid ? skid_data[27:0] : word_data[27:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (high_load) begin
+      cw_data[63:28] <= skid_valid ? skid_data[63:28] : word_data[63:28];
     end
   end
 

@@ -25,85 +25,93 @@ module csirx_link_gearbox (
                        {read_data[31:16], read_data[79:64]},
                        {read_data[47:32], read_data[15:0]}};
 
-  // Held units, beat count and last beat size
-  logic [3:0][31:0] held;
-  logic [2:0]       fill;
-  logic [13:0]      beats_left;
-  logic [1:0]       last_size;
-  logic             draining;
+  // Beat count and last beat size
+  // The count is kept as whole beats and one short beat, so that the load
+  // needs no rounding. The short beat is counted off first. Only the total
+  // matters, because last_size applies to whichever beat ends the count.
+  logic [12:0] whole_left;
+  logic        short_left;
+  logic        beats_left;
+  logic [1:0]  last_size;
+  logic        draining;
 
-  // Held units followed by the new read
-  logic [5:0][31:0] joined;
-  logic [2:0]       count;
-  logic             last_beat;
-  logic [2:0]       need;
-  logic             emit;
-  logic [2:0]       fill_next;
+  // Units in the gearbox and the beat to emit
+  // The unit counts are one-hot, so that adding a read and taking a beat
+  // are plain shifts. A read arrives only with room, so at most six units
+  // are counted.
+  logic [4:0] fill;
+  logic [7:0] count;
+  logic       last_beat;
+  logic       need_one;
+  logic       emit;
+  logic [4:0] fill_next;
 
-  assign count     = fill + (read_valid ? 3'd3 : 3'd0);
-  assign last_beat = beats_left == 14'd1;
-  assign need      = (last_beat && last_size < 2'd2) ? 3'd1 : 3'd2;
-  assign emit      = ~flush & (beats_left != 14'd0) & (count >= need);
-
-  function automatic logic [5:0][31:0] join_units(input logic [3:0][31:0] first,
-                                                  input logic [2:0][31:0] second,
-                                                  input logic [2:0]       first_count);
-    logic [5:0][31:0] result;
-    for (int p = 0; p < 6; p++) begin
-      result[p] = (p < 4) ? first[p] : second[0];
-      for (int s = 0; s < 5; s++) begin
-        if (first_count == 3'(s) && p >= s && p < s + 3) begin
-          result[p] = second[p-s];
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  assign joined = join_units(held, read_units, fill);
+  assign count      = read_valid ? {fill, 3'd0} : {3'd0, fill};
+  assign beats_left = (whole_left != 13'd0) | short_left;
+  assign last_beat  = short_left ? (whole_left == 13'd0) : (whole_left == 13'd1);
+  assign need_one   = last_beat && last_size < 2'd2;
+  assign emit       = ~flush & beats_left & ~count[0] & (need_one | ~count[1]);
 
   // Units after the payload are the CRC and filler, and are dropped
   always_comb begin
-    if (flush || beats_left == 14'd0 || (emit && last_beat)) begin
-      fill_next = 3'd0;
+    if (flush || !beats_left || (emit && last_beat)) begin
+      fill_next = 5'd1;
     end else if (emit) begin
-      fill_next = count - 3'd2;
+      fill_next = count[6:2];
     end else begin
-      fill_next = count;
+      fill_next = count[4:0];
     end
   end
 
-  assign room = fill_next <= 3'd3;
-  assign busy = draining | read_valid | flush | (beats_left != 14'd0);
+  assign room = ~fill_next[4];
+  assign busy = draining | read_valid | flush | beats_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 3'd0;
+      fill <= 5'd1;
     end else begin
       fill <= fill_next;
     end
   end
 
+  // Last four units read, newest in [3]
+  // A read arrives only with room, so at most four units wait and they are
+  // always the newest ones. Reads shift in without any selection, and the
+  // beat is picked from the last reads and the new one by the fill.
+  logic [3:0][31:0] recent;
+  logic [6:0][31:0] window;
+  logic [63:0]      beat_next;
+
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (emit) begin
-        held[q] <= joined[q+2];
-      end else if (read_valid) begin
-        held[q] <= joined[q];
-      end
+    if (read_valid) begin
+      recent <= {read_units, recent[3]};
+    end
+  end
+
+  assign window = {read_units, recent};
+
+  always_comb begin
+    beat_next = 64'd0;
+    for (int f = 0; f < 5; f++) begin
+      beat_next |= {64{fill[f]}} & {window[5-f], window[4-f]};
     end
   end
 
   // Beat count from the word count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beats_left <= 14'd0;
+      whole_left <= 13'd0;
+      short_left <= 1'b0;
     end else if (flush) begin
-      beats_left <= 14'd0;
+      whole_left <= 13'd0;
+      short_left <= 1'b0;
     end else if (load) begin
-      beats_left <= {1'b0, load_wc[15:3]} + 14'(load_wc[2:0] != 3'd0);
+      whole_left <= load_wc[15:3];
+      short_left <= load_wc[2:0] != 3'd0;
+    end else if (emit && short_left) begin
+      short_left <= 1'b0;
     end else if (emit) begin
-      beats_left <= beats_left - 14'd1;
+      whole_left <= whole_left - 13'd1;
     end
   end
 
@@ -124,7 +132,7 @@ module csirx_link_gearbox (
         draining <= 1'b0;
       end else if (read_valid && read_last) begin
         draining <= 1'b1;
-      end else if (draining && beats_left == 14'd0) begin
+      end else if (draining && !beats_left) begin
         draining <= 1'b0;
         done     <= 1'b1;
       end
@@ -142,7 +150,7 @@ module csirx_link_gearbox (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      beat_data <= {joined[1], joined[0]};
+      beat_data <= beat_next;
       beat_size <= last_beat ? last_size : 2'd3;
     end
   end

@@ -28,90 +28,117 @@ module csirx_unpack (
     endcase
   end
 
-  // Held words followed by the new beat
-  logic [5:0][15:0] held;
+  // Words waiting for their group
   logic [2:0]       fill;
   logic [3:0][15:0] beat_words;
-  logic [9:0][15:0] joined;
   logic [3:0]       count;
   logic             complete;
+  logic [2:0]       fill_next;
 
   assign beat_words = beat_data;
   assign count      = 4'(fill) + 4'(beat_size) + 4'd1;
   assign complete   = count >= group_words;
   assign residual   = fill != 3'd0;
 
-  function automatic logic [9:0][15:0] join_words(input logic [5:0][15:0] first,
-                                                  input logic [3:0][15:0] second,
-                                                  input logic [2:0]       first_count);
-    logic [9:0][15:0] result;
-    for (int p = 0; p < 10; p++) begin
-      result[p] = (p < 6) ? first[p] : second[0];
-      for (int s = 0; s < 7; s++) begin
-        if (first_count == 3'(s) && p >= s && p < s + 4) begin
-          result[p] = second[p-s];
-        end
-      end
+  always_comb begin
+    if (clear) begin
+      fill_next = 3'd0;
+    end else if (beat_valid) begin
+      fill_next = complete ? 3'(count - group_words) : 3'(count);
+    end else begin
+      fill_next = fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 3'd0;
+    end else begin
+      fill <= fill_next;
+    end
+  end
+
+  // Last six words of the line, newest in [5]
+  // Only a line's last beat can be short, so the waiting words are always
+  // the newest ones. Beats shift in without any selection, and the group is
+  // picked from the last beats and the new one by the fill.
+  logic [5:0][15:0] recent;
+  logic [159:0]     window;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      recent <= {beat_words, recent[5:4]};
+    end
+  end
+
+  assign window = {beat_words, recent};
+
+  // Pixels of a group, right-aligned in 14 bits
+  function automatic logic [7:0][13:0] raw10_pixels(input logic [9:0][7:0] bytes);
+    logic [7:0][13:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = {4'd0, bytes[5*(i/4) + i%4], bytes[5*(i/4) + 4][2*(i%4) +: 2]};
     end
     return result;
   endfunction
 
-  assign joined = join_words(held, beat_words, fill);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      fill <= 3'd0;
-    end else if (beat_valid) begin
-      fill <= complete ? 3'(count - group_words) : 3'(count);
+  function automatic logic [7:0][13:0] raw12_pixels(input logic [11:0][7:0] bytes);
+    logic [7:0][13:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = {2'd0, bytes[3*(i/2) + i%2], bytes[3*(i/2) + 2][4*(i%2) +: 4]};
     end
-  end
+    return result;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      for (int q = 0; q < 6; q++) begin
-        if (!complete) begin
-          held[q] <= joined[q];
-        end else if (mode == MODE_RAW10) begin
-          held[q] <= joined[(q + 5) % 10];
-        end else if (mode == MODE_RAW12) begin
-          held[q] <= joined[(q + 6) % 10];
-        end else begin
-          held[q] <= joined[(q + 7) % 10];
-        end
-      end
+  function automatic logic [7:0][13:0] raw14_pixels(input logic [13:0][7:0] bytes);
+    logic [7:0][13:0]  result;
+    logic [1:0][23:0] low_bits;
+    low_bits[0] = {bytes[6], bytes[5], bytes[4]};
+    low_bits[1] = {bytes[13], bytes[12], bytes[11]};
+    for (int i = 0; i < 8; i++) begin
+      result[i] = {bytes[7*(i/4) + i%4], low_bits[i/4][6*(i%4) +: 6]};
     end
-  end
+    return result;
+  endfunction
 
-  // Pixels of a complete group, right-aligned in 14 bits
-  logic [13:0][7:0] bytes;
-  logic [1:0][23:0] low_bits;
+  // Group start
+  // A complete RAW14 group starts at window word 0 to 3, and a RAW10 or RAW12
+  // group at word 2 to 5, so a shift of 0 to 3 words serves all formats. The
+  // shift is decoded a cycle ahead from the next fill. The format changes
+  // only at a RAW line's header, two cycles before the line's first beat can
+  // arrive.
+  logic             raw10;
+  logic             raw12;
+  logic             raw14;
+  logic [3:0]       shift;
+  logic [7:0][15:0] shifted;
   logic [7:0][13:0] pixels;
 
-  assign bytes       = joined[6:0];
-  assign low_bits[0] = {bytes[6], bytes[5], bytes[4]};
-  assign low_bits[1] = {bytes[13], bytes[12], bytes[11]};
+  assign raw10 = mode == MODE_RAW10;
+  assign raw12 = mode == MODE_RAW12;
+  assign raw14 = !raw10 && !raw12;
 
-  logic [7:0][13:0] raw10;
-  logic [7:0][13:0] raw12;
-  logic [7:0][13:0] raw14;
-
-  for (genvar i = 0; i < 8; i++) begin : g_pixel
-    localparam int HALF    = i / 4;
-    localparam int QUARTER = i % 4;
-    localparam int PAIR    = i / 2;
-    localparam int ODD     = i % 2;
-    assign raw10[i] = {4'd0, bytes[5 * HALF + QUARTER], bytes[5 * HALF + 4][2 * QUARTER +: 2]};
-    assign raw12[i] = {2'd0, bytes[3 * PAIR + ODD], bytes[3 * PAIR + 2][4 * ODD +: 4]};
-    assign raw14[i] = {bytes[7 * HALF + QUARTER], low_bits[HALF][6 * QUARTER +: 6]};
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      shift[u] <= fill_next == (raw14 ? 3'(6 - u) : 3'(4 - u));
+    end
   end
 
+  // Only RAW12 uses word 7, and its groups start at word 2 or 4
   always_comb begin
-    case (mode)
-      MODE_RAW10: pixels = raw10;
-      MODE_RAW12: pixels = raw12;
-      default:    pixels = raw14;
-    endcase
+    shifted = 128'd0;
+    for (int u = 0; u < 4; u++) begin
+      for (int k = 0; k < 7; k++) begin
+        shifted[k] |= {16{shift[u]}} & window[16*(k+u) +: 16];
+      end
+    end
+    shifted[7] |= {16{shift[0]}} & window[16*7 +: 16];
+    shifted[7] |= {16{shift[2]}} & window[16*9 +: 16];
   end
+
+  assign pixels = ({112{raw10}} & raw10_pixels(shifted[6:2]))
+                | ({112{raw12}} & raw12_pixels(shifted[7:2]))
+                | ({112{raw14}} & raw14_pixels(shifted[6:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
