@@ -390,7 +390,12 @@ four-phase request and acknowledge handshake, and so do status events and
 counter increments on their way back. Each event is counted exactly once.
 An event delta is kept in an 8-bit saturating counter on the core side until
 it is transferred, which takes about 25 ns, so no count is lost at any event
-rate that the link can cause.
+rate that the link can cause. One held word carries the deltas of all events,
+and the APB side adds them to its counters directly from that word in the
+cycle after it takes the request, while its acknowledge is still high, so it
+keeps no copy of the word. After a core reset the word is not loaded again for
+32 core cycles, because a request cut short by the reset may still be taken
+and added on the APB side.
 
 Configuration should be changed only while the receiver is disabled. A
 change while enabled takes effect at an unspecified packet boundary.

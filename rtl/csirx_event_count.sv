@@ -12,15 +12,12 @@ module csirx_event_count #(
   output logic [7:0]        count
 );
 
-  // Input stage
+  // Input stage. It needs no reset, because the pulse sources are in reset
+  // with this domain and a reset is at least two cycles long.
   logic [INPUTS-1:0] pulse_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      pulse_q <= '0;
-    end else begin
-      pulse_q <= pulse;
-    end
+    pulse_q <= pulse;
   end
 
   // Pulses of this cycle
