@@ -280,13 +280,11 @@ module csirx_align (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      hdr_dt <= header0[5:0];
-      hdr_vc <= header0[9:6];
-      hdr_wc <= header0[25:10];
-    end
-  end
+  // Trio 0's header holds until the next packet's first header word, which
+  // comes two cycles after hdr_valid at the earliest
+  assign hdr_dt = header0[5:0];
+  assign hdr_vc = header0[9:6];
+  assign hdr_wc = header0[25:10];
 
   // Received payload CRC, 16-bit words in the order of the payload
   logic [5:0][15:0] read_words;

@@ -13,47 +13,51 @@ module csirx_header_check (
 
   import csirx_crc_pkg::*;
 
-  logic [25:0] first_copy;
-  logic [15:0] first_crc;
+  // Word 0 holds h0 and h1, word 1 h2 and h3, word 2 h4 and h5
+  logic [15:0] low;
+  logic [15:0] high;
   logic        first_good;
-  logic [15:0] second_h3;
-  logic [31:0] second_words;
-  logic        second_good;
 
-  // One CRC tree, on h0 and h1 at word 0 and on h3 and h4 at word 2
-  logic [31:0] crc_bytes;
+  // One CRC tree over the held pair, h0 and h1 or else h3 and h4
   logic [15:0] crc;
-
-  assign second_words = {word[15:0], second_h3};
-  assign crc_bytes    = (word_index == 2'd0) ? word : second_words;
 
   for (genvar i = 0; i < 16; i++) begin : g_crc
     localparam logic [79:0] MASK = crc16_mask(i, 32);
     localparam logic        SEED = ^(CRC_INIT & MASK[15:0]);
-    assign crc[i] = ^(crc_bytes & MASK[47:16]) ^ SEED;
+    assign crc[i] = ^({high, low} & MASK[47:16]) ^ SEED;
   end
 
-  assign second_good = crc == word[31:16];
+  // The first copy is replaced by the second where its CRC fails
+  logic first_agrees;
 
-  // Word 0 holds h0 and h1, word 1 h2 and h3, word 2 h4 and h5
+  assign first_agrees = crc == word[15:0];
+
   always_ff @(posedge clk) begin
     if (word_valid) begin
       case (word_index)
         2'd0: begin
-          first_copy <= {word[31:16], word[9:0]};
-          first_crc  <= crc;
+          low  <= word[15:0];
+          high <= word[31:16];
         end
         2'd1: begin
-          first_good <= first_crc == word[15:0];
-          second_h3  <= word[31:16];
+          first_good <= first_agrees;
+          if (!first_agrees) begin
+            low <= word[31:16];
+          end
         end
         default: begin
-          header_good  <= first_good | second_good;
-          header_fixed <= ~first_good & second_good;
-          header       <= first_good ? first_copy : {second_words[31:16], second_words[9:0]};
+          if (!first_good) begin
+            high <= word[15:0];
+          end
         end
       endcase
     end
   end
+
+  // The second copy is checked against h5 while word 2 is still the held
+  // read, which alignment keeps through its check and decide states.
+  assign header       = {high, low[9:0]};
+  assign header_good  = first_good | (crc == word[31:16]);
+  assign header_fixed = ~first_good & header_good;
 
 endmodule

@@ -37,13 +37,16 @@ module csirx_output_stage (
     end
   end
 
-  // Pixel pair, held between valid pairs. It is reset as well, because every
-  // stream shows 0 during a core reset.
+  // Pixel pair, held between valid pairs. Every stream shows 0 during a core
+  // reset, so the reset is folded into the enable, and the group keeps its
+  // clock gate instead of a hold multiplexer on each bit.
+  logic data_load;
+
+  assign data_load = po_valid | ~core_rst_n;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      px_data <= 28'd0;
-    end else if (po_valid) begin
-      px_data <= po_data;
+    if (data_load) begin
+      px_data <= po_data & {28{core_rst_n}};
     end
   end
 

@@ -15,29 +15,36 @@ module csirx_payload_crc (
 
   import csirx_crc_pkg::*;
 
-  // Data and state terms for beats of 1 to 4 words
-  logic [3:0][15:0] data_terms;
+  // A short beat is moved to the top of the 64 bits. From a zero state the
+  // leading zero words leave the CRC at zero, so one data tree serves every
+  // size, and only the state term depends on the size.
+  logic [1:0]       lead;
+  logic [63:0]      aligned;
+  logic [15:0]      data_term;
   logic [3:0][15:0] state_terms;
   logic [15:0]      crc;
+
+  assign lead    = 2'd3 - beat_size;
+  assign aligned = beat_data << {lead, 4'd0};
+
+  for (genvar i = 0; i < 16; i++) begin : g_bit
+    localparam logic [79:0] MASK = crc16_mask(i, 64);
+    assign data_term[i] = ^(aligned & MASK[79:16]);
+  end
 
   for (genvar w = 0; w < 4; w++) begin : g_size
     for (genvar i = 0; i < 16; i++) begin : g_bit
       localparam logic [79:0] MASK = crc16_mask(i, 16 * (w + 1));
-      assign data_terms[w][i]  = ^(beat_data & MASK[79:16]);
       assign state_terms[w][i] = ^(crc & MASK[15:0]);
     end
   end
 
-  // Stage 1: data terms, which do not depend on the running CRC
+  // Stage 1: data term, which does not depend on the running CRC
   logic        start_1;
   logic        beat_1;
   logic [1:0]  size_1;
   logic [15:0] term_1;
   logic        check_1;
-  logic [15:0] expected_1;
-  logic [15:0] term_next;
-
-  assign term_next = data_terms[beat_size];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,13 +61,7 @@ module csirx_payload_crc (
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       size_1 <= beat_size;
-      term_1 <= term_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (check_valid) begin
-      expected_1 <= check_crc;
+      term_1 <= data_term;
     end
   end
 
@@ -77,12 +78,13 @@ module csirx_payload_crc (
     end
   end
 
-  // Check against the received CRC
+  // Check against the received CRC, which holds until the next packet's
+  // last read and so well past the check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc_error <= 1'b0;
     end else begin
-      crc_error <= check_1 & (crc != expected_1);
+      crc_error <= check_1 & (crc != check_crc);
     end
   end
 
