@@ -17,15 +17,15 @@ module csirx_elastic_buffer #(
 
   // Pointer code
   localparam int PTR_BITS  = $clog2(2 * EB_DEPTH);
-  localparam int SLOT_BITS = $clog2(EB_DEPTH);
   localparam int FIRST     = (1 << (PTR_BITS - 1)) - EB_DEPTH;
   localparam int LAST      = (1 << (PTR_BITS - 1)) + EB_DEPTH - 1;
 
-  localparam logic [PTR_BITS-1:0]  PTR_FIRST = FIRST[PTR_BITS-1:0];
-  localparam logic [PTR_BITS-1:0]  PTR_LAST  = LAST[PTR_BITS-1:0];
-  localparam logic [PTR_BITS:0]    PTR_SPAN  = (PTR_BITS + 1)'(2 * EB_DEPTH);
-  localparam logic [PTR_BITS:0]    PTR_DEPTH = (PTR_BITS + 1)'(EB_DEPTH);
-  localparam logic [SLOT_BITS-1:0] SLOT_LAST = SLOT_BITS'(EB_DEPTH - 1);
+  localparam int SKIP      = (1 << PTR_BITS) - 2 * EB_DEPTH;
+
+  localparam logic [PTR_BITS-1:0] PTR_FIRST = FIRST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0] PTR_LAST  = LAST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0] PTR_SKIP  = SKIP[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0] PTR_DEPTH = PTR_BITS'(EB_DEPTH);
 
   function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -40,18 +40,17 @@ module csirx_elastic_buffer #(
     return value;
   endfunction
 
+  // The pointer code skips the unused binary values at the wrap. At a depth
+  // of a power of two there are none, and the skip folds away.
   function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] value);
-    return (value == PTR_LAST) ? PTR_FIRST : value + 1'b1;
+    return value + 1'b1 + ((value == PTR_LAST) ? PTR_SKIP : '0);
   endfunction
 
   // Words in the buffer, used modulo the span of 2 x EB_DEPTH states
-  function automatic logic [PTR_BITS:0] used(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
+  function automatic logic [PTR_BITS-1:0] used(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
     logic [PTR_BITS:0] difference;
     difference = {1'b0, head} - {1'b0, tail};
-    if (difference[PTR_BITS]) begin
-      difference = difference + PTR_SPAN;
-    end
-    return difference;
+    return difference[PTR_BITS-1:0] - (difference[PTR_BITS] ? PTR_SKIP : '0);
   endfunction
 
   logic [PTR_BITS-1:0]        wr_gray;
@@ -159,15 +158,21 @@ module csirx_elastic_buffer #(
     .q   (trio_up_seen)
   );
 
-  // Read pointer
-  logic [PTR_BITS-1:0]  rd_ptr;
-  logic [SLOT_BITS-1:0] rd_slot;
-  logic                 rd_flush;
-  logic [PTR_BITS-1:0]  rd_target;
-  logic                 rd_step;
+  // Read pointer and one-hot slot
+  logic [PTR_BITS-1:0] rd_ptr;
+  logic [EB_DEPTH-1:0] rd_slot;
+  logic                rd_flush;
+  logic [PTR_BITS-1:0] rd_target;
+  logic                rd_step;
 
   assign rd_ready = trio_up_seen & rd_rst_n & ~rd_flush & (wr_gray_seen != rd_gray);
-  assign rd_word  = words[rd_slot];
+
+  always_comb begin
+    rd_word = '0;
+    for (int s = 0; s < EB_DEPTH; s++) begin
+      rd_word = rd_word | (words[s] & {34{rd_slot[s]}});
+    end
+  end
 
   // A core reset walks the read pointer up to the write pointer one state per
   // cycle rather than loading it, so that rd_gray never changes more than one
@@ -186,11 +191,11 @@ module csirx_elastic_buffer #(
     if (!trio_up_seen) begin
       rd_ptr  <= PTR_FIRST;
       rd_gray <= to_gray(PTR_FIRST);
-      rd_slot <= '0;
+      rd_slot <= EB_DEPTH'(1);
     end else if (rd_step) begin
       rd_ptr  <= step(rd_ptr);
       rd_gray <= to_gray(step(rd_ptr));
-      rd_slot <= (rd_slot == SLOT_LAST) ? '0 : rd_slot + 1'b1;
+      rd_slot <= {rd_slot[EB_DEPTH-2:0], rd_slot[EB_DEPTH-1]};
     end
   end
 

@@ -15,14 +15,18 @@ module csirx_link_front (
 
   logic [1:0][33:0] entry;
   logic [1:0]       count;
+  logic             first;
+  logic             next;
   logic             held;
   logic             direct;
   logic             push;
 
-  // An empty read-ahead passes the buffer's head straight through
+  // An empty read-ahead passes the buffer's head straight through. The two
+  // entries are used in turn, so a word is written once and never moved.
   assign held       = count != 2'd0;
+  assign next       = first ^ (count == 2'd1);
   assign head_valid = held | (eb_ready & ~flush);
-  assign head_word  = held ? entry[0] : eb_word;
+  assign head_word  = held ? entry[first] : eb_word;
   assign direct     = pop & ~held;
   assign push       = eb_ready & ~flush & ~direct & ((count != 2'd2) | pop);
   assign eb_read    = eb_ready & ~flush & (direct | push);
@@ -30,22 +34,18 @@ module csirx_link_front (
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       count <= 2'd0;
+      first <= 1'b0;
     end else begin
       count <= count + 2'(push) - 2'(pop & held);
+      first <= first ^ (pop & held);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && held) begin
-      entry[0] <= (push && count == 2'd1) ? eb_word : entry[1];
-    end else if (push && count == 2'd0) begin
-      entry[0] <= eb_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push && count == (pop ? 2'd2 : 2'd1)) begin
-      entry[1] <= eb_word;
+    for (int e = 0; e < 2; e++) begin
+      if (push && next == 1'(e)) begin
+        entry[e] <= eb_word;
+      end
     end
   end
 
