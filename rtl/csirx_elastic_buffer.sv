@@ -93,6 +93,7 @@ module csirx_elastic_buffer #(
 
   // Room and slot come from registers early in the cycle, so that the late
   // PPI valid meets them in a single AND in front of each word register.
+  assign wr_ptr      = from_gray(wr_gray);
   assign rd_ptr_seen = from_gray(rd_gray_seen);
   assign wr_room     = used(wr_ptr, rd_ptr_seen) < PTR_DEPTH;
   assign wr_open     = wr_rst_n & core_up_seen;
@@ -102,11 +103,9 @@ module csirx_elastic_buffer #(
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      wr_ptr  <= PTR_FIRST;
       wr_gray <= to_gray(PTR_FIRST);
       wr_slot <= EB_DEPTH'(1);
     end else if (write) begin
-      wr_ptr  <= step(wr_ptr);
       wr_gray <= to_gray(step(wr_ptr));
       wr_slot <= {wr_slot[EB_DEPTH-2:0], wr_slot[EB_DEPTH-1]};
     end
@@ -165,6 +164,7 @@ module csirx_elastic_buffer #(
   logic [PTR_BITS-1:0] rd_target;
   logic                rd_step;
 
+  assign rd_ptr   = from_gray(rd_gray);
   assign rd_ready = trio_up_seen & rd_rst_n & ~rd_flush & (wr_gray_seen != rd_gray);
 
   always_comb begin
@@ -189,11 +189,9 @@ module csirx_elastic_buffer #(
 
   always_ff @(posedge rd_clk) begin
     if (!trio_up_seen) begin
-      rd_ptr  <= PTR_FIRST;
       rd_gray <= to_gray(PTR_FIRST);
       rd_slot <= EB_DEPTH'(1);
     end else if (rd_step) begin
-      rd_ptr  <= step(rd_ptr);
       rd_gray <= to_gray(step(rd_ptr));
       rd_slot <= {rd_slot[EB_DEPTH-2:0], rd_slot[EB_DEPTH-1]};
     end

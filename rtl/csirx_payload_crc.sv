@@ -15,28 +15,28 @@ module csirx_payload_crc (
 
   import csirx_crc_pkg::*;
 
-  // A short beat is moved to the top of the 64 bits. From a zero state the
-  // leading zero words leave the CRC at zero, so one data tree serves every
-  // size, and only the state term depends on the size.
-  logic [1:0]       lead;
-  logic [63:0]      aligned;
+  // Every beat is taken as four words, with the words past a short beat's end
+  // cleared. The CRC then runs on over those zero words, and the check moves
+  // the received CRC on by the same number of words, which gives the same
+  // verdict because a step of the CRC is invertible.
+  logic [3:0][15:0] beat_words;
+  logic [3:0][15:0] kept;
   logic [15:0]      data_term;
-  logic [3:0][15:0] state_terms;
+  logic [15:0]      carried;
   logic [15:0]      crc;
 
-  assign lead    = 2'd3 - beat_size;
-  assign aligned = beat_data << {lead, 4'd0};
+  assign beat_words = beat_data;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      kept[w] = (2'(w) <= beat_size) ? beat_words[w] : 16'd0;
+    end
+  end
 
   for (genvar i = 0; i < 16; i++) begin : g_bit
     localparam logic [79:0] MASK = crc16_mask(i, 64);
-    assign data_term[i] = ^(aligned & MASK[79:16]);
-  end
-
-  for (genvar w = 0; w < 4; w++) begin : g_size
-    for (genvar i = 0; i < 16; i++) begin : g_bit
-      localparam logic [79:0] MASK = crc16_mask(i, 16 * (w + 1));
-      assign state_terms[w][i] = ^(crc & MASK[15:0]);
-    end
+    assign data_term[i] = ^(kept & MASK[79:16]);
+    assign carried[i]   = ^(crc & MASK[15:0]);
   end
 
   // Stage 1: data term, which does not depend on the running CRC
@@ -66,10 +66,6 @@ module csirx_payload_crc (
   end
 
   // Stage 2: running CRC
-  logic [15:0] carried;
-
-  assign carried = state_terms[size_1];
-
   always_ff @(posedge clk) begin
     if (start_1) begin
       crc <= CRC_INIT;
@@ -78,13 +74,25 @@ module csirx_payload_crc (
     end
   end
 
-  // Check against the received CRC, which holds until the next packet's
-  // last read and so well past the check
+  // Received CRC moved on by the last beat's zero words. It holds until the
+  // next packet's last read, and size_1 until its first beat, so both are
+  // still those of this packet at the check.
+  logic [3:0][15:0] expected;
+
+  assign expected[0] = check_crc;
+
+  for (genvar w = 0; w < 3; w++) begin : g_zero_word
+    for (genvar i = 0; i < 16; i++) begin : g_bit
+      localparam logic [79:0] MASK = crc16_mask(i, 16);
+      assign expected[w+1][i] = ^(expected[w] & MASK[15:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc_error <= 1'b0;
     end else begin
-      crc_error <= check_1 & (crc != check_crc);
+      crc_error <= check_1 & (crc != expected[2'd3 - size_1]);
     end
   end
 
