@@ -16,20 +16,27 @@ module csirx_payload_crc (
   import csirx_crc_pkg::*;
 
   // Every beat is taken as four words, with the words past a short beat's end
-  // cleared. The CRC then runs on over those zero words, and the check moves
-  // the received CRC on by the same number of words, which gives the same
-  // verdict because a step of the CRC is invertible.
+  // cleared, and the CRC runs on over those zero words. A step of the CRC is
+  // invertible, so the check moves the received CRC on by the same words. The
+  // data tree is idle in the cycle of the check and does that move, because
+  // the received CRC taken as data ahead of k zero words is the CRC after k
+  // more steps.
   logic [3:0][15:0] beat_words;
   logic [3:0][15:0] kept;
   logic [15:0]      data_term;
   logic [15:0]      carried;
   logic [15:0]      crc;
+  logic [1:0]       size_1;
 
   assign beat_words = beat_data;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      kept[w] = (2'(w) <= beat_size) ? beat_words[w] : 16'd0;
+      if (check_valid) begin
+        kept[w] = (3'(w) == 3'(size_1) + 3'd1) ? check_crc : 16'd0;
+      end else begin
+        kept[w] = (2'(w) <= beat_size) ? beat_words[w] : 16'd0;
+      end
     end
   end
 
@@ -42,7 +49,6 @@ module csirx_payload_crc (
   // Stage 1: data term, which does not depend on the running CRC
   logic        start_1;
   logic        beat_1;
-  logic [1:0]  size_1;
   logic [15:0] term_1;
   logic        check_1;
 
@@ -61,6 +67,11 @@ module csirx_payload_crc (
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       size_1 <= beat_size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid || check_valid) begin
       term_1 <= data_term;
     end
   end
@@ -74,25 +85,17 @@ module csirx_payload_crc (
     end
   end
 
-  // Received CRC moved on by the last beat's zero words. It holds until the
-  // next packet's last read, and size_1 until its first beat, so both are
-  // still those of this packet at the check.
-  logic [3:0][15:0] expected;
+  // The received CRC holds until the next packet's last read, and size_1
+  // until its first beat, so both are still this packet's at the check
+  logic [15:0] expected;
 
-  assign expected[0] = check_crc;
-
-  for (genvar w = 0; w < 3; w++) begin : g_zero_word
-    for (genvar i = 0; i < 16; i++) begin : g_bit
-      localparam logic [79:0] MASK = crc16_mask(i, 16);
-      assign expected[w+1][i] = ^(expected[w] & MASK[15:0]);
-    end
-  end
+  assign expected = (size_1 == 2'd3) ? check_crc : term_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc_error <= 1'b0;
     end else begin
-      crc_error <= check_1 & (crc != expected[2'd3 - size_1]);
+      crc_error <= check_1 & (crc != expected);
     end
   end
 
