@@ -47,6 +47,11 @@ module csirx_elastic_buffer #(
   endfunction
 
   // Words in the buffer, used modulo the span of 2 x EB_DEPTH states
+  // One-hot word slot of a pointer
+  function automatic logic [EB_DEPTH-1:0] slot(input logic [PTR_BITS-1:0] value);
+    return EB_DEPTH'(1) << ((value - PTR_FIRST) % EB_DEPTH);
+  endfunction
+
   function automatic logic [PTR_BITS-1:0] used(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
     logic [PTR_BITS:0] difference;
     difference = {1'b0, head} - {1'b0, tail};
@@ -97,6 +102,7 @@ module csirx_elastic_buffer #(
   assign rd_ptr_seen = from_gray(rd_gray_seen);
   assign wr_room     = used(wr_ptr, rd_ptr_seen) < PTR_DEPTH;
   assign wr_open     = wr_rst_n & core_up_seen;
+  assign wr_slot     = slot(wr_ptr);
   assign wr_armed    = wr_slot & {EB_DEPTH{wr_open & wr_room}};
   assign write       = wr_valid & wr_open & wr_room;
   assign lost        = wr_valid & wr_open & ~wr_room;
@@ -104,10 +110,8 @@ module csirx_elastic_buffer #(
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_gray <= to_gray(PTR_FIRST);
-      wr_slot <= EB_DEPTH'(1);
     end else if (write) begin
       wr_gray <= to_gray(step(wr_ptr));
-      wr_slot <= {wr_slot[EB_DEPTH-2:0], wr_slot[EB_DEPTH-1]};
     end
   end
 
