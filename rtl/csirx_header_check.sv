@@ -27,10 +27,14 @@ module csirx_header_check (
     assign crc[i] = ^({high, low} & MASK[47:16]) ^ SEED;
   end
 
-  // The first copy is replaced by the second where its CRC fails
-  logic first_agrees;
+  // The first copy is replaced by the second where its CRC fails. The
+  // second copy is checked against h5 while word 2 is still the held read,
+  // which alignment keeps through its check and decide states.
+  logic [15:0] received;
+  logic        agrees;
 
-  assign first_agrees = crc == word[15:0];
+  assign received = (word_index == 2'd1) ? word[15:0] : word[31:16];
+  assign agrees   = crc == received;
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
@@ -40,8 +44,8 @@ module csirx_header_check (
           high <= word[31:16];
         end
         2'd1: begin
-          first_good <= first_agrees;
-          if (!first_agrees) begin
+          first_good <= agrees;
+          if (!agrees) begin
             low <= word[31:16];
           end
         end
@@ -54,10 +58,8 @@ module csirx_header_check (
     end
   end
 
-  // The second copy is checked against h5 while word 2 is still the held
-  // read, which alignment keeps through its check and decide states.
   assign header       = {high, low[9:0]};
-  assign header_good  = first_good | (crc == word[31:16]);
+  assign header_good  = first_good | agrees;
   assign header_fixed = ~first_good & header_good;
 
 endmodule
