@@ -19,7 +19,6 @@ module csirx_elastic_buffer #(
   localparam int PTR_BITS  = $clog2(2 * EB_DEPTH);
   localparam int FIRST     = (1 << (PTR_BITS - 1)) - EB_DEPTH;
   localparam int LAST      = (1 << (PTR_BITS - 1)) + EB_DEPTH - 1;
-
   localparam int SKIP      = (1 << PTR_BITS) - 2 * EB_DEPTH;
 
   localparam logic [PTR_BITS-1:0] PTR_FIRST = FIRST[PTR_BITS-1:0];
@@ -46,12 +45,12 @@ module csirx_elastic_buffer #(
     return value + 1'b1 + ((value == PTR_LAST) ? PTR_SKIP : '0);
   endfunction
 
-  // Words in the buffer, used modulo the span of 2 x EB_DEPTH states
   // One-hot word slot of a pointer
   function automatic logic [EB_DEPTH-1:0] slot(input logic [PTR_BITS-1:0] value);
     return EB_DEPTH'(1) << ((value - PTR_FIRST) % EB_DEPTH);
   endfunction
 
+  // Words in the buffer, used modulo the span of 2 x EB_DEPTH states
   function automatic logic [PTR_BITS-1:0] used(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
     logic [PTR_BITS:0] difference;
     difference = {1'b0, head} - {1'b0, tail};
@@ -98,7 +97,6 @@ module csirx_elastic_buffer #(
 
   // Room and slot come from registers early in the cycle, so that the late
   // PPI valid meets them in a single AND in front of each word register.
-  assign wr_ptr      = from_gray(wr_gray);
   assign rd_ptr_seen = from_gray(rd_gray_seen);
   assign wr_room     = used(wr_ptr, rd_ptr_seen) < PTR_DEPTH;
   assign wr_open     = wr_rst_n & core_up_seen;
@@ -109,8 +107,10 @@ module csirx_elastic_buffer #(
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
+      wr_ptr  <= PTR_FIRST;
       wr_gray <= to_gray(PTR_FIRST);
     end else if (write) begin
+      wr_ptr  <= step(wr_ptr);
       wr_gray <= to_gray(step(wr_ptr));
     end
   end
@@ -168,7 +168,6 @@ module csirx_elastic_buffer #(
   logic [PTR_BITS-1:0] rd_target;
   logic                rd_step;
 
-  assign rd_ptr   = from_gray(rd_gray);
   assign rd_ready = trio_up_seen & rd_rst_n & ~rd_flush & (wr_gray_seen != rd_gray);
 
   always_comb begin
@@ -193,9 +192,11 @@ module csirx_elastic_buffer #(
 
   always_ff @(posedge rd_clk) begin
     if (!trio_up_seen) begin
+      rd_ptr  <= PTR_FIRST;
       rd_gray <= to_gray(PTR_FIRST);
       rd_slot <= EB_DEPTH'(1);
     end else if (rd_step) begin
+      rd_ptr  <= step(rd_ptr);
       rd_gray <= to_gray(step(rd_ptr));
       rd_slot <= {rd_slot[EB_DEPTH-2:0], rd_slot[EB_DEPTH-1]};
     end
