@@ -43,20 +43,19 @@ module csirx_bit_parser
   logic [2:0]       pop_count;
   logic [3:0][63:0] refill_data;
   logic [3:0][2:0]  refill_kind;
-  logic [3:0][3:0]  refill_from;
 
   // Entry j moves to entry i, and the item fills the first free entry
-  always_comb begin
+  always_comb begin : refill
+    logic [3:0] from;
     for (int i = 0; i < 4; i++) begin
-      refill_from[i] = 4'd0;
-      for (int j = i + 1; j < 4; j++) begin
-        refill_from[i][j] = (pop_count == 3'(j - i)) && (window_count > 3'(j));
+      for (int j = 0; j < 4; j++) begin
+        from[j] = (j > i) && (pop_count == 3'(j - i)) && (window_count > 3'(j));
       end
-      refill_data[i] = {64{refill_from[i] == 4'd0}} & item_data;
-      refill_kind[i] = {3{refill_from[i] == 4'd0}} & item_kind;
-      for (int j = i + 1; j < 4; j++) begin
-        refill_data[i] = refill_data[i] | ({64{refill_from[i][j]}} & window_data[j]);
-        refill_kind[i] = refill_kind[i] | ({3{refill_from[i][j]}} & window_kind[j]);
+      refill_data[i] = {64{from == 4'd0}} & item_data;
+      refill_kind[i] = {3{from == 4'd0}} & item_kind;
+      for (int j = 0; j < 4; j++) begin
+        refill_data[i] = refill_data[i] | ({64{from[j]}} & window_data[j]);
+        refill_kind[i] = refill_kind[i] | ({3{from[j]}} & window_kind[j]);
       end
     end
   end

@@ -88,8 +88,8 @@ module csirx_chunk_buffer
   logic [4:0]                      queue_count;
   logic [1:0]                      queue_pops;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
       if (entry_write && queue_tail == 4'(i)) begin
         queue_entry[i / 2][i % 2] <= {cw_mark_valid, entry_field};
       end
@@ -112,6 +112,7 @@ module csirx_chunk_buffer
   logic [2:0]      head_row;
   logic [2:0]      next_row;
   logic [1:0][3:0] row0;
+  logic [1:0][3:0] row1;
   logic [3:0]      next_even;
   logic            next_odd_mark;
   logic            entry0_mark;
@@ -127,8 +128,9 @@ module csirx_chunk_buffer
   assign head_row      = queue_head[3:1];
   assign next_row      = head_row + 3'd1;
   assign row0          = queue_entry[head_row];
-  assign next_even     = queue_entry[next_row][0];
-  assign next_odd_mark = queue_entry[next_row][1][3];
+  assign row1          = queue_entry[next_row];
+  assign next_even     = row1[0];
+  assign next_odd_mark = row1[1][3];
 
   assign {entry0_mark, entry0_field} = queue_head[0] ? row0[1] : row0[0];
   assign {entry1_mark, entry1_field} = queue_head[0] ? next_even : row0[1];

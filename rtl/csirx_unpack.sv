@@ -76,16 +76,20 @@ module csirx_unpack (
   // Pixels of a group, right-aligned in 14 bits
   function automatic logic [7:0][13:0] raw10_pixels(input logic [9:0][7:0] bytes);
     logic [7:0][13:0] result;
+    logic [7:0]       low;
     for (int i = 0; i < 8; i++) begin
-      result[i] = {4'd0, bytes[5*(i/4) + i%4], bytes[5*(i/4) + 4][2*(i%4) +: 2]};
+      low       = bytes[5*(i/4) + 4];
+      result[i] = {4'd0, bytes[5*(i/4) + i%4], low[2*(i%4) +: 2]};
     end
     return result;
   endfunction
 
   function automatic logic [7:0][13:0] raw12_pixels(input logic [11:0][7:0] bytes);
     logic [7:0][13:0] result;
+    logic [7:0]       low;
     for (int i = 0; i < 8; i++) begin
-      result[i] = {2'd0, bytes[3*(i/2) + i%2], bytes[3*(i/2) + 2][4*(i%2) +: 4]};
+      low       = bytes[3*(i/2) + 2];
+      result[i] = {2'd0, bytes[3*(i/2) + i%2], low[4*(i%2) +: 4]};
     end
     return result;
   endfunction
@@ -93,10 +97,12 @@ module csirx_unpack (
   function automatic logic [7:0][13:0] raw14_pixels(input logic [13:0][7:0] bytes);
     logic [7:0][13:0]  result;
     logic [1:0][23:0] low_bits;
+    logic [23:0]      low;
     low_bits[0] = {bytes[6], bytes[5], bytes[4]};
     low_bits[1] = {bytes[13], bytes[12], bytes[11]};
     for (int i = 0; i < 8; i++) begin
-      result[i] = {bytes[7*(i/4) + i%4], low_bits[i/4][6*(i%4) +: 6]};
+      low       = low_bits[i/4];
+      result[i] = {bytes[7*(i/4) + i%4], low[6*(i%4) +: 6]};
     end
     return result;
   endfunction
