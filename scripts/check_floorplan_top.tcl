@@ -81,11 +81,17 @@ foreach inst [$block getInsts] {
     set top_cells [expr { $top_cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   }
 }
+# The target holds for the routed cells, so the placed cells are grown by
+# the outline's own factors, which come from the routed layouts of 1.0.
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
-set utilization [expr { 100.0 * ($top_cells + $tile_cells) / $core_area }]
+set placed_utilization [expr { 100.0 * ($top_cells + $tile_cells) / $core_area }]
+set utilization [expr { 100.0 * ($top_cells * $::env(TOP_PLACE_GROWTH)
+                                 + $tile_cells * $::env(TOP_TILE_GROWTH)) / $core_area }]
 report flat_utilization [expr { abs($utilization - $target_utilization) <= $utilization_window }] \
-  [format "%.1f%%: top %.0f um2 and tiles %.0f um2 over a core of %.0f um2 (target %.0f +/- %.1f)" \
-    $utilization $top_cells $tile_cells $core_area $target_utilization $utilization_window]
+  [format "%.1f%% routed (%.1f%% placed): top %.0f um2 x %s and tiles %.0f um2 x %s over a core\
+    of %.0f um2 (target %.0f +/- %.1f)" $utilization $placed_utilization $top_cells \
+    $::env(TOP_PLACE_GROWTH) $tile_cells $::env(TOP_TILE_GROWTH) $core_area \
+    $target_utilization $utilization_window]
 
 # ============================================================================
 # Tiles

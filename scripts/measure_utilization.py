@@ -5,8 +5,8 @@ import argparse
 
 from measure_common import MeasureError, number, read_table, read_values, run, verdict
 
-# The outline's window in the top's limits, 41,200 to 43,700 um2 of die,
-# is 53% +/- 1.6 points of flat utilization.
+# The outline's window is 53% +/- 1.6 points of flat utilization, the same
+# window that the top's die-area goal takes at RTL freeze.
 TARGET_PCT = 53.0
 WINDOW_PCT = 1.6
 TILE_MASTER = "csirx_slice"

@@ -34,7 +34,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## RTL freeze
 
-The RTL is frozen at commit 88f04b0. Coverage at that RTL is 98.7% of lines and 98.3% of branches in the tile and 98.3% and 97.2% at the top (`signoff run --only coverage`, commit 753c99b). Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.0's RTL was frozen at commit 88f04b0, with coverage of 98.7% of lines and 98.3% of branches in the tile and 98.3% and 97.2% at the top (`signoff run --only coverage`, commit 753c99b).
+
+RTL freeze 1.1 is the commit that carries this paragraph. Its RTL does what 1.0's does in less area, and the locked testbench passes on it at both levels. Coverage is 98.7% of lines and 98.3% of branches in the tile and 98.1% and 96.8% at the top. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets against measured results
 
