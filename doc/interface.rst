@@ -52,9 +52,11 @@ Port                  Dir    Clock   Edge   Description
 ===================== ====== ======= ====== ===================================
 
 Every output is driven by a register. Every input except the clocks, resets
-and ``test_mode`` is captured by a register on its own clock without logic
-in front of it, apart from the PPI words, which go straight into the elastic
-buffer's word registers under the write enable.
+and ``test_mode`` is captured by a register on its own clock. The PPI words
+go straight into the elastic buffer's word registers under the write enable,
+and the APB address, control and write data pass through the access decode
+and the write selects ahead of their registers, well inside their 2.5 ns
+budget.
 
 2. Slice tile ports
 ===================
@@ -62,9 +64,11 @@ buffer's word registers under the write enable.
 The tile ``csirx_slice`` has all its signal pins and its clock pin on its
 north edge. Its reset is synchronous and comes from the top's core reset
 synchronizer. All outputs are driven by registers, and all inputs are
-captured by registers except ``cw_data``, which goes to the SRAM's write
-port through one register stage inside the tile. The ports are listed in the
-following table.
+captured by registers except ``cw_valid`` and ``cw_data``, which go straight
+to the chunk SRAM's write enable and write data. The SRAM's clock is
+scheduled early (specification section 9.4), which gives these two pins the
+hold margin that a register would. The ports are listed in the following
+table.
 
 ======================= ====== =================================================
 Port                    Dir    Description

@@ -170,9 +170,8 @@ is ended at once in every stream (section 5.4).
 
 Each trio has an elastic buffer of ``EB_DEPTH`` words (8 to 24)
 of 34 bits: the PPI word, a packet-start flag and an overflow flag. The
-depth is set to 8, the value nearest to the planned instance count (section
-12.1). Its write
-and read pointers count through 2 x ``EB_DEPTH`` states in a cyclic Gray
+depth is set to 8, its least value (section 12.1). Its write and read
+pointers count through 2 x ``EB_DEPTH`` states in a cyclic Gray
 code that changes exactly one bit on every step, wrap included. For
 ``EB_DEPTH`` = *D* and *k* = ceil(log2(2 *D*)) the states are the reflected
 Gray codes of the binary values 2^(*k*-1) - *D* to 2^(*k*-1) + *D* - 1. For
@@ -663,13 +662,30 @@ the two levels add.
 12.1 Size
 ---------
 
-Instances are counted as placed, after detailed placement and before
-clock-tree synthesis, without taps and fill. The top level is estimated at
-16,000 placed instances and each tile at 8,000, which gives the required
-48,000 from about 46,500 synthesized cells and 4% of placement repair. Hold
-and clock buffers come later and are not in this count. ``EB_DEPTH`` moves the
-total by about 180 cells a word and is set, within 8 to 24, to come nearest
-48,000 placed instances.
+Instances are counted by ``make area-report`` as placed, after detailed
+placement and before clock-tree synthesis, with tie cells and without taps,
+fill and SRAMs. Sign-off counts the final layouts, so its count adds the
+clock-tree, hold and ECO buffers. The plan estimated 16,000 placed instances
+at the top and 8,000 a tile, 48,000 in all. The sizes as built are given in
+the following table, for release 1.0 (run 0047) and for RTL freeze 1.1
+(run 0048), each with its largest units by synthesized area.
+
+======= ============= ============= ====================================================
+Level   1.0 placed    1.1 placed    Largest units in 1.1 (synthesis, um2 a copy)
+======= ============= ============= ====================================================
+Tile    11,529 cells  6,193 cells   bit parser 348.4, predictor lanes 203.2, line store
+        1,518.2 um2   939.1 um2     135.6, chunk buffer 85.9
+Top     18,218 cells  12,739 cells  elastic buffers 389.5, demux slices 270.2, APB
+        2,752.2 um2   2,129.3 um2   registers 253.5, header checks 152.1
+Design  64,334 cells  37,511 cells  four tiles and the top
+        8,824.9 um2   5,885.6 um2
+======= ============= ============= ====================================================
+
+Release 1.0 is 34% over the estimate of 48,000, and 1.1 is 22% under it. The
+final layouts of 1.0 hold 12,446 cells a tile and 21,718 at the top in
+sign-off's count (71,502 in all). ``EB_DEPTH`` moves the total by about 180
+cells a word and stays at its least value of 8. No logic is added to reach
+a size.
 
 12.2 Predictor loop
 -------------------
@@ -713,3 +729,70 @@ stay ahead of the tile), and lines at least 1,024 cycles apart. For each line
 the figure sums, over the four streams, the stream's pixels divided by the
 cycles from its first to its last pixel pair inclusive, and the least value
 over the run's lines is printed. The requirement is 8.0.
+
+12.6 Area budget
+----------------
+
+Each unit's area follows from what it must do each cycle. The budgets of
+the largest units are given in the following table as synthesized
+standard-cell area of one copy (of all four for the demux slices), with
+1.0's and 1.1's figures (runs 0047 and 0048). A scan flop is 0.3645 um2 after the scan swap and 0.2916 um2 as
+mapped, and flops make about 40% of the placed area.
+
+===================== ======= ====== ====== ====================================================
+Unit                  1.0 um2 Budget 1.1    What sets the area
+===================== ======= ====== ====== ====================================================
+Bit parser            646.0   360    348.4  A 7-bit header at one of 64 offsets and one pair of
+                                            at most 30 bits each cycle. 1.0 aligned 192 bits to
+                                            127 by the 6-bit offset, shifted the 120-bit body by
+                                            2w a cycle and read three 64-bit items by head
+                                            index, about 2,000 multiplexer bits and 660 select
+                                            buffers. The body is now kept as loaded and each pair
+                                            taken at its end bit, so 466 flops (268 in the
+                                            window, 151 in the body) and one 61-bit pair shifter
+                                            remain
+Predictor lanes (2)   346.8   210    203.2  Each cycle two adds in the loop, two ahead of it,
+                                            three compares, one select and one clip a lane. 1.0
+                                            had five 18-bit adders, four clips and five 14-bit
+                                            compares a lane, and the depth limits came in as 45
+                                            port bits that synthesis could not fold
+Line store            192.2   140    135.6  A pixel pair a cycle and one 112-bit word written
+                                            and read every four cycles. 1.0 kept four 112-bit
+                                            words (474 flops), where the packed pairs, one
+                                            prefetched word and the above word serve
+Chunk buffer          147.4   90     85.9   One chunk word or marker in and one SRAM read a
+                                            cycle. 1.0 staged every word in a 64-bit register
+                                            ahead of the SRAM, which doubled the top's strip
+                                            register, and kept a slot number in each queue entry
+Elastic buffer        150.9   135    129.8  Eight words of 34 bits (272 flops) that cannot
+                                            shrink at ``EB_DEPTH`` 8. 1.0 read them through a
+                                            binary 8:1 multiplexer and copied its read-ahead
+                                            between entries
+Demux slices (4)      353.5   280    270.2  The 64-bit port register and the held RAW pair of
+                                            each tile. 1.0 held every RAW pair twice and kept a
+                                            chunk count and pair state in each writer. Tile 0
+                                            also holds a 64-bit data skid
+APB registers         314.3   260    253.5  One read or write a cycle and at most one delta word
+                                            a transfer. 1.0 kept a pclk copy of the delta word
+                                            that the core side holds through the handshake, and
+                                            its groups with a reset kept an enable multiplexer
+                                            on each flop, so only four were clock gated
+Header check          83.5    55     50.7   26 header bits compared across trios and one CRC-16
+                                            a trio. 1.0 kept both copies, a stored CRC and a
+                                            result header (87 flops) and a 32-bit multiplexer
+                                            ahead of its CRC tree
+RAW unpack            236.9   145    137.1  One group of eight pixels a cycle from a 10-word
+                                            window, by a shift of 0 to 3 words and a map of
+                                            three formats. 1.0 rebuilt a left-aligned buffer
+                                            every beat through chains of word multiplexers
+Link gearbox          174.8   120    115.3  One 64-bit beat a cycle from five unit positions.
+                                            1.0 rebuilt the buffer each beat, as the unpack did
+Payload CRC           160.6   105    99.5   One CRC-16 over 64 bits a cycle. 1.0 had four data
+                                            trees (16 to 64 bits) and four state matrices,
+                                            though only a packet's last beat is short
+===================== ======= ====== ====== ====================================================
+
+Synthesis maps for area under the real period with one choice-based pass,
+which the slack of 1.0 allowed. On 1.0's RTL it took the placed cells from
+8,824.9 to 8,145.7 um2 over the design, and the rest of 1.1's recovery is in
+the RTL.

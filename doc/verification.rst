@@ -126,8 +126,10 @@ Command                  Check
 ==========
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic at each level, and every run must pass with no mutant on. The results
-are shown in the following table. The figures come from ``signoff run
+logic at each level, and every run must pass with no mutant on. The draw
+follows the RTL, so the cases below are those of release 1.0, with line
+numbers of its RTL (commit a19dc11), and section 5.1 gives the draw on RTL
+freeze 1.1. The results of 1.0 are shown in the following table. The figures come from ``signoff run
 signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
 signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
 on the tree of commit 23ffdca, which adds the short core resets of the ``reset_core`` run and the
@@ -265,6 +267,71 @@ Top    Bit 4 of the overflow delta stuck at 0           The delta reaches 16 onl
                                                         clock rates, not a proof.
 ====== ================================================ =====================================================
 
+5.1 RTL freeze 1.1
+------------------
+
+On the RTL of freeze 1.1 (commit aa5ebe2, the same RTL as commit 1012c91)
+both levels pass their bars. The figures come from ``signoff run
+signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
+signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
+and are shown in the following table.
+
+======= ============ ============ ===========
+Level   All modules  Control      Bars
+======= ============ ============ ===========
+Slice   28 of 30     18 of 20     26 and 14
+Top     30 of 30     19 of 20     26 and 14
+======= ============ ============ ===========
+
+The control survivors are those of 1.0, at other lines: ``write_word``
+losing its reset (``csirx_chunk_buffer.sv``:42), the LS select of
+``skipping_next`` (``csirx_chunk_buffer.sv``:254) and bit 4 of the overflow
+delta (``csirx_event_count.sv``:37), with the reasons of the table above. Two
+survivors of the slice's draw over all modules are new, and the testbench is
+locked in this release, so both stay open. They are listed in the following
+table.
+
+====== ================================================ =====================================================
+Level  Mutant                                           Reason
+====== ================================================ =====================================================
+Slice  The word-0 term of ``read_blocked`` stuck at 0   1.1 writes a block's last pair in the cycle it
+       (``csirx_line_store.sv``:108)                    leaves the predictor. The ``backlog`` run's early
+                                                        word-0 read now falls in that cycle and waits on the
+                                                        write term, so no run exposes the word-0 term. The
+                                                        term still guards a read one cycle earlier, which
+                                                        no run produces. This is a gap of the testbench.
+Slice  ``have_credit`` stuck at 0 in the next value     ``fetch_in_line`` then stays 1 after a plain LE.
+       of ``fetch_in_line`` (``csirx_chunk_buffer.sv``  The demux writes no chunk between an LE and the next
+       :264)                                            LS, and FS, FE or LS clears ``skipping``, so no
+                                                        output changes. This is a reading of the RTL, not a
+                                                        proof, and this mutant was not drawn on 1.0's RTL.
+====== ================================================ =====================================================
+
+5.2 Known gaps of 1.1
+---------------------
+
+The area recovery of 1.1 rests on a few properties that the testbench
+passes on but does not prove. They are listed here with what stands in.
+
+- No run reaches the data skid of tile 0's demux writer (two branches of
+  ``csirx_demux_slice.sv``). With the skid removed the top's bench still
+  passes. It serves a RAW flush followed by a line start in the next cycle
+  and a beat for tile 0, which the link can produce.
+- The RAW unpack takes its group start from a shift decoded a cycle ahead
+  from the next fill. This holds because the format changes only at a RAW
+  line's header, whose ``unpack_clear`` cycle comes ahead of the line's first
+  beat, and because only a line's last beat is short, so RAW12 groups start
+  at word 2 or 4.
+- The gearbox holds at most four waiting units, because a read arrives only
+  with room.
+- The header check tests the second header copy while the align still holds
+  word 2, the payload CRC reads the align's held CRC, and the CRC check uses
+  the data tree in the cycle after the packet's end, when no beat can arrive.
+- The chunk SRAM's write enable and data come straight from the tile's
+  ``cw_valid`` and ``cw_data`` pins. Their hold at the SRAM rests on the
+  SRAM clock's scheduled offset, which the sign-off's timing of both levels
+  and the flat timing judge.
+
 6. Coverage
 ===========
 
@@ -281,6 +348,10 @@ Level   Lines                   Branches                Simulation time
 Slice   98.7% (542 of 549)      98.3% (232 of 236)      2.7 s
 Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      2.7 s
 ======= ======================= ======================= ==================
+
+On the RTL of freeze 1.1 (``signoff run --only coverage``, commit 1012c91)
+the tile reaches 98.7% of lines (519 of 526) and 98.3% of branches (226 of
+230), and the top 98.1% (1,214 of 1,238) and 96.8% (550 of 568).
 
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
 alone. The lines and branches that no run reaches are listed in

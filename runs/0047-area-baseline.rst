@@ -2,9 +2,9 @@
 .. 0047-area-baseline.rst  Area of release 1.0 by unit and level
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 0047 Area of release 1.0 by unit and level
-=========================================
+==========================================
 
 ``make area-report`` was run on the build of run 0046, the clean ``make
 signoff`` of commit 6ddaa97, whose RTL, constraints and flow are those of
