@@ -153,9 +153,9 @@ the shift mode hold them at 1 by case analysis.
 ===============
 
 Every output is driven by a register, and every input except the clocks,
-resets and ``test_mode`` is captured by a register. Only the APB inputs pass
-through logic first, the access decode and the write selects, inside their
-2.5 ns budget. The functional budgets are shown in the following table. An input budget
+resets and ``test_mode`` is captured by a register. Only the APB address and
+control pass through logic first, the access decode, inside their 2.5 ns
+budget. The functional budgets are shown in the following table. An input budget
 is the delay outside the block before the pin, and an output budget the
 delay outside the block after the pin, including the setup of the chip's
 register. The minimum is the hold budget.

@@ -54,9 +54,8 @@ Port                  Dir    Clock   Edge   Description
 Every output is driven by a register. Every input except the clocks, resets
 and ``test_mode`` is captured by a register on its own clock. The PPI words
 go straight into the elastic buffer's word registers under the write enable,
-and the APB address, control and write data pass through the access decode
-and the write selects ahead of their registers, well inside their 2.5 ns
-budget.
+and the APB address and control pass through the access decode ahead of
+their registers, well inside their 2.5 ns budget.
 
 2. Slice tile ports
 ===================

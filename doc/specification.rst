@@ -404,12 +404,7 @@ four-phase request and acknowledge handshake, and so do status events and
 counter increments on their way back. Each event is counted exactly once.
 An event delta is kept in an 8-bit saturating counter on the core side until
 it is transferred, which takes about 25 ns, so no count is lost at any event
-rate that the link can cause. One held word carries the deltas of all events,
-and the APB side adds them to its counters directly from that word in the
-cycle after it takes the request, while its acknowledge is still high, so it
-keeps no copy of the word. After a core reset the word is not loaded again for
-32 core cycles, because a request cut short by the reset may still be taken
-and added on the APB side.
+rate that the link can cause.
 
 Configuration should be changed only while the receiver is disabled. A
 change while enabled takes effect at an unspecified packet boundary.
@@ -772,11 +767,12 @@ Demux slices (4)      353.5   280    270.2  The 64-bit port register and the hel
                                             each tile. 1.0 held every RAW pair twice and kept a
                                             chunk count and pair state in each writer. Tile 0
                                             also holds a 64-bit data skid
-APB registers         314.3   260    253.5  One read or write a cycle and at most one delta word
-                                            a transfer. 1.0 kept a pclk copy of the delta word
-                                            that the core side holds through the handshake, and
-                                            its groups with a reset kept an enable multiplexer
-                                            on each flop, so only four were clock gated
+APB registers         314.3   315    314.3  One read or write a cycle and at most one delta word
+                                            a transfer, with eleven 16-bit saturating counters.
+                                            The pclk copy of the delta word stays, because the
+                                            crossing's scheme registers the held word on the
+                                            APB side before any logic reads it, and 1.1 keeps
+                                            1.0's form of the register block
 Header check          83.5    55     50.7   26 header bits compared across trios and one CRC-16
                                             a trio. 1.0 kept both copies, a stored CRC and a
                                             result header (87 flops) and a 32-bit multiplexer

@@ -40,17 +40,14 @@ module csirx_apb_regs
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
-  // Word indices within the first 128 bytes. Counters follow from index 8 in
-  // event order.
-  localparam logic [4:0]  INDEX_ID         = 5'd0;
-  localparam logic [4:0]  INDEX_CTRL       = 5'd1;
-  localparam logic [4:0]  INDEX_FORMAT     = 5'd2;
-  localparam logic [4:0]  INDEX_STATUS     = 5'd3;
-  localparam logic [4:0]  INDEX_IRQ_STATUS = 5'd4;
-  localparam logic [4:0]  INDEX_IRQ_ENABLE = 5'd5;
-  localparam logic [4:0]  INDEX_COUNTER    = 5'd8;
-  localparam logic [31:0] BLOCK_ID         = 32'h4353_5258;
-  localparam int          IRQ_BITS         = 10;
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_FORMAT     = 12'h008;
+  localparam logic [11:0] ADDR_STATUS     = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
+  localparam logic [31:0] BLOCK_ID        = 32'h4353_5258;
+  localparam int          IRQ_BITS        = 10;
 
   logic                     ctrl_enable;
   logic [3:0]               ctrl_vc;
@@ -66,14 +63,18 @@ module csirx_apb_regs
   // --------------------------------------------------------------------------
   // APB transfer
   // --------------------------------------------------------------------------
-  // Read data and the error response are registered at the end of the setup
-  // cycle. A write is applied at the end of the access cycle from the address
-  // and data pins, which the requester holds until pready.
+  // Read data and the error response must be registered by the end of the
+  // setup cycle, so the address pins feed their decode directly. Write address
+  // and data are captured at the same edge and applied at the end of the
+  // access cycle.
   //
   // A transfer that reached its access cycle while pready was 0 in reset is
   // captured at the first edge after the reset, with pready still 0.
-  logic access;
-  logic capture;
+  logic        access;
+  logic        capture;
+  logic [11:0] address_q;
+  logic [31:0] wdata_q;
+  logic        write_q;
 
   assign capture = apb_psel && !access && (!apb_penable || !apb_pready);
 
@@ -87,55 +88,55 @@ module csirx_apb_regs
     end
   end
 
-  // Address decode, shared by the read and the write
-  logic       in_block;
-  logic [4:0] index;
-  logic       counter_hit;
-  logic [3:0] counter_slot;
+  always_ff @(posedge pclk) begin
+    if (capture) begin
+      address_q <= apb_paddr;
+      wdata_q   <= apb_pwdata;
+      write_q   <= apb_pwrite;
+    end
+  end
 
-  assign in_block    = (apb_paddr[11:7] == 5'd0) && (apb_paddr[1:0] == 2'd0);
-  assign index       = apb_paddr[6:2];
-  assign counter_hit = (index >= INDEX_COUNTER) && (index < INDEX_COUNTER + 5'(EVENTS));
-
-  // Index 8 to 18 is 01xxx or 10000 to 10010, so dropping bit 3 gives the slot
-  assign counter_slot = {index[4], index[2:0]};
-
-  // Read value
+  // Read decode. Counters sit at 0x020 to 0x048 in event order.
   logic [31:0] read_value;
   logic        read_only;
   logic        known;
+  logic        read_counter;
+  logic [3:0]  counter_slot;
+
+  assign read_counter = (apb_paddr[11:7] == 5'd0) && (apb_paddr[1:0] == 2'd0) && (apb_paddr[6:2] >= 5'd8) && (apb_paddr[6:2] <= 5'd18);
+  assign counter_slot = apb_paddr[5:2] - 4'd8;
 
   always_comb begin
     read_value = 32'd0;
     read_only  = 1'b0;
-    known      = in_block;
-    case (index)
-      INDEX_ID: begin
+    known      = 1'b1;
+    case (apb_paddr)
+      ADDR_ID: begin
         read_value = BLOCK_ID;
         read_only  = 1'b1;
       end
-      INDEX_CTRL: begin
+      ADDR_CTRL: begin
         read_value[0]   = ctrl_enable;
         read_value[7:4] = ctrl_vc;
       end
-      INDEX_FORMAT: begin
+      ADDR_FORMAT: begin
         read_value[5:0]   = format_dt;
         read_value[9:8]   = format_depth;
         read_value[23:16] = format_blocks;
       end
-      INDEX_STATUS: begin
+      ADDR_STATUS: begin
         read_value[0] = config_done;
         read_value[1] = config_busy;
         read_only     = 1'b1;
       end
-      INDEX_IRQ_STATUS: begin
+      ADDR_IRQ_STATUS: begin
         read_value[IRQ_BITS-1:0] = irq_status;
       end
-      INDEX_IRQ_ENABLE: begin
+      ADDR_IRQ_ENABLE: begin
         read_value[IRQ_BITS-1:0] = irq_enable;
       end
       default: begin
-        if (counter_hit) begin
+        if (read_counter) begin
           read_value[15:0] = counter[counter_slot];
         end else begin
           known = 1'b0;
@@ -154,59 +155,57 @@ module csirx_apb_regs
 
   always_ff @(posedge pclk) begin
     if (capture) begin
-      apb_prdata <= (known && !apb_pwrite) ? read_value : 32'd0;
+      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
     end
   end
 
-  // Write decode. A write without pslverr is to a known writable address.
+  // Write decode
   logic              write_commit;
   logic              ctrl_write;
   logic              format_write;
   logic              status_clear;
   logic              enable_write;
   logic [EVENTS-1:0] counter_clear;
+  logic              write_counter;
+  logic [3:0]        write_slot;
 
-  assign write_commit = access && apb_pwrite && !apb_pslverr;
-  assign ctrl_write   = write_commit && (index == INDEX_CTRL);
-  assign format_write = write_commit && (index == INDEX_FORMAT);
-  assign status_clear = write_commit && (index == INDEX_IRQ_STATUS);
-  assign enable_write = write_commit && (index == INDEX_IRQ_ENABLE);
+  assign write_commit  = access && write_q && !apb_pslverr;
+  assign ctrl_write    = write_commit && (address_q == ADDR_CTRL);
+  assign format_write  = write_commit && (address_q == ADDR_FORMAT);
+  assign status_clear  = write_commit && (address_q == ADDR_IRQ_STATUS);
+  assign enable_write  = write_commit && (address_q == ADDR_IRQ_ENABLE);
+  assign write_counter = (address_q[11:7] == 5'd0) && (address_q[1:0] == 2'd0) && (address_q[6:2] >= 5'd8) && (address_q[6:2] <= 5'd18);
+  assign write_slot    = address_q[5:2] - 4'd8;
 
   always_comb begin
     counter_clear = '0;
-    if (write_commit && counter_hit) begin
-      counter_clear[counter_slot] = 1'b1;
+    if (write_commit && write_counter) begin
+      counter_clear[write_slot] = 1'b1;
     end
   end
 
   // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
-  // In this block the reset is part of each register group's enable, so that
-  // every group gets a clock gate in place of an enable mux on each flop.
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n || ctrl_write) begin
-      if (!apb_rst_n) begin
-        ctrl_enable <= 1'b0;
-        ctrl_vc     <= 4'd0;
-      end else begin
-        ctrl_enable <= apb_pwdata[0];
-        ctrl_vc     <= apb_pwdata[7:4];
-      end
+    if (!apb_rst_n) begin
+      ctrl_enable <= 1'b0;
+      ctrl_vc     <= 4'd0;
+    end else if (ctrl_write) begin
+      ctrl_enable <= wdata_q[0];
+      ctrl_vc     <= wdata_q[7:4];
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n || format_write) begin
-      if (!apb_rst_n) begin
-        format_dt     <= 6'h30;
-        format_depth  <= 2'd1;
-        format_blocks <= 8'hFF;
-      end else begin
-        format_dt     <= apb_pwdata[5:0];
-        format_depth  <= apb_pwdata[9:8];
-        format_blocks <= apb_pwdata[23:16];
-      end
+    if (!apb_rst_n) begin
+      format_dt     <= 6'h30;
+      format_depth  <= 2'd1;
+      format_blocks <= 8'hFF;
+    end else if (format_write) begin
+      format_dt     <= wdata_q[5:0];
+      format_depth  <= wdata_q[9:8];
+      format_blocks <= wdata_q[23:16];
     end
   end
 
@@ -269,34 +268,30 @@ module csirx_apb_regs
 
     // A clear in the cycle of an increment leaves the increment
     always_ff @(posedge pclk) begin
-      if (!apb_rst_n || arrived[e] || counter_clear[e]) begin
-        if (!apb_rst_n || !arrived[e]) begin
-          counter[e] <= 16'd0;
-        end else begin
-          counter[e] <= sum[16] ? 16'hFFFF : sum[15:0];
-        end
+      if (!apb_rst_n) begin
+        counter[e] <= 16'd0;
+      end else if (arrived[e]) begin
+        counter[e] <= sum[16] ? 16'hFFFF : sum[15:0];
+      end else if (counter_clear[e]) begin
+        counter[e] <= 16'd0;
       end
     end
   end
 
   // An event arriving with a write of one keeps its bit set
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n || status_clear || (arrived[IRQ_BITS-1:0] != '0)) begin
-      if (!apb_rst_n) begin
-        irq_status <= '0;
-      end else begin
-        irq_status <= (irq_status & ~(status_clear ? apb_pwdata[IRQ_BITS-1:0] : '0)) | arrived[IRQ_BITS-1:0];
-      end
+    if (!apb_rst_n) begin
+      irq_status <= '0;
+    end else if (status_clear || (arrived[IRQ_BITS-1:0] != '0)) begin
+      irq_status <= (irq_status & ~(status_clear ? wdata_q[IRQ_BITS-1:0] : '0)) | arrived[IRQ_BITS-1:0];
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n || enable_write) begin
-      if (!apb_rst_n) begin
-        irq_enable <= '0;
-      end else begin
-        irq_enable <= apb_pwdata[IRQ_BITS-1:0];
-      end
+    if (!apb_rst_n) begin
+      irq_enable <= '0;
+    end else if (enable_write) begin
+      irq_enable <= wdata_q[IRQ_BITS-1:0];
     end
   end
 

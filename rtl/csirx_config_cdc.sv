@@ -106,23 +106,20 @@ module csirx_config_cdc (
     end
   end
 
-  // Configuration registers, at their reset values during a core reset. The
-  // reset is part of the enable, so that the group gets a clock gate.
+  // Configuration registers, at their reset values during a core reset
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || capture) begin
-      if (!core_rst_n) begin
-        cfg_enable     <= 1'b0;
-        cfg_vc         <= 4'd0;
-        cfg_dt         <= 6'h30;
-        cfg_depth      <= 2'd1;
-        cfg_last_block <= 8'hFF;
-      end else begin
-        cfg_enable     <= hold[0];
-        cfg_vc         <= hold[4:1];
-        cfg_dt         <= hold[10:5];
-        cfg_depth      <= hold[12:11];
-        cfg_last_block <= hold[20:13];
-      end
+    if (!core_rst_n) begin
+      cfg_enable     <= 1'b0;
+      cfg_vc         <= 4'd0;
+      cfg_dt         <= 6'h30;
+      cfg_depth      <= 2'd1;
+      cfg_last_block <= 8'hFF;
+    end else if (capture) begin
+      cfg_enable     <= hold[0];
+      cfg_vc         <= hold[4:1];
+      cfg_dt         <= hold[10:5];
+      cfg_depth      <= hold[12:11];
+      cfg_last_block <= hold[20:13];
     end
   end
 

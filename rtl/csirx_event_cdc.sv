@@ -80,19 +80,18 @@ module csirx_event_cdc
   end
 
   // Wait after a core reset. A request cut short by the reset may still be
-  // taken on the pclk side up to three pclk edges later, and its held deltas
-  // are added one edge after that, so the hold register is not loaded again
-  // for 32 core cycles.
-  logic [4:0] settle;
+  // taken on the pclk side up to three pclk edges later, so the hold register
+  // is not loaded again until that has settled.
+  logic [3:0] settle;
   logic       settled;
 
-  assign settled = (settle == 5'd31);
+  assign settled = (settle == 4'd15);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      settle <= 5'd0;
+      settle <= 4'd0;
     end else if (!settled) begin
-      settle <= settle + 5'd1;
+      settle <= settle + 4'd1;
     end
   end
 
@@ -109,7 +108,7 @@ module csirx_event_cdc
     end
   end
 
-  // Held deltas, stable from the request until the acknowledge has fallen
+  // Held deltas, stable while the request is high
   logic [8*EVENTS-1:0] hold;
 
   always_ff @(posedge core_clk) begin
@@ -153,8 +152,10 @@ module csirx_event_cdc
     end
   end
 
-  // The pclk side adds the held deltas in the cycle of delta_valid, while
-  // the acknowledge is still high, so it keeps no copy of its own.
-  assign delta = hold;
+  always_ff @(posedge pclk) begin
+    if (accept) begin
+      delta <= hold;
+    end
+  end
 
 endmodule

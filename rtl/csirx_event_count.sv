@@ -12,12 +12,15 @@ module csirx_event_count #(
   output logic [7:0]        count
 );
 
-  // Input stage. It needs no reset, because the pulse sources are in reset
-  // with this domain and a reset is at least two cycles long.
+  // Input stage
   logic [INPUTS-1:0] pulse_q;
 
   always_ff @(posedge core_clk) begin
-    pulse_q <= pulse;
+    if (!core_rst_n) begin
+      pulse_q <= '0;
+    end else begin
+      pulse_q <= pulse;
+    end
   end
 
   // Pulses of this cycle
