@@ -670,13 +670,13 @@ Level   1.0 placed    1.1 placed    Largest units in 1.1 (synthesis, um2 a copy)
 ======= ============= ============= ====================================================
 Tile    11,529 cells  6,193 cells   bit parser 348.4, predictor lanes 203.2, line store
         1,518.2 um2   939.1 um2     135.6, chunk buffer 85.9
-Top     18,218 cells  12,739 cells  elastic buffers 389.5, demux slices 270.2, APB
-        2,752.2 um2   2,129.3 um2   registers 253.5, header checks 152.1
-Design  64,334 cells  37,511 cells  four tiles and the top
-        8,824.9 um2   5,885.6 um2
+Top     18,218 cells  13,134 cells  elastic buffers 387.7, demux slices 270.5, APB
+        2,752.2 um2   2,174.5 um2   registers 270.4, header checks 144.4
+Design  64,334 cells  37,906 cells  four tiles and the top
+        8,824.9 um2   5,930.9 um2
 ======= ============= ============= ====================================================
 
-Release 1.0 is 34% over the estimate of 48,000, and 1.1 is 22% under it. The
+Release 1.0 is 34% over the estimate of 48,000, and 1.1 is 21% under it. The
 final layouts of 1.0 hold 12,446 cells a tile and 21,718 at the top in
 sign-off's count (71,502 in all). ``EB_DEPTH`` moves the total by about 180
 cells a word and stays at its least value of 8. No logic is added to reach
@@ -759,25 +759,25 @@ Chunk buffer          147.4   90     85.9   One chunk word or marker in and one 
                                             cycle. 1.0 staged every word in a 64-bit register
                                             ahead of the SRAM, which doubled the top's strip
                                             register, and kept a slot number in each queue entry
-Elastic buffer        150.9   135    129.8  Eight words of 34 bits (272 flops) that cannot
+Elastic buffer        150.9   135    129.2  Eight words of 34 bits (272 flops) that cannot
                                             shrink at ``EB_DEPTH`` 8. 1.0 read them through a
                                             binary 8:1 multiplexer and copied its read-ahead
                                             between entries
-Demux slices (4)      353.5   280    270.2  The 64-bit port register and the held RAW pair of
+Demux slices (4)      353.5   280    270.5  The 64-bit port register and the held RAW pair of
                                             each tile. 1.0 held every RAW pair twice and kept a
                                             chunk count and pair state in each writer. Tile 0
                                             also holds a 64-bit data skid
-APB registers         314.3   315    314.3  One read or write a cycle and at most one delta word
+APB registers         314.3   315    270.4  One read or write a cycle and at most one delta word
                                             a transfer, with eleven 16-bit saturating counters.
                                             The pclk copy of the delta word stays, because the
                                             crossing's scheme registers the held word on the
                                             APB side before any logic reads it, and 1.1 keeps
                                             1.0's form of the register block
-Header check          83.5    55     50.7   26 header bits compared across trios and one CRC-16
+Header check          83.5    55     48.1   26 header bits compared across trios and one CRC-16
                                             a trio. 1.0 kept both copies, a stored CRC and a
                                             result header (87 flops) and a 32-bit multiplexer
                                             ahead of its CRC tree
-RAW unpack            236.9   145    137.1  One group of eight pixels a cycle from a 10-word
+RAW unpack            236.9   145    137.9  One group of eight pixels a cycle from a 10-word
                                             window, by a shift of 0 to 3 words and a map of
                                             three formats. 1.0 rebuilt a left-aligned buffer
                                             every beat through chains of word multiplexers
@@ -791,4 +791,5 @@ Payload CRC           160.6   105    99.5   One CRC-16 over 64 bits a cycle. 1.0
 Synthesis maps for area under the real period with one choice-based pass,
 which the slack of 1.0 allowed. On 1.0's RTL it took the placed cells from
 8,824.9 to 8,145.7 um2 over the design, and the rest of 1.1's recovery is in
-the RTL.
+the RTL. The APB registers keep 1.0's RTL, and their figure for 1.1 is the
+mapping's alone.

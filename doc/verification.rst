@@ -270,8 +270,9 @@ Top    Bit 4 of the overflow delta stuck at 0           The delta reaches 16 onl
 5.1 RTL freeze 1.1
 ------------------
 
-On the RTL of freeze 1.1 (commit aa5ebe2, the same RTL as commit 1012c91)
-both levels pass their bars. The figures come from ``signoff run
+On the RTL of freeze 1.1 both levels pass their bars, the tile on commit
+1012c91 and the top on commit 123aa36, whose tile RTL is the same. The
+figures come from ``signoff run
 signoff/csirx_slice.toml --only mutants -j 3`` and ``signoff run
 signoff/csirx.toml --only mutants -j 3``, each with an out folder of its own,
 and are shown in the following table.
@@ -283,10 +284,10 @@ Slice   28 of 30     18 of 20     26 and 14
 Top     30 of 30     19 of 20     26 and 14
 ======= ============ ============ ===========
 
-The control survivors are those of 1.0, at other lines: ``write_word``
-losing its reset (``csirx_chunk_buffer.sv``:42), the LS select of
-``skipping_next`` (``csirx_chunk_buffer.sv``:254) and bit 4 of the overflow
-delta (``csirx_event_count.sv``:37), with the reasons of the table above. Two
+The control survivors are those of 1.0: ``write_word`` losing its reset
+(``csirx_chunk_buffer.sv``:42), the LS select of ``skipping_next``
+(``csirx_chunk_buffer.sv``:254) and bit 4 of the overflow delta
+(``csirx_event_count.sv``:40), with the reasons of the table above. Two
 survivors of the slice's draw over all modules are new, and the testbench is
 locked in this release, so both stay open. They are listed in the following
 table.
@@ -349,9 +350,10 @@ Slice   98.7% (542 of 549)      98.3% (232 of 236)      2.7 s
 Top     98.3% (1,222 of 1,243)  97.2% (560 of 576)      2.7 s
 ======= ======================= ======================= ==================
 
-On the RTL of freeze 1.1 (``signoff run --only coverage``, commit 1012c91)
-the tile reaches 98.7% of lines (519 of 526) and 98.3% of branches (226 of
-230), and the top 98.1% (1,214 of 1,238) and 96.8% (550 of 568).
+On the RTL of freeze 1.1 (``signoff run --only coverage``, commit 1012c91
+for the tile and 123aa36 for the top) the tile reaches 98.7% of lines (519
+of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
+1,245) and 96.8% (551 of 569).
 
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
 alone. The lines and branches that no run reaches are listed in
