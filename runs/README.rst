@@ -34,4 +34,10 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0045  top     sign-off    +123.4  0.0     +2.3    0        0     3,117      21,718    ``0045-top-final.rst``
 0046  tile    release     +129.9  0.0     +2.8    0        0     1,637      12,446    ``0046-release.rst``
 0046  top     release     +123.4  0.0     +2.3    0        0     3,117      21,718    ``0046-release.rst``
+0047  tile    placement   +153.6  0.0     -11.7   0        n/a   1,518      11,529    ``0047-area-baseline.rst``
+0047  top     placement   n/a     n/a     n/a     n/a      n/a   2,752      18,218    ``0047-area-baseline.rst``
+0048  tile    placement   +102.3  0.0     -37.0   0        n/a   939        6,193     ``0048-area-recovery.rst``
+0048  top     placement   +241.1  0.0     -7.0    0        n/a   2,175      13,134    ``0048-area-recovery.rst``
+0049  tile    sign-off    +25.4   0.0     -2.3    0        0     1,043      6,944     ``0049-first-pass.rst``
+0049  top     sign-off    +180.3  0.0     +2.0    0        0     2,469      16,013    ``0049-first-pass.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
