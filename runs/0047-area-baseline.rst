@@ -83,17 +83,18 @@ tie cells, less the mapping buffers that the floorplan removes.
 3. Routed growth of 1.0
 =======================
 
-The top's outline is sized from the scan netlist and the tiles' placed
-views, so the growth to the routed layouts is taken from these two
-layouts. The measurement's cell tables of run 0046 give the following
-areas.
+The top's outline is sized from its scan netlist and from the tiles'
+Liberty views, which hold a tile's routed cells and its SRAMs' Liberty area.
+The growth to the flat area that the measurement counts (cells, taps and
+the SRAMs' outlines) is taken from these two layouts. The measurement's cell
+tables of run 0046 give the following areas.
 
-==================================  ==========  ==========  ======
-Figure                              Placed um2  Routed um2  Growth
-==================================  ==========  ==========  ======
-Top cells and taps, scan netlist    2,775.5     3,163.2     1.140
-Tile view (cells, taps and SRAMs)   4,618.5     4,715.7     1.021
-==================================  ==========  ==========  ======
+==================================  ============  ==========  ======
+Figure                              Outline um2   Routed um2  Growth
+==================================  ============  ==========  ======
+Top cells and taps, scan netlist    2,775.5       3,163.2     1.140
+Tile view (cells, taps and SRAMs)   4,618.5       4,715.7     1.021
+==================================  ============  ==========  ======
 
 4. Check of the report
 ======================

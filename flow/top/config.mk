@@ -69,8 +69,8 @@ export SCAN_EXCLUDED_MODULES   = csirx_sync csirx_reset_sync
 # come from the routed layouts of 1.0 (run 0046). The top's routed cells and
 # taps, with clock, group delay and hold buffers, came to 1.140 times its
 # scan netlist (3,163.2 against 2,775.5 um2). A tile's routed cells, taps and
-# SRAMs came to 1.021 times the area of its placed Liberty view (4,715.7
-# against 4,618.5 um2).
+# SRAMs came to 1.021 times the area of its Liberty view, which holds its
+# routed cells and the SRAMs' Liberty area (4,715.7 against 4,618.5 um2).
 export TOP_UTILIZATION     = 53
 export TOP_ASPECT          = 2.5
 export TOP_PLACE_GROWTH    = 1.14
