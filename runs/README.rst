@@ -40,4 +40,5 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0048  top     placement   +241.1  0.0     -7.0    0        n/a   2,175      13,134    ``0048-area-recovery.rst``
 0049  tile    sign-off    +25.4   0.0     -2.3    0        0     1,043      6,944     ``0049-first-pass.rst``
 0049  top     sign-off    +180.3  0.0     +2.0    0        0     2,469      16,013    ``0049-first-pass.rst``
+0050  top     sign-off    +202.5  0.0     +2.6    0        0     2,547      16,862    ``0050-freeze-top.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

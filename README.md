@@ -34,11 +34,11 @@ Release 1.1 recovers area without changing what the block does, and it is not si
 
 Synthesis now maps for area under the real period, and the units were rewritten from what each must do each cycle (specification section 12.6). At placement the worst setup slack at SS is +102.3 ps in the tile and +241.1 ps at the top. The design places 21% fewer cells than the requirements' estimate of 48,000, and nothing is added to reach a size. The tile is 63.45 x 100.44 um (1.0: 68.20 x 107.73 um), and the top's outline, sized for 53% flat utilization of the routed cells with the growth of 1.0's layouts (1.14 for the top, 1.021 for a tile's view), is 303.75 x 121.50 um (36,906 um2, 1.0: 41,990 um2).
 
-The first full pass (run 0049, commit aa5ebe2, the first freeze) took both levels to GDS through the ECO and both sign-off runs, with every project check passing: flat utilization 53.2%, insertion 333.9 ps, skew 56.9 ps at SS and 54.8 ps at FF, offsets at most 85.6 ps, hold buffers 4.27%, SLVT 5.34%, IR drop 2.37% summed, flat timing clean, scan flush on 16 chains and 58 of 58 hand-off views read back. The top's timing passed at every corner in both modes (setup +180.3 ps, hold +2.0 ps). Sign-off failed on a crossing fault of the smaller register block of that freeze, which went back to its 1.0 form at 123aa36, on the tile's hold at FF (-2.3 ps on 5 scan-input endpoints, +0.1 ps in the flat timing), on the die area against the goal of 1.0, and on the records of 1.0.
+The first full pass (run 0049, commit aa5ebe2, the first freeze) took both levels to GDS through the ECO and both sign-off runs, with every project check passing: flat utilization 53.2%, insertion 333.9 ps, skew 56.9 ps at SS and 54.8 ps at FF, offsets at most 85.6 ps, hold buffers 4.27%, SLVT 5.34%, IR drop 2.37% summed, flat timing clean, scan flush on 16 chains and 58 of 58 hand-off views read back. The top's timing passed at every corner in both modes (setup +180.3 ps, hold +2.0 ps). Sign-off failed on a crossing fault of the smaller register block of that freeze, which went back to its 1.0 form at 123aa36, on the tile's hold at FF (-2.3 ps on 5 scan-input endpoints, +0.1 ps in the flat timing), on the die area against the goal of 1.0, and on the records of 1.0. The top was then rebuilt on 123aa36 with the same tile (run 0050). Its sign-off passes crossings, timing at every corner in both modes (setup +202.5 ps, hold +2.6 ps), DRC and LVS, and fails only on the tile's result, the die-area goal and the records. Every project check passes again: flat utilization 53.0%, insertion 345.2 ps, skew 58.2 and 54.7 ps, hold buffers 4.58%, SLVT 5.44%, IR drop 2.35%, flat timing clean, 58 of 58 hand-off views. The design's routed cells are 44,638 in 6,719.2 um2, against 71,502 in 9,667.4 um2 for 1.0.
 
 The following items of 1.1 are open:
 
-- The tile misses hold at FF by 2.3 ps on 5 endpoints, and its setup slack is +25.4 ps after routing (1.0: +129.9 ps).
+- The tile misses hold at FF by 2.3 ps on 5 endpoints, and its setup slack is +25.4 ps after routing (1.0: +129.9 ps). Insertion is 345.2 ps, 4.8 ps inside its limit.
 - The die-area goal of the specification's limits (41,200 to 43,700 um2) follows 1.0 and is to be set again from 1.1's figures. It stands in `signoff/pending` with the outline and the flat area from which it follows.
 - Two new tile mutants survive, and the testbench, which is locked in this release, has no run for them (verification plan, section 5.1). No run reaches tile 0's data skid in the demux, and a few timing properties of the recovered units rest on the bench (section 5.2).
 - The records of `runs/signoff.csv` are 1.0's and are renewed at 1.1's run of record.
