@@ -13,7 +13,7 @@ fresh clone of 123aa36 at 8 threads: ``make top-clean top-eco``, then the
 sign-off of both levels, the scan flush, the four-state check, the
 measurements and the hand-off, as ``make signoff`` runs them. The base
 layout's crossings first failed on a naming point (section 2), so the top's
-sign-off ran with the crossing list of commit 03106e3. The run took 116
+sign-off ran with the crossing list of commit 03106e3. The run took 115
 minutes. The ECO's func step restarted the router three times on DRT-1231
 and its shift step changed 194 cells.
 
