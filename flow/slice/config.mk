@@ -142,8 +142,13 @@ export PRE_CTS_TCL          = $(SLICE_HOOKS)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC_FILE          = $(PROJECT_ROOT)/constraints/csirx_slice.sdc
 export POST_CTS_TCL           = $(SLICE_HOOKS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+
+# Repair margins over the global route's estimate. Detailed routing took
+# 7 ps of hold from the scan input's chain links and 33 ps of setup from the
+# bit parser's refill select in run 0049, so both are repaired with that
+# much in hand.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 30
 
 # ============================================================================
 # Abstract

@@ -79,6 +79,146 @@ proc choose_taps { tree_drivers } {
   }
 }
 
+# Clock group of a register clock pin
+# The head is the pin that a move takes up the tree: the clock gate's CLK
+# where the register is gated, else the input of the highest buffer below
+# the builder's delay chain or the port.
+proc group_head { iterm } {
+  set net [$iterm getNet]
+  set head $iterm
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [$driver findITerm CLK]
+    }
+    if { ![string match BUF* $master] || [string match *delaybuf_* [$driver getName]] } {
+      break
+    }
+    set head [$driver findITerm A]
+    set net [$head getNet]
+  }
+  return $head
+}
+
+proc group_means { corner } {
+  set block [ord::get_db_block]
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[$pin instance] cell]
+    if { [string match fake* [$master name]] || [string match ICG* [$master name]] } {
+      continue
+    }
+    set time [schedule_arrival $pin $corner]
+    if { $time eq "" } {
+      continue
+    }
+    set head [[group_head [sta::sta_to_db_pin $pin]] getName]
+    dict lappend sums $head $time
+  }
+  set means [dict create]
+  dict for {head times} $sums {
+    dict set means $head [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  }
+  return $means
+}
+
+# Late groups up the tree
+# The builder balances the clock gates' subtrees and the ungated register
+# tree coarsely. At the tree step of run 0050 the group means spread from
+# 193.5 to 220.2 ps at SS, with the bit parser's stream registers latest,
+# and they set the tile's insertion. The latest group takes its clock from
+# the input of the buffer that drives it, which skips that buffer, and the
+# move stays only where the group comes out at least 4 ps earlier, and
+# where the latest group either goes no more than 1 ps later or comes out
+# earlier than the moved group was. A move onto a wide net can
+# make the group later, and a group's move onto its leaf's input slows the
+# groups left on that leaf's siblings, so groups within half a stage
+# (8 ps) of the mean of the groups stay. In trials on one placement, a
+# limit of one stage above the earliest group moved the chunk buffer's
+# sixteen gates as well, and left 32.6 ps of register skew at SS against
+# 22.9 ps with half a stage above the mean. The port's own net stays with
+# its loads, and buffers left without loads go at the end.
+proc raise_late_groups { step_ps attempts } {
+  set block [ord::get_db_block]
+  set means [group_means slow]
+  set tried {}
+  set moved 0
+  for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
+    set mean [expr { [tcl::mathop::+ {*}[dict values $means]] / [dict size $means] }]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set name ""
+    foreach {candidate time} [lsort -stride 2 -index 1 -real -decreasing $means] {
+      if { [lsearch -exact $tried $candidate] < 0 } {
+        set name $candidate
+        break
+      }
+    }
+    if { $name eq "" || [dict get $means $name] - $mean < $step_ps / 2 } {
+      break
+    }
+    lappend tried $name
+
+    set head [$block findITerm $name]
+    set net [$head getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    if { [llength [$upper getBTerms]] > 0 } {
+      continue
+    }
+    $head disconnect
+    $head connect $upper
+    estimate_parasitics -placement
+    set trial [group_means slow]
+    set before [dict get $means $name]
+    set after [dict get $trial $name]
+    set highest [tcl::mathfunc::max {*}[dict values $trial]]
+    if { $after > $before - 4.0 || ($highest > $latest + 1.0 && $highest >= $before) } {
+      $head disconnect
+      $head connect $net
+      estimate_parasitics -placement
+      utl::info FLW 928 [format "Clock group %s kept on %s: %.1f ps at SS, %.1f ps one stage up." \
+        $name [$net getName] $before $after]
+      continue
+    }
+    set means $trial
+    incr moved
+    utl::info FLW 929 [format "Clock group %s moved up to %s: %.1f ps at SS, was %.1f ps." \
+      $name [$upper getName] $after $before]
+  }
+
+  # Buffers without loads
+  foreach inst [$block getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 918 [format "%d clock groups moved up, group means %.1f to %.1f ps at SS." \
+    $moved [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+
 # SRAM clock buffers
 # Each SRAM clock pin loads 25 fF, which would slow the registers sharing
 # its tap, so it gets a buffer of its own beside the pin. The buffers'
@@ -105,6 +245,9 @@ foreach row $::early_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
 estimate_parasitics -placement
+
+# Late groups
+raise_late_groups 16.0 40
 
 # Ungated tree
 # Only nets between the port and the clock gates are taps for an early

@@ -176,11 +176,12 @@ proc tap_balance_groups { master step_ps rounds } {
 # Tiles on a trunk in the north strip
 # One buffer beside the mux drives the trunk, so the mux itself drives
 # only that buffer and the register tree. Each tile pin then gets its own
-# chain of buffers spread along the strip, one stage for every 65 um from
-# the root (about 33 ps a stage at SS), and the chains of nearer tiles get
-# stages at their start until each tile is within one stage delay of the
-# farthest. The register tree is then delayed at its root, one buffer at a
-# time, until its latest register reaches the tiles' latest flop at SS. The
+# chain of buffers spread along the strip, one stage for every
+# TOP_TRUNK_STAGE_UM from the root, and the chains of nearer tiles get
+# stages at their start until each tile is within one stage delay
+# (TOP_TRUNK_TOLERANCE_PS) of the farthest. The register tree is then
+# delayed at its root, one buffer at a time, until its latest register
+# reaches the tiles' latest flop at SS. The
 # first of those buffers goes in ahead of the trunk, so that the mux drives
 # two loads beside it and not the tree builder's root buffer, which stands
 # where the builder chose (52 ps at the mux for 18 fF, which also made the
@@ -256,7 +257,7 @@ proc tap_trunk_tiles { pins root_name } {
     lassign [$pin getAvgXY] found pin_x pin_y
     set tile [[$pin getInst] getName]
     set distance [expr { (abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu) }]
-    set stages [expr { max(1, int(ceil($distance / 65.0))) }]
+    set stages [expr { max(1, int(ceil($distance / double($::env(TOP_TRUNK_STAGE_UM))))) }]
     set net $trunk
     for { set stage 1 } { $stage <= $stages } { incr stage } {
       set x [expr { $root_x + ($pin_x - $root_x) * $stage / $stages }]
@@ -275,7 +276,7 @@ proc tap_trunk_tiles { pins root_name } {
   while { $added < 12 } {
     set latest [tcl::mathfunc::max {*}$times]
     set earliest [tcl::mathfunc::min {*}$times]
-    if { $latest - $earliest < 20.0 } {
+    if { $latest - $earliest < $::env(TOP_TRUNK_TOLERANCE_PS) } {
       break
     }
     set name [lindex $pins [lsearch -exact $times $earliest]]

@@ -134,6 +134,13 @@ export MAX_ROUTING_LAYER     = M7
 export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL   = $(TOP_HOOKS)/cts_prepare.tcl
 
+# The trunk's chains have one BUFx12f for every 100 um of M5 from the
+# root. At 65 um a stage the far tile's pin came 151.5 ps after the port at
+# SS, and at 100 um 135.4 ps, on the same placement of run 0050. A balance
+# stage at the root adds 13.5 ps, which is the tolerance between tiles.
+export TOP_TRUNK_STAGE_UM     = 100
+export TOP_TRUNK_TOLERANCE_PS = 13.5
+
 # The tree step's own repair would run on the placement's port budgets, so
 # it is skipped and the hook repairs after reading the SDC again. The flow
 # unsets SDC_FILE by then, hence a name of the top's own.
