@@ -184,7 +184,10 @@ handoff-level:
 # ============================================================================
 # Every level is rebuilt from its sources to GDS and judged in full, and
 # the project's own checks run on the result. Every step runs even when an
-# earlier one fails, and the target fails after.
+# earlier one fails, and the target fails after. SIGNOFF_FLAGS passes
+# --record to the sign-off runs at a run of record.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) slice-clean
 	$(MAKE) slice-final
@@ -192,8 +195,8 @@ signoff:
 	$(MAKE) top-clean
 	$(MAKE) top-eco
 	status=0; \
-	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) measure || status=1; \
