@@ -118,4 +118,21 @@ IM-9  The trio tree, balanced to the core tree in  Serious  Hold repair of the E
 IM-10 The outline allowed 4% of growth, and the    Minor    The outline allows 14%, from the routed      Run 0045, 53.7%
       routed layout read 54.6% of flat                      top of run 0044
       utilization (run 0044)
+IM-11 The smaller register block of the first      Serious  The register block goes back to its 1.0      Run 0050, crossings pass
+      freeze 1.1 read the core side's held delta            form, which registers the word on the APB
+      word through logic into ``pclk`` registers,           side first, at RTL freeze 1.1 (123aa36)
+      1,656 unlisted crossings (run 0049)
+IM-12 Synthesis kept one register for the top bit  Minor    The crossing list names the pointers by      Run 0050, 24 crossings on
+      of each elastic buffer's Gray and binary              their ``wr_`` and ``rd_`` prefixes           both layouts
+      pointer under either name, and the list of
+      full names missed it (run 0050)
+IM-13 The tile missed hold at FF by 2.3 ps on      Serious  Hold repair with 10 ps over the global       Run 0052, tile hold +4.7 ps
+      five scan links from ``scan_in[0]``, whose            route's estimate
+      capture registers hang on the late ungated
+      tree (runs 0049, 0050)
+IM-14 ``core_clk`` insertion rose to 345.2 ps and  Serious  Late clock groups in the tile move one       Run 0052, 324.2 ps and
+      skew to 58.2 ps at SS, because the tile's             buffer up their tree, and the top's trunk    49.4 ps at SS
+      gated groups spread over 27 ps and the                has one stage for every 100 um
+      top's root delays follow the latest (run
+      0050)
 ===== ============================================ ======== ============================================ ==============================

@@ -13,8 +13,8 @@ ISP front end from the same edge. Four copies of the slice tile
 fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
-The block is not signed off yet. The figures below come from run 0045, and
-its open findings are listed in the design review, section 3.
+The figures below are those of release 1.1, which signs off at both levels
+in run 0052. Its open items are listed in the verification plan, section 7.
 
 1. Outline and pins
 ===================
@@ -29,15 +29,20 @@ clock, repair and hold buffers of the routed layout, and the cells and SRAMs of 
 stands 1.08 um inside it on every side. The height is rounded up to a
 multiple of 0.54 um, and it grows further if the tile row would leave less
 than 30 um for the west region or 12 um for the north strip. The outline of
-the current database is shown in the following table.
+release 1.1 is shown in the following table.
 
-==================== ==================================
-Figure               Run 0045
-==================== ==================================
-Die                  324.00 x 129.60 um (41,990 um2)
-Core                 321.84 x 127.44 um
-Flat utilization     53.7% of the routed layouts
-==================== ==================================
+==================== ==================================================
+Figure               Run 0052
+==================== ==================================================
+Die                  303.75 x 121.50 um (36,906 um2)
+Core                 301.59 x 119.34 um
+Flat utilization     53.2% of the routed layouts
+Tile                 63.45 x 100.44 um, four copies in R0
+Tile origins         x = 41.904, 107.568, 173.232 and 238.896 um,
+                     y = 1.08 um
+West region          40.8 um wide, beside the tile row
+North strip          18.9 um high, above the tile row
+==================== ==================================================
 
 1.2 Pin order
 -------------
@@ -71,12 +76,44 @@ Order Pins                                             Span
 ===== ================================================ =====================================
 
 The core pins stand inside the span of tile 0 and not at the west end of the
-tile row, because the ``core_clk`` trunk to the far tile is then 190 um long
-instead of 240 um.
+tile row, because the ``core_clk`` trunk to the far tile is then about 50 um
+shorter. The positions of the north pins in release 1.1 are shown in the
+following table, as the centres of the first and last pin of each group,
+measured from the die's west edge in the hand-off LEF of run 0052.
+
+======================================== ========= ===================
+Pins                                     Count     x (um)
+======================================== ========= ===================
+``tw0_clk``, ``tw0_rst_n``               2         1.260, 1.644
+``ppi0_data[31:0]``, ``ppi0_valid``      33        2.028 to 14.124
+``tw1_clk``, ``tw1_rst_n``               2         14.508, 14.892
+``ppi1_data[31:0]``, ``ppi1_valid``      33        15.276 to 27.372
+``tw2_clk``, ``tw2_rst_n``               2         27.756, 28.140
+``ppi2_data[31:0]``, ``ppi2_valid``      33        28.524 to 40.620
+``core_clk``, ``core_rst_n``             2         80.460, 81.468
+Stream 0                                 33        82.332 to 104.988
+Stream 1                                 33        108.540 to 170.076
+Stream 2                                 33        174.204 to 235.740
+Stream 3                                 33        239.868 to 301.404
+======================================== ========= ===================
 
 The west edge holds the 119 APB, interrupt and test pins, spread over the
 core's height from south to north in the order shown in the following table.
-Buses run from the highest bit down, south to north.
+Buses run from the highest bit down, south to north. In release 1.1 the
+groups span the heights shown in the following table, measured from the
+die's south edge.
+
+================================================= ======= ===================
+Pins                                              Count   y (um)
+================================================= ======= ===================
+``pclk``, ``presetn``                             2       1.596, 2.604
+APB requests, ``apb_psel`` to ``apb_pwdata``      47      3.564 to 49.740
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``   34      50.700 to 83.820
+``irq``                                           1       84.828
+``scan_clk``, ``test_mode``, ``scan_en``          3       85.836 to 87.804
+``scan_in[15:0]``                                 16      88.812 to 103.884
+``scan_out[15:0]``                                16      104.892 to 119.916
+================================================= ======= ===================
 
 ===== ===================================================================
 Order Pins
@@ -97,17 +134,17 @@ The block takes five functional clocks and one test clock, as shown in the
 following table. No phase relation is assumed between any two of them, and
 a word clock may stop while its trio is idle. Insertion is taken at SS from
 the clock pin, for ``core_clk`` on the routed and extracted layouts of run
-0045 and for the other clocks at the tree of the same run.
+0052 and for the other clocks at the tree of the same run.
 
 ============ ============== ========= ======================== =====================================
-Clock        Port           Frequency Source                   Insertion at SS, run 0045
+Clock        Port           Frequency Source                   Insertion at SS, run 0052
 ============ ============== ========= ======================== =====================================
-``core_clk`` ``core_clk``   850 MHz   Chip clock controller    322.2 ps to the latest sink of both
-                                                               levels, tile clock pins 142.8 to
-                                                               156.2 ps at the tree
-``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  131.0 to 148.2 ps
+``core_clk`` ``core_clk``   850 MHz   Chip clock controller    324.2 ps to the latest sink of both
+                                                               levels, tile clock pins 122.0 to
+                                                               135.3 ps at the tree
+``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  126.8 to 141.2 ps
              ``tw2_clk``              each trio
-``pclk``     ``pclk``       200 MHz   APB bridge               173.9 to 184.2 ps
+``pclk``     ``pclk``       200 MHz   APB bridge               169.4 to 184.8 ps
 ``scan_clk`` ``scan_clk``   100 MHz   Tester, in test only     Not recorded
 ============ ============== ========= ======================== =====================================
 
@@ -117,9 +154,29 @@ and at APB line up with the block's. The Liberty views hold the block's
 trees, so chip timing sees these delays without added latency. The
 specification plans at most 350 ps for ``core_clk``, 100 ps for the trio
 clocks and 250 ps for ``pclk`` at SS (section 9.3). The trio trees exceed
-their plan by up to 48 ps, because each starts at its test clock mux and an
+their plan by up to 41 ps, because each starts at its test clock mux and an
 SLVT root buffer. The PPI ports are timed at the pin and meet both setup and
 hold with that tree, so the plan's figure was not enforced.
+
+Inside each tile the four SRAM clock pins are scheduled early, so that the
+SRAMs' 50 ps hold is met without hold buffers (specification section 9.4).
+The schedule is the same in every tile and is written by ``make handoff`` as
+``skew_schedule.csv``. Its intended offsets and the routed offsets of run
+0052, measured against the mean of the registers, are shown in the
+following table.
+
+================================================ =============== =============== ==============================
+Pin in each tile                                 SS, intended    FF, intended    Serves
+                                                 and routed      and routed
+================================================ =============== =============== ==============================
+``u_line_store/u_line_ram0/u_sram/clk``          -85.0, -85.0 ps -48.0, -54.9 ps Input hold and read path
+``u_line_store/u_line_ram1/u_sram/clk``          -85.0, -82.6 ps -48.0, -53.2 ps Input hold and read path
+``u_chunk_buffer/u_chunk_ram/u_sram/wclk``       -85.0, -85.3 ps -48.0, -55.3 ps Write port input hold
+``u_chunk_buffer/u_chunk_ram/u_sram/rclk``       -85.0, -84.9 ps -48.0, -54.9 ps Input hold and read path
+================================================ =============== =============== ==============================
+
+The routed offsets differ between tiles by at most 0.1 ps, and none is more
+than 7.3 ps from its intended value.
 
 3. Resets
 =========
@@ -231,12 +288,13 @@ this budget. The results are shown in the following table.
 ===== ====== ======================================================== =====
 Level Share  Result                                                   Run
 ===== ====== ======================================================== =====
-Tile  1%     0.93% on VDD, 0.54% on VSS                               0013
-Top   2%     1.62%                                                    0045
+Tile  1%     0.64% on VDD, 0.75% on VSS                               0052
+Top   2%     0.73% on VDD, 1.60% on VSS                               0052
 ===== ====== ======================================================== =====
 
-Sign-off reads 21.2 mW at TT for one tile (run 0013) and 90.3 mW for the
-whole block in the workload run (run 0045).
+Sign-off reads 20.5 mW at TT for one tile and 86.3 mW for the whole block in
+the workload run (run 0052). The four tiles take 82.0 mW of it, and 17.6 mW
+of each tile's share is in its SRAMs.
 
 6. Test
 =======
@@ -260,9 +318,18 @@ Chains   Ports                                        Domain       Place
 15       ``scan_in[15]``, ``scan_out[15]``            ``pclk``     Top level
 ======== ============================================ ============ ==================
 
-The tile's chains hold 740 and 741 flip-flops (``make scan-flush`` on the
-routed tile of run 0044). ATPG traces the chains from the netlists of both
-levels.
+The chains hold the flip-flops shown in the following table (``make
+scan-flush`` on the routed netlists of run 0052). ATPG traces the chains
+from the netlists of both levels.
+
+============ ==================================
+Chains       Flip-flops
+============ ==================================
+0 to 7       613 and 614 in each tile
+8 to 11      493, 493, 493 and 494
+12 to 14     289 each
+15           391
+============ ==================================
 
 6.2 Shift
 ---------

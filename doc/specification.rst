@@ -548,24 +548,52 @@ Clock        Root                             Insertion at SS  Skew
 ``pclk``     West edge                        At most 250 ps   At most 80 ps
 ============ ================================ ================ =============
 
-As built, the trio trees are 131 to 148 ps at SS (run 0045), above their plan,
-because each starts at its test clock mux and an SLVT root buffer. The PPI
+As built, the trio trees are 126.8 to 141.2 ps at SS in run 0052 (131 to
+148 ps in 1.0), above their plan, because each starts at its test clock mux
+and an SLVT root buffer. The PPI
 ports are timed at the pin with these trees and meet setup and hold, so the
 trio figure is a plan and not a limit.
 
-The ``core_clk`` insertion is split as about 150 ps at the top, along a trunk
-in the strip above the tiles, and 180 ps inside a tile. Each test clock mux
-stands fixed at its clock pin. One buffer beside the ``core_clk`` mux drives
-a chain of buffers to each tile's clock pin, one stage for every 65 um, and
-the chains of the nearer tiles get extra stages until every tile is within
-20 ps of the farthest. The top's own registers hang on the mux through root
-delay buffers that bring their latest to that of the tiles' registers. The
-builder gives each clock gate a subtree of its own and leaves the groups of
-registers on one driver up to 62 ps apart, so each group whose latest
-register is 18 ps or more ahead of the top's latest gets SLVT buffer stages
-ahead of its driver. The top's registers then lie within about 20 ps of each
-other at SS. Every
-clock buffer, clock gate and mux cell is SLVT.
+The ``core_clk`` insertion is split between a trunk at the top, in the strip
+above the tiles, and the tree inside a tile. Each test clock mux stands fixed
+at its clock pin. One buffer beside the ``core_clk`` mux drives a chain of
+buffers to each tile's clock pin, one stage for every 100 um, and the chains
+of the nearer tiles get stages at the root until every tile is within one
+such stage (13.5 ps at SS) of the farthest. The top's own registers hang on
+the mux through root delay buffers that bring their latest to that of the
+tiles' registers. The builder gives each clock gate a subtree of its own and
+leaves the groups of registers on one driver up to 62 ps apart, so each
+group whose latest register is 18 ps or more ahead of the top's latest gets
+SLVT buffer stages ahead of its driver. The top's registers then lie within
+about 20 ps of each other at SS.
+
+Inside the tile the builder balances the clock gates' subtrees and the
+ungated register tree coarsely, and their group means spread over 27 ps at
+SS. After the tree is built, each group more than half a buffer stage (8 ps)
+later than the mean of the groups takes its clock from the input of the
+buffer that drives it, where that makes it at least 4 ps earlier without
+making the latest group later. Every clock buffer, clock gate and mux cell
+is SLVT.
+
+The split of the latest ``core_clk`` sink's arrival at SS, without derates,
+on the routed and extracted layouts of both levels read flat, is given in the
+following table. The tile's tree is the arrival at its latest register less
+the earliest arrival at the loads of its clock pin. The figures of 1.1 come
+from ``scripts/insertion_split.tcl``, and those of 1.0 and of run 0050 from
+the same split in run 0051.
+
+====================================== ============== ============== ==============
+Part                                   1.0 (run 0046) 1.1 (run 0050) 1.1 (run 0052)
+====================================== ============== ============== ==============
+Port to the trunk's root buffer        51.9 ps        52.3 ps        51.5 ps
+Trunk to the far tile's clock pin      100.4 ps       102.1 ps       88.3 ps
+Tile tree to its latest register       170.0 ps       190.8 ps       184.3 ps
+Latest sink                            322.3 ps       345.2 ps       324.2 ps
+====================================== ============== ============== ==============
+
+The trunk's stages of 100 um took 13.8 ps off the far tile's pin. The tile's
+tree stays 14.3 ps longer than 1.0's, since its latest groups sit behind the
+builder's delay buffers, so 1.1's insertion is 1.9 ps above 1.0's.
 
 9.4 Scheduled offsets
 ---------------------
@@ -590,17 +618,18 @@ Scan chains are ordered so that each chain stays within one offset group
 wherever it can.
 
 The loops close without offsets, so the schedule holds the SRAM clock pins
-alone. The worst slack of each loop on the tile's sign-off layout is shown in
-the following table (``make measure-loops``). The header loop's two stages
-are each well inside the period, so the next width is ready two cycles after
-its header, as required, without moving either stage's clock.
+alone. The worst slack of each loop on the tile's sign-off layout of release
+1.1 (run 0052) is shown in the following table (``make measure-loops``). The
+header loop's two stages are each well inside the period, so the next width
+is ready two cycles after its header, as required, without moving either
+stage's clock.
 
 ================== ========= ============ =========== ============ ===========
 Loop               Registers Setup at SS  Hold at SS  Setup at FF  Hold at FF
 ================== ========= ============ =========== ============ ===========
-Header             26        +256.8 ps    +31.5 ps    +643.6 ps    +7.7 ps
-Predictor, lane 0  14        +320.1 ps    +39.0 ps    +709.0 ps    +13.0 ps
-Predictor, lane 1  14        +307.9 ps    +40.8 ps    +699.9 ps    +13.5 ps
+Header             26        +335.2 ps    +35.9 ps    +694.9 ps    +12.3 ps
+Predictor, lane 0  14        +309.9 ps    +68.2 ps    +700.8 ps    +30.8 ps
+Predictor, lane 1  14        +290.7 ps    +68.5 ps    +697.9 ps    +30.6 ps
 ================== ========= ============ =========== ============ ===========
 
 10. Floorplan
@@ -609,15 +638,17 @@ Predictor, lane 1  14        +307.9 ps    +40.8 ps    +699.9 ps    +13.5 ps
 The die is a rectangle of 2.5:1 with its long side north. Its size follows
 from 53% utilization, taken as the flat figure: standard cells of both levels
 plus the SRAMs, over the top's core area. The plan's estimate of 300 x 120 um
-grew with the cell count to 324.0 x 129.6 um (run 0045), sized for the top's
-routed cells, which are 1.14 times its scan netlist's. The top's own logic
-fills a west region of 41.0 um under the PPI pins, beside the APB and test
-pins on the west edge. The four tiles stand in a row under their own streams'
-pins, each sized from its own cells at 65% utilization of its rows (runs 0003
-and 0012). The ``core_clk`` and ``core_rst_n`` pins follow trio 2 in the pin
-order but stand 60% of the way across the first tile, and stream 0 takes the
-east 40% of that tile, so the trunk from the ``core_clk`` root to the far
-tile is 190 um long instead of 240 um. A strip of 19.7 um along the north edge above the tiles holds the
+grew with the cell count to 324.0 x 129.6 um in release 1.0 (run 0045), and
+the smaller units of 1.1 bring it to 303.75 x 121.50 um (run 0052). Each is
+sized for the top's routed cells, which are 1.14 times its scan netlist's.
+The top's own logic fills a west region of 40.8 um under the PPI pins,
+beside the APB and test pins on the west edge. The four tiles stand in a row
+under their own streams' pins, each sized from its own cells at 65%
+utilization of its rows (runs 0003 and 0012). The ``core_clk`` and
+``core_rst_n`` pins follow trio 2 in the pin order but stand 60% of the way
+across the first tile, and stream 0 takes the east 40% of that tile, which
+shortens the trunk from the ``core_clk`` root to the far tile by about
+50 um. A strip of 18.9 um along the north edge above the tiles holds the
 output registers, the chunk bus and the ``core_clk`` trunk.
 
 Each tile has all its signal pins and its clock pin on its north edge, facing
@@ -662,23 +693,25 @@ placement and before clock-tree synthesis, with tie cells and without taps,
 fill and SRAMs. Sign-off counts the final layouts, so its count adds the
 clock-tree, hold and ECO buffers. The plan estimated 16,000 placed instances
 at the top and 8,000 a tile, 48,000 in all. The sizes as built are given in
-the following table, for release 1.0 (run 0047) and for RTL freeze 1.1
-(run 0048), each with its largest units by synthesized area.
+the following table, for release 1.0 (run 0047) and for release 1.1 (run
+0052), each with its largest units by synthesized area.
 
 ======= ============= ============= ====================================================
 Level   1.0 placed    1.1 placed    Largest units in 1.1 (synthesis, um2 a copy)
 ======= ============= ============= ====================================================
 Tile    11,529 cells  6,193 cells   bit parser 348.4, predictor lanes 203.2, line store
         1,518.2 um2   939.1 um2     135.6, chunk buffer 85.9
-Top     18,218 cells  13,134 cells  elastic buffers 387.7, demux slices 270.5, APB
-        2,752.2 um2   2,174.5 um2   registers 270.4, header checks 144.4
-Design  64,334 cells  37,906 cells  four tiles and the top
-        8,824.9 um2   5,930.9 um2
+Top     18,218 cells  13,139 cells  elastic buffers 387.7, demux slices 270.5, APB
+        2,752.2 um2   2,175.0 um2   registers 270.4, header checks 144.4
+Design  64,334 cells  37,911 cells  four tiles and the top
+        8,824.9 um2   5,931.3 um2
 ======= ============= ============= ====================================================
 
 Release 1.0 is 34% over the estimate of 48,000, and 1.1 is 21% under it. The
 final layouts of 1.0 hold 12,446 cells a tile and 21,718 at the top in
-sign-off's count (71,502 in all). ``EB_DEPTH`` moves the total by about 180
+sign-off's count (71,502 in all, run 0046), and those of 1.1 hold 7,358 a
+tile and 16,431 at the top (45,863 in all, run 0052), with the clock-tree,
+hold and ECO buffers. ``EB_DEPTH`` moves the total by about 180
 cells a word and stays at its least value of 8. No logic is added to reach
 a size.
 

@@ -358,3 +358,34 @@ of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
 alone. The lines and branches that no run reaches are listed in
 ``coverage/uncovered.txt`` of each out folder.
+
+7. Open items of release 1.1
+============================
+
+Release 1.1 signs off at both levels in run 0052. The checks that stay open,
+or that rest on a stand-in, are listed in the following table.
+
+===================================== ===================================================== =====================================================
+Item                                  Reason                                                What stands in
+===================================== ===================================================== =====================================================
+Two tile mutants survive the draw     The testbench is locked in this release, so no run    The reasons of section 5.1, read from the RTL
+over all modules                      is added for them
+(``csirx_line_store.sv``:108,
+``csirx_chunk_buffer.sv``:264)
+Tile 0's demux data skid is not       No locked run gives a RAW flush, a line start in the  The top's bench passes with the skid removed, and
+reached                               next cycle and a beat for tile 0 together             the case is described in section 5.2
+DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows, 36   Every draw of run 0052 passed, and the windows that
+                                      of 77 at the tile and 81 of 403 at the top            no draw reached are unchecked
+LVS without device extraction         Sign-off traces metal and vias to the pins, and the   Every run of the bench passes on the final netlists
+                                      SRAMs are black boxes taken as their LEF pins         of both levels in sign-off's gate-level check
+SRAM timing at TT only                The kit gives the SRAMs one typical Liberty view      A 10% derate on the SRAM cells at every corner, so
+                                                                                            slack at SRAM pins is an estimate
+Trio trees above their plan           Each trio tree starts at its test clock mux and an    The PPI ports are timed at the pin with these trees
+                                      SLVT root buffer (126.8 to 141.2 ps at SS, plan       and meet setup and hold
+                                      100 ps)
+Partial RTL-to-netlist proof at the   13 compare points, the header checks'                 20,000 random cycles of the RTL against the netlist
+top                                   ``header_fixed`` and ``header_good`` registers, are   in sign-off's RTL check
+                                      not proved
+``scan_clk`` is never toggled by the  The bench drives the functional clocks only           ``make scan-flush`` shifts a pattern through every
+bench                                                                                       chain of both routed netlists
+===================================== ===================================================== =====================================================

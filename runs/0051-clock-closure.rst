@@ -12,9 +12,9 @@ latest ``core_clk`` sink at 345.2 ps (1.0: 322.3 ps) and the skew at 58.2 ps
 at SS (1.0: 41.8 ps). These trials read the causes on the layouts of run
 0050 and tried each fix at the clock-tree step, on the placement of run
 0050, before the full pass of run 0052. The tile trial ran to routing and
-views at 8 threads, and its routed database equals that of run 0052 byte for
-byte. The top trials ran the tree step at 4 threads on run 0050's placement
-and tile views.
+views at 8 threads, and its routed tile gives the figures of run 0052 shown
+in section 3. The top trials ran the tree step at 4 threads on run 0050's
+placement and tile views.
 
 1. Where the insertion went
 ===========================

@@ -41,4 +41,7 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0049  tile    sign-off    +25.4   0.0     -2.3    0        0     1,043      6,944     ``0049-first-pass.rst``
 0049  top     sign-off    +180.3  0.0     +2.0    0        0     2,469      16,013    ``0049-first-pass.rst``
 0050  top     sign-off    +202.5  0.0     +2.6    0        0     2,547      16,862    ``0050-freeze-top.rst``
+0051  tile    routed      +41.4   0.0     +4.7    0        n/a   1,073      7,358     ``0051-clock-closure.rst``
+0052  tile    release     +41.4   0.0     +4.7    0        0     1,073      7,358     ``0052-release-1.1.rst``
+0052  top     release     +223.7  0.0     +3.1    0        0     2,513      16,431    ``0052-release-1.1.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
