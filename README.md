@@ -6,7 +6,18 @@ Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes
 
 The tile alone is in `runs/0052-tile-units.png`, and the layouts of release 1.0 in `runs/0046-top-units.png` and `runs/0046-tile-units.png`. `make unit-pictures` draws them.
 
-Release 1.1 is the signed-off release. One `make signoff` from a clean checkout of commit 8c59efb, with an empty build folder, rebuilt both levels to GDS, ran the top's ECO, and ended with `SIGNOFF PASS` for the tile (26 checks) and the top (28 checks), with every project check passing (run 0052, 115 minutes). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 30 checks). Version 1.1 is the commit tagged `v1.1`, which differs from 8c59efb only in the records and documents of that run and in a measurement script (`scripts/insertion_split.tcl`).
+Release 1.1 is the signed-off release. One `make signoff` from a clean checkout of commit 8c59efb, with an empty build folder, rebuilt both levels to GDS, ran the top's ECO, and ended with `SIGNOFF PASS` for the tile (26 checks) and the top (28 checks), with every project check passing (run 0052, 115 minutes). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 30 checks). Release 1.1 is commit 2899cd8, which differs from 8c59efb only in the records and documents of that run and in a measurement script (`scripts/insertion_split.tcl`).
+
+## Releases
+
+Each release is named by its release commit, and is rebuilt by `make signoff` on a clean checkout of that commit with an empty build folder. The releases are listed in the following table, with the lock that judged each one, given as the commit at which the specification's limits were copied into `signoff/`.
+
+| Release | Release commit | RTL freeze | Run of record | Lock | Die, tile |
+|---|---|---|---|---|---|
+| 1.0 | a19dc11 | 88f04b0 | 0046, on 6ddaa97 | 082127c (die 41,200 to 43,700 um2) | 324.0 x 129.6 um, 68.20 x 107.73 um |
+| 1.1 | 2899cd8 | 123aa36 | 0052, on 8c59efb | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
+
+The project's own repository also carries the annotated tags `v1.0` and `v1.1` on these commits, but a clone need not hold them, so the documents name each release by its commit.
 
 ## Release 1.1
 
@@ -46,7 +57,7 @@ The following items of 1.1 stay open, each with what stands in for it. The verif
 
 ## Release 1.0
 
-Version 1.0 is commit a19dc11, tagged `v1.0`. Its RTL, constraints, flow and sign-off configuration are those of 6ddaa97, on which the clean `make signoff` of run 0046 ran and both levels ended `SIGNOFF PASS`, with the `--release` runs on its build passing the lock of that time. Run 0046 is 1.0's sign-off. The specification's limits now follow 1.1's outline (a die of 35,900 to 38,000 um2), which 1.0's 41,990 um2 does not meet, so a sign-off of 1.0 from the present lock would fail its die-area goal. Its RTL was frozen at 88f04b0. Its figures stand beside 1.1's in the table below, and its open items are listed in its run record (`runs/0046-release.rst`).
+Release 1.0 is commit a19dc11. Its RTL, constraints, flow and sign-off configuration are those of 6ddaa97, on which the clean `make signoff` of run 0046 ran and both levels ended `SIGNOFF PASS`, with the `--release` runs on its build passing the lock of that time. Run 0046 is 1.0's sign-off. The specification's limits now follow 1.1's outline (a die of 35,900 to 38,000 um2), which 1.0's 41,990 um2 does not meet, so a sign-off of 1.0 from the present lock would fail its die-area goal. Its RTL was frozen at 88f04b0. Its figures stand beside 1.1's in the table below, and its open items are listed in its run record (`runs/0046-release.rst`).
 
 ## Documents
 
