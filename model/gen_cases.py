@@ -537,8 +537,47 @@ def case_backlog():
     return case
 
 
+# ----------------------------------------------------------------------------
+# word0_read
+# ----------------------------------------------------------------------------
+
+def case_word0_read():
+    case = Case("word0_read", "One-block slice lines, row 0 cut after its chunk and "
+                "row 1 a bare header, in 64 frames that step the word clocks' "
+                "phase against core_clk", blocks=0)
+    depth = 12
+    rng = random.Random(9909)
+    link = case.phase(configure(depth, case.blocks, identify=True), depth)
+    encoder = FrameEncoder(depth, 1)
+    width = codec.SLICES * codec.BLOCK_PIXELS
+
+    # Frames start 108 words apart, so each one meets core_clk at another
+    # phase, and the 64 phases leave no gap of more than 0.03 of a core cycle.
+    start = link.end
+    for frame in range(64):
+        image = images.gradient(width, 3, depth, 200, 9100 + frame)
+        encoder.start_frame()
+        link.idle(start + 108 * frame - link.end)
+        link.send(short(DT_FS, frame + 1))
+
+        # Row 0 gives every slice its first chunk and is cut by row 1's start
+        packet = compressed(encoder, image[0], Rule(), rng,
+                            "frame %d row 0, cut by the next start" % frame, chunks=2)
+        packet.cut_words = 25
+        link.send(packet)
+        packet = compressed(encoder, image[1], Rule(), rng,
+                            "frame %d row 1, header only" % frame)
+        packet.cut_words = 3
+        link.send(packet)
+        link.send(compressed(encoder, image[2], Rule(), rng, "frame %d row 2" % frame))
+        link.send(short(DT_FE, frame + 1))
+
+    case.counted = {"CUT"}
+    return case
+
+
 BUILDERS = [case_workload, case_linerate, case_predictor, case_errors, case_raw,
-            case_frames, case_traffic, case_backlog]
+            case_frames, case_traffic, case_backlog, case_word0_read]
 
 
 # ----------------------------------------------------------------------------

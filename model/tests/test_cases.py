@@ -11,7 +11,8 @@ import pytest
 
 MODEL = Path(__file__).resolve().parent.parent
 CASES = MODEL.parent / "tests" / "cases"
-NAMES = ["workload", "linerate", "predictor", "errors", "raw", "frames", "traffic", "backlog"]
+NAMES = ["workload", "linerate", "predictor", "errors", "raw", "frames", "traffic", "backlog",
+         "word0_read"]
 
 TRIO_TOKEN   = re.compile(r"^(-|[0-9a-f]{8})$")
 STREAM_TOKEN = re.compile(r"^(FS|FE|SKIPLINE|SKIPFRAME|P [01][01] [0-9a-f]{7})$")
