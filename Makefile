@@ -16,7 +16,7 @@ include $(wildcard flow/*.mk)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early
+test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early formal-chunk_buffer
 
 model:
 	$(PYTHON) -m pytest -q model/tests
@@ -59,6 +59,42 @@ flow-ci:
 early:
 	$(SIGNOFF) run signoff/csirx_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/slice-early -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/top-early -j $(JOBS)
+
+# ============================================================================
+# Formal checks
+# ============================================================================
+# The chunk buffer's mutants that no run reaches are proved to change no
+# output of the unit. Each proof must end PASS, and each fault task must end
+# with a counterexample.
+SBY              ?= sby
+CHUNK_FORMAL      = tests/formal/chunk_buffer
+CHUNK_FORMAL_OUT  = build/formal/chunk_buffer
+CHUNK_PROOFS      = write_word_reset le_fetch_in_line ls_skipping
+CHUNK_FAULTS      = write_word_cleared_fault le_fetch_in_line_fault ls_skipping_fault
+
+.PHONY: formal-chunk_buffer formal-chunk_buffer-src formal-chunk_buffer-fault $(addprefix formal-chunk_buffer-,$(CHUNK_PROOFS))
+
+formal-chunk_buffer: $(addprefix formal-chunk_buffer-,$(CHUNK_PROOFS))
+
+formal-chunk_buffer-src:
+	$(PYTHON) $(CHUNK_FORMAL)/prepare.py --out $(CHUNK_FORMAL_OUT)/src
+
+$(addprefix formal-chunk_buffer-,$(CHUNK_PROOFS)): formal-chunk_buffer-src
+	$(SBY) -f -d $(CHUNK_FORMAL_OUT)/$(@:formal-chunk_buffer-%=%) $(CHUNK_FORMAL)/chunk_buffer.sby $(@:formal-chunk_buffer-%=%)
+	grep -q '^PASS ' $(CHUNK_FORMAL_OUT)/$(@:formal-chunk_buffer-%=%)/status
+
+formal-chunk_buffer-fault: formal-chunk_buffer-src
+	status=0; \
+	for task in $(CHUNK_FAULTS); do \
+	  $(SBY) -f -d $(CHUNK_FORMAL_OUT)/$$task $(CHUNK_FORMAL)/chunk_buffer.sby $$task > /dev/null; \
+	  if grep -q '^FAIL ' $(CHUNK_FORMAL_OUT)/$$task/status; then \
+	    echo "FAULT CAUGHT $$task: $$(grep 'failed assertion' $(CHUNK_FORMAL_OUT)/$$task/logfile.txt | head -1 | sed 's/.*summary: *//')"; \
+	  else \
+	    echo "FAULT MISSED $$task: status $$(cat $(CHUNK_FORMAL_OUT)/$$task/status 2>/dev/null)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Hand-off views
