@@ -121,4 +121,4 @@ reason = "unused bits read as 0, and no register, the ID included, has a 1 in bi
 [[extra_bench]]
 top      = "csirx_tb"
 files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
-plusargs = ["+test=overflow_rate"]
+plusargs = ["+test=overflow_rate", "+test=overflow_burst"]

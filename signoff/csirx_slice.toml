@@ -67,4 +67,4 @@ reason = "flops are swapped for scan flops and stitched into chains during place
 [[extra_bench]]
 top      = "csirx_tb"
 files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
-plusargs = ["+test=overflow_rate"]
+plusargs = ["+test=overflow_rate", "+test=overflow_burst"]
