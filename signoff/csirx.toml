@@ -114,3 +114,11 @@ reason = "no writable register field lies in bits 15:10 or 31:24 of the register
 what   = "constant_output"
 names  = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
 reason = "unused bits read as 0, and no register, the ID included, has a 1 in bits 31 and 29:26"
+
+# ============================================================================
+# Extra runs
+# ============================================================================
+[[extra_bench]]
+top      = "csirx_tb"
+files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
+plusargs = ["+test=scan_capture"]

@@ -60,3 +60,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains during placement"
+
+# ============================================================================
+# Extra runs
+# ============================================================================
+[[extra_bench]]
+top      = "csirx_tb"
+files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
+plusargs = ["+test=scan_capture"]
