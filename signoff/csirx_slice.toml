@@ -69,4 +69,4 @@ top      = "csirx_tb"
 files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 # overflow_burst stays at the top, whose ECO fixes the align fault that it
 # shows, since the tile's runs take the frozen RTL of the top.
-plusargs = ["+test=word0_read", "+test=overflow_rate", "+test=back_to_back", "+test=demux_skid"]
+plusargs = ["+test=word0_read", "+test=overflow_rate", "+test=back_to_back", "+test=demux_skid", "+test=scan_capture"]
