@@ -7,7 +7,8 @@ JOBS    ?= 4
 
 CI_OUT  ?= build/signoff-ci
 
-.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff handoff
+.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff handoff \
+        formal-header-check formal-header-check-routed formal-header-check-fault
 
 all: test
 
@@ -16,7 +17,7 @@ include $(wildcard flow/*.mk)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early
+test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early formal-header-check
 
 model:
 	$(PYTHON) -m pytest -q model/tests
@@ -59,6 +60,24 @@ flow-ci:
 early:
 	$(SIGNOFF) run signoff/csirx_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(CI_OUT)/slice-early -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --early $(TOP_RESULTS)/3_place.odb --out $(CI_OUT)/top-early -j $(JOBS)
+
+# ============================================================================
+# Formal checks
+# ============================================================================
+# The header checks' registers are proved against the RTL one cycle at a
+# time, cut at every register. CI has the placed top, sign-off the ECO's
+# routed top, and the fault run swaps one gate of the header CRC in a copy.
+FORMAL_WORK          ?= build/formal
+HEADER_CHECK_NETLIST ?= $(TOP_RESULTS)/3_place.odb
+
+formal-header-check:
+	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check
+
+formal-header-check-routed:
+	bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb $(FORMAL_WORK)/header_check_routed
+
+formal-header-check-fault:
+	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check_fault --fault
 
 # ============================================================================
 # Hand-off views
@@ -199,6 +218,7 @@ signoff:
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) formal-header-check-routed || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
