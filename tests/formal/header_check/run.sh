@@ -86,6 +86,7 @@ yosys -q -l gate.log -p "
   read_verilog -lib tile.v
   read_verilog netlist.v
   hierarchy -top csirx
+  setattr -mod -unset keep_hierarchy
   proc
   flatten
   opt_clean
