@@ -270,26 +270,6 @@ def recode(gold, gate, register, pairs):
                       {'A': [decoded], 'Y': [state]}, {'A': 'input', 'Y': 'output'})
 
 
-def merge(gold, kept, merged):
-    """An RTL register that synthesis merged into another of equal value.
-
-    The merged register reads the kept one's value, and its next value is
-    asserted equal to the kept one's, so the two stay equal in every cycle.
-    """
-    for name in (kept, merged):
-        if name not in gold.nexts:
-            sys.exit(f'{name} is not an RTL register')
-    bit = gold.inputs.pop('state:' + merged)[0]
-    source = gold.inputs['state:' + kept][0]
-    gold.add_cell('$pos', {'A_SIGNED': 0, 'A_WIDTH': 1, 'Y_WIDTH': 1},
-                  {'A': [source], 'Y': [bit]}, {'A': 'input', 'Y': 'output'})
-    same = gold.new_bit()
-    gold.add_cell('$eq', {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': 1, 'B_WIDTH': 1, 'Y_WIDTH': 1},
-                  {'A': [gold.nexts[kept]], 'B': [gold.nexts.pop(merged)], 'Y': [same]},
-                  {'A': 'input', 'B': 'input', 'Y': 'output'})
-    gold.check('$assert', same)
-
-
 # ============================================================================
 # Matching and miter halves
 # ============================================================================
@@ -302,8 +282,6 @@ def main():
     parser.add_argument('--nets', nargs='*', default=[], help='RTL net names, * allowed, compared where the netlist keeps them')
     parser.add_argument('--encoding', nargs='*', default=[],
                         help='REGISTER=RTL>NETLIST,... with codes MSB first, for a recoded state register')
-    parser.add_argument('--merged', nargs='*', default=[],
-                        help='KEPT=MERGED, RTL registers of equal value that the netlist keeps once')
     parser.add_argument('--tie', nargs='*', default=[], help='PORT=0 or PORT=1')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
@@ -320,9 +298,6 @@ def main():
     gold = Design(arguments.gold, arguments.top, netlist=False)
     gold.tie(ties)
     gold.cut(known=set(gate.registers))
-    for item in arguments.merged:
-        kept, merged = item.split('=')
-        merge(gold, kept, merged)
     for item in arguments.encoding:
         register, table = item.split('=')
         recode(gold, gate, register, [tuple(pair.split('>')) for pair in table.split(',')])
