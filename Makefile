@@ -7,7 +7,8 @@ JOBS    ?= 4
 
 CI_OUT  ?= build/signoff-ci
 
-.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff handoff
+.PHONY: all test model cases cases-check unit-eb bench coverage mutants flow-ci early signoff handoff \
+        formal-header-check formal-header-check-routed formal-header-check-fault
 
 all: test
 
@@ -16,7 +17,8 @@ include $(wildcard flow/*.mk)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early formal-chunk_buffer
+test: model cases-check unit-eb xcheck bench coverage mutants flow-ci early \
+      formal-chunk_buffer formal-chunk_buffer-fault formal-header-check formal-header-check-fault
 
 model:
 	$(PYTHON) -m pytest -q model/tests
@@ -95,6 +97,21 @@ formal-chunk_buffer-fault: formal-chunk_buffer-src
 	  fi; \
 	done; \
 	exit $$status
+
+# The header checks' registers are proved against the RTL one cycle at a
+# time, cut at every register. CI has the placed top, sign-off the ECO's
+# routed top, and the fault run swaps one gate of the header CRC in a copy.
+FORMAL_WORK          ?= build/formal
+HEADER_CHECK_NETLIST ?= $(TOP_RESULTS)/3_place.odb
+
+formal-header-check:
+	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check
+
+formal-header-check-routed:
+	bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb $(FORMAL_WORK)/header_check_routed
+
+formal-header-check-fault:
+	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check_fault --fault
 
 # ============================================================================
 # Hand-off views
@@ -235,6 +252,7 @@ signoff:
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) formal-header-check-routed || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
