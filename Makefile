@@ -33,16 +33,16 @@ unit-eb:
 	bash tests/unit/run_eb.sh
 
 # A run empties its --out folder, so every partial run gets one of its own.
-bench:
+bench: eco-rtl
 	$(SIGNOFF) run signoff/csirx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only lock,design,bench --out $(CI_OUT)/top -j $(JOBS)
 
 # Coverage is held from the RTL freeze on.
-coverage:
+coverage: eco-rtl
 	$(SIGNOFF) run signoff/csirx_slice.toml --only coverage --out $(CI_OUT)/slice-coverage -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only coverage --out $(CI_OUT)/top-coverage -j $(JOBS)
 
-mutants:
+mutants: eco-rtl
 	$(SIGNOFF) run signoff/csirx_slice.toml --only mutants --out $(CI_OUT)/slice-mutants -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only mutants --out $(CI_OUT)/top-mutants -j $(JOBS)
 
@@ -247,6 +247,7 @@ signoff:
 	$(MAKE) slice-views
 	$(MAKE) top-clean
 	$(MAKE) top-eco
+	$(MAKE) top-eco-synth
 	status=0; \
 	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -18,5 +18,7 @@ scan-flush-slice:
 scan-flush-top:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py top --out $(CHECKS_WORK)/scan
 
-xcheck:
-	$(PYTHON) $(CHECKS_ROOT)/tests/xcheck/run_xcheck.py --out $(CHECKS_WORK)/xcheck
+# The top's RTL is the frozen RTL with the fixes of eco/ applied
+xcheck: eco-rtl
+	$(PYTHON) $(CHECKS_ROOT)/tests/xcheck/run_xcheck.py --design $(CHECKS_ROOT)/eco/design.json \
+	  --out $(CHECKS_WORK)/xcheck

@@ -19,8 +19,8 @@ TIMEOUT_S   = 120
 
 # The design's own file list, packages first, since Icarus needs a package
 # compiled before any module imports it
-def design_sources(replacements):
-    design = json.loads((ROOT / "design.json").read_text())
+def design_sources(design_file, replacements):
+    design = json.loads(design_file.read_text())
     sources = []
     for pattern in design["files"]:
         for name in sorted(glob.glob(str(ROOT / pattern))):
@@ -40,6 +40,8 @@ def design_sources(replacements):
 def main():
     parser = argparse.ArgumentParser(description="Run the four-state reset check on the top RTL.")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/xcheck")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose files are checked")
     parser.add_argument("--replace", type=Path, action="append", default=[],
                         help="use this file in place of the design source of the same name")
     args = parser.parse_args()
@@ -49,7 +51,7 @@ def main():
             print(f"XCHECK FAIL: {tool} is not on the path")
             return 1
 
-    sources = design_sources([path.absolute() for path in args.replace]) + BENCH_FILES
+    sources = design_sources(args.design, [path.absolute() for path in args.replace]) + BENCH_FILES
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         print(f"XCHECK FAIL: missing {', '.join(missing)}")
