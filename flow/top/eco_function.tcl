@@ -311,10 +311,12 @@ set chain_in [$chain_next getNet]
 set chain_flop [plain [[$chain_next getInst] getName]]
 
 foreach bit {3 4} {
-  set flop [new_inst [[$last getMaster] getName] "$align/overflow_pending\[$bit\]\$_SDFF_PN0_"]
+  # The database keeps the netlist's escapes, and the extraction's names
+  # must match them, so the new names carry them too.
+  set flop [new_inst [[$last getMaster] getName] "$align/overflow_pending\\\[$bit\\\]\$_SDFF_PN0_"]
   connect $flop CLK $clock_net
   connect $flop SE $enable_net
-  connect $flop QN [new_net "$align/eco_overflow_inverse\[$bit\]"]
+  connect $flop QN [new_net "$align/eco_overflow_inverse_$bit"]
   lappend high $flop
 }
 $chain_next disconnect
@@ -327,7 +329,7 @@ puts $report "chain          [plain [$last getName]] -> [plain [[lindex $high 0]
 set flops [concat $pending $high]
 foreach bit {0 1 2 3 4} {
   dict set inputs "pending_inverse\[$bit\]" [pin_net [lindex $flops $bit] QN]
-  set net [new_net "$align/eco_overflow_next\[$bit\]"]
+  set net [new_net "$align/eco_overflow_next_$bit"]
   dict set inputs "pending_next\[$bit\]" $net
   connect [lindex $flops $bit] D $net
 }
@@ -404,7 +406,7 @@ dict for {name net} $touched {
 }
 puts $report "rerouted nets  [dict size $touched]"
 utl::info FLW 442 "ECO function: [dict size $removed] cells removed, [llength $added] added, [dict size $touched] nets routed again."
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Where the router stops on a pin without an access point, as in the repair
 # ECO, that pin's nets are routed again, a few times at most.
