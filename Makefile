@@ -107,8 +107,10 @@ HEADER_CHECK_NETLIST ?= $(TOP_RESULTS)/3_place.odb
 formal-header-check:
 	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check
 
-formal-header-check-routed:
-	bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb $(FORMAL_WORK)/header_check_routed
+# The routed top carries the ECO's fixes, so its proof reads the fixed RTL
+formal-header-check-routed: eco-rtl
+	HEADER_CHECK_RTL=$(TOP_ECO_RTL) bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb \
+	  $(FORMAL_WORK)/header_check_routed
 
 formal-header-check-fault:
 	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check_fault --fault

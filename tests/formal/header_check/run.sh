@@ -62,8 +62,9 @@ fi
 # ============================================================================
 # RTL and netlist, flattened
 # ============================================================================
-rtl="$root/rtl/csirx_pkg.sv $root/rtl/csirx_crc_pkg.sv $root/rtl/csirx_slice_pkg.sv"
-rtl="$rtl $(ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')"
+rtl_dir=${HEADER_CHECK_RTL:-$root/rtl}
+rtl="$rtl_dir/csirx_pkg.sv $rtl_dir/csirx_crc_pkg.sv $rtl_dir/csirx_slice_pkg.sv"
+rtl="$rtl $(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$' | tr '\n' ' ')"
 rtl="$rtl $root/sim/fakeram_256x128.sv $root/sim/fakeregfile_64x64.sv"
 
 # The tile is a black box on both sides, and its ports come from its RTL.
