@@ -136,3 +136,39 @@ IM-14 ``core_clk`` insertion rose to 345.2 ps and  Serious  Late clock groups in
       top's root delays follow the latest (run
       0050)
 ===== ============================================ ======== ============================================ ==============================
+
+4. Findings of verification
+===========================
+
+The runs and proofs added after release 1.1 found the cases in the
+following table. Each row names the run or check that shows it, on the
+commit given in verification plan section 5.3.
+
+===== ============================================ ======== ============================================ ==============================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==============================
+VF-1  The align's count of overflows waiting to    Serious  The count is widened to 5 bits by the top's  ``overflow_burst`` passes on
+      be reported saturates at 7, and a disabled            ECO (``eco/align_overflow.patch``), and at   the fixed RTL; sign-off's
+      receiver discarding two full buffers of               most 30 flagged words can wait               ``equiv`` and ``rtl`` checks
+      flagged words lost four of 22 overflows                                                            of the ECO's netlist
+      (``overflow_burst`` on 1.1's RTL)
+VF-2  No run read word 0 of an above row ahead of  Minor    Run ``word0_read``, with one trio clock      Mutant of
+      a short row's write, so the line store's              moved by half a word period while idle       ``csirx_line_store.sv``:108
+      word-0 guard survived as a mutant                                                                  caught
+VF-3  Three chunk-buffer mutants change no output  Minor    A formal miter of the chunk buffer under     ``make formal-chunk_buffer``,
+      for any input that the demux writes                   the chunk-write port rules                   k-induction PASS
+VF-4  Sixteen overflows between two event          Minor    Run ``overflow_rate``, which discards full   Mutant of
+      transfers need a disabled receiver, so bit            buffers of flagged words with the receiver   ``csirx_event_count.sv``:40
+      4 of the overflow delta survived                      disabled                                     caught
+VF-5  Tile 0's demux data skid is unreachable at   Minor    None in the frozen RTL. Run ``demux_skid``   ``demux_skid``, with the skid
+      the specified clocks, since the link never            reaches it with ``core_clk`` at 1.8 ns       removed it fails
+      outpaces the gearbox (the verification plan
+      of 1.1 said that it could)
+VF-6  No run drove ``scan_clk``                    Minor    Run ``scan_capture`` of test mode at RTL     ``scan_capture``, fails on a
+                                                                                                         wrong test clock mux or reset
+                                                                                                         bypass
+VF-7  The open items of 1.1 named 13 unproved      Minor    1.1's own report is read on its rebuild,     Run 0053, every point proved;
+      compare points of the top's RTL check,                which proves every point, and a proof of     ``make formal-header-check``
+      read from 1.0's report                                the header checks of the project's own is
+                                                            added
+===== ============================================ ======== ============================================ ==============================

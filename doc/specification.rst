@@ -180,7 +180,13 @@ form in its own domain before it crosses.
 
 A word that arrives to a full buffer is lost, and the next word written
 carries the overflow flag. Alignment counts an overflow and aborts the packet
-when it reads that flag.
+when it reads that flag. The overflows that alignment has read wait in a
+count of up to 31 and are reported one a cycle. A disabled receiver discards
+a word of each trio every cycle, and the three buffers and their read-aheads
+hold at most 30 words, so no overflow is lost. Release 1.1 kept this count in
+3 bits, which saturated at 7 when two full buffers of flagged words were
+discarded together (run ``overflow_burst``), and the ECO of release 1.2
+widens it to 5 bits.
 
 3. RAW lines
 ============
@@ -799,7 +805,9 @@ Elastic buffer        150.9   135    129.2  Eight words of 34 bits (272 flops) t
 Demux slices (4)      353.5   280    270.5  The 64-bit port register and the held RAW pair of
                                             each tile. 1.0 held every RAW pair twice and kept a
                                             chunk count and pair state in each writer. Tile 0
-                                            also holds a 64-bit data skid
+                                            also holds a 64-bit data skid, which only a core
+                                            clock below about 600 MHz fills (verification
+                                            plan section 5.2), so a later release can drop it
 APB registers         314.3   315    270.4  One read or write a cycle and at most one delta word
                                             a transfer, with eleven 16-bit saturating counters.
                                             The pclk copy of the delta word stays, because the

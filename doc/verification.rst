@@ -67,6 +67,52 @@ Run               Sends                                           Checks        
 The other review cases are checks of the physical design, and the design
 review names the flow run of each.
 
+1.1 Extra runs
+--------------
+
+Sign-off takes at most twelve runs of one bench, so the runs added after
+release 1.1 form an extra bench of the same top (``[[extra_bench]]`` in both
+sign-off configurations). Sign-off's coverage and mutant checks run them at
+both levels, and its bench check and a release run do not. The tile's extra
+bench leaves out ``overflow_burst``, because the tile's runs take the top's
+frozen RTL. The extra runs are listed in the following table, with the
+findings of design review section 4 that each one covers.
+
+================== ============================================== ============================================== =========
+Run                Sends                                          Checks                                         Findings
+================== ============================================== ============================================== =========
+``word0_read``     64 frames of one-block slice lines, with row   Every pixel and counter, and in every stream   VF-2
+                   0 cut after its first chunk and row 1 a bare   at least two bare lines cut in the cycle
+                   header cut by row 2, at 64 phases of the word  after the line ahead
+                   clocks. Trio 2's clock skips one edge while
+                   idle, so the trios' edges lie within 0.76 ns
+``overflow_rate``  Trios 0 and 1 refill their buffers with        ``CNT_OVERFLOW`` equal to the 22 flagged       VF-4
+                   flagged one-word packets paced by starts on    words, the frame after re-enabling exact
+                   trio 2, then a disable reads 16 flagged words
+                   within one event transfer
+``back_to_back``   A RAW10 line and a frame start right behind a  Every pair, marker and counter, and ``irq``
+                   compressed line, and headers cut after one
+                   and two words by the next packet
+``demux_skid``     ``core_clk`` at 1.8 ns, below its specified    Every pixel and counter, and no overflow       VF-5
+                   rate, and RAW10 lines of 13 and 14 groups,
+                   each followed at once by a compressed line
+``overflow_burst`` Both buffers of trios 0 and 1 filled with      ``CNT_OVERFLOW`` equal to the 22 flagged       VF-1
+                   flagged words, then discarded together by a    words, the frame after re-enabling exact
+                   disable, two a cycle for ten cycles
+``scan_capture``   Test mode on ``scan_clk`` alone: a compressed  Every pair, marker, register and counter,      VF-6
+                   row decoded across the switch from the         outputs moving only at ``scan_clk`` edges,
+                   functional clocks, RAW frames, APB accesses    each domain in reset at the first edge with
+                   and ``irq`` on ``scan_clk``, single capture    its pin low and out of it at the first edge
+                   cycles, ``scan_en`` at 1, and each reset pin   after the pin rises
+                   pulsed with ``test_mode`` at 1
+================== ============================================== ============================================== =========
+
+The ``scan_capture`` run sends only RAW lines on ``scan_clk``. With every
+domain on one clock the trios bring 96 bits a cycle against the 64 that the
+core takes, so a compressed line would overflow the buffers. Its compressed
+row is therefore received on the functional clocks, which stop while the
+row is still being decoded.
+
 2. Tile cases of the register run
 =================================
 
@@ -110,17 +156,63 @@ inside a design module, since it tests that module alone.
 The project's own checks beside the sign-off are listed in the following
 table.
 
-======================== =========================================================================
-Command                  Check
-======================== =========================================================================
-``make xcheck``          Four-state simulation of the top RTL in Icarus from an unknown start.
-                         Every output must be known once its domain's reset has acted.
-``make scan-flush``      Shift simulation of each routed level's netlist, a pattern through every
-                         scan chain, with each chain's length compared with the expected one
-``scripts/measure_*``    Figures of the placed and routed levels that the sign-off does not give,
-                         such as flat utilization, clock insertion and skew, SLVT share, hold
-                         buffer area and static IR drop, run by the targets of ``flow/measure.mk``
-======================== =========================================================================
+==================================== =========================================================================
+Command                              Check
+==================================== =========================================================================
+``make xcheck``                      Four-state simulation of the top RTL in Icarus from an unknown start.
+                                     Every output must be known once its domain's reset has acted.
+``make scan-flush``                  Shift simulation of each routed level's netlist, a pattern through every
+                                     scan chain, with each chain's length compared with the expected one
+``scripts/measure_*``                Figures of the placed and routed levels that the sign-off does not give,
+                                     such as flat utilization, clock insertion and skew, SLVT share, hold
+                                     buffer area and static IR drop, run by the targets of ``flow/measure.mk``
+``make formal-chunk_buffer``         Three k-induction proofs (SymbiYosys, Z3) that the chunk buffer's outputs
+                                     equal those of each of its surviving mutants in every cycle from reset,
+                                     with the decoder's inputs free and the chunk-write port's rules assumed
+``make formal-chunk_buffer-fault``   Each miter with one port rule dropped, or on a mutant that a run catches,
+                                     must end with a counterexample
+``make formal-header-check``         Next state of the 99 header-check registers, of the 12 align registers
+                                     that read them and of the six ``header_good`` and ``header_fixed`` nets,
+                                     proved equal between the top RTL and the placed top netlist (SymbiYosys,
+                                     ``abc pdr``), with every register a shared free input matched by name
+``make formal-header-check-routed``  The same proof on the routed top after its ECO, against the RTL with the
+                                     ECO's fixes, run by ``make signoff``
+``make formal-header-check-fault``   The proof on a copy of the netlist with one XOR of header check 0's CRC
+                                     made an XNOR must fail
+==================================== =========================================================================
+
+The assumptions of the chunk-buffer proofs are the rules of the tile's
+chunk-write port, each named in the miter with its section: a word and a
+marker never in one cycle (interface specification section 2), marker codes
+0 to 5 only (specification section 5.1), no transfer while the tile is in
+reset (section 7), words and LE only inside a line opened by LS, LS and frame
+markers only between lines, and at most 16 order-queue entries outstanding
+(section 5.1). A proof ends PASS or the target fails, so an undecided or
+timed-out proof fails too. Each proof takes 20 to 27 s, and the three fault
+tasks 37 s together.
+
+The 1.1 documents listed 13 compare points of the top, the header checks'
+``header_fixed`` and ``header_good``, as left by sign-off's RTL check to
+random simulation. That figure was read from release 1.0's check (11,433 of
+11,446 points proved) and carried into 1.1 without a reading of 1.1's own
+report, and the two names are nets, not registers. On the rebuild of 1.1
+(run 0053) the check proves every point: 3,255 of 3,255 registers' next
+states, 167 of 167 outputs and 348 of 348 macro inputs, with nothing in its
+``points.txt``. Its proof engine runs with a limit of 100 conflicts a point,
+which a restructured CRC cone of 1.0's larger netlist may have exceeded, but
+1.0's report is no longer at hand, so that cause is not confirmed. The
+header-check proof stands beside it as a check of the project's own. It
+takes 40 to 80 s on each netlist, and the placed, synthesized and routed
+netlists of 1.1 all pass it (117 points).
+
+Test mode is covered by two checks. The ``scan_capture`` run shows at RTL
+that each domain's test clock mux passes ``scan_clk``, that the reset
+synchronizers follow their pins while ``test_mode`` is 1, and that capture on
+``scan_clk`` loads what the functional logic computes. The RTL has no
+chains, so shift is covered by the scan flush on the routed netlists, which
+shifts a pattern through all 16 chains with ``scan_en`` and ``test_mode`` at
+1 and so also checks the test enable of the clock gates that synthesis adds.
+The scan flush checks no capture and no reset bypass.
 
 5. Mutants
 ==========
@@ -314,10 +406,15 @@ Slice  ``have_credit`` stuck at 0 in the next value     ``fetch_in_line`` then s
 The area recovery of 1.1 rests on a few properties that the testbench
 passes on but does not prove. They are listed here with what stands in.
 
-- No run reaches the data skid of tile 0's demux writer (two branches of
-  ``csirx_demux_slice.sv``). With the skid removed the top's bench still
-  passes. It serves a RAW flush followed by a line start in the next cycle
-  and a beat for tile 0, which the link can produce.
+- The data skid of tile 0's demux writer serves a RAW flush followed by a
+  line start in the next cycle and a beat for tile 0. At the specified
+  clocks the link never brings them that close, because the align's next
+  header comes at least 6 cycles after a RAW flush (a sweep of 336 RAW10
+  lines of 1 to 14 groups at 8 trio skews). The skid is reached only with
+  ``core_clk`` slower than about 600 MHz, where the link outpaces the
+  gearbox, and the ``demux_skid`` run exercises it there at 1.8 ns (section
+  5.3). The same holds for the align's wait for the gearbox in its decision
+  state (``csirx_align.sv``:177).
 - The RAW unpack takes its group start from a shift decoded a cycle ahead
   from the next fill. This holds because the format changes only at a RAW
   line's header, whose ``unpack_clear`` cycle comes ahead of the line's first
@@ -332,6 +429,73 @@ passes on but does not prove. They are listed here with what stands in.
   ``cw_valid`` and ``cw_data`` pins. Their hold at the SRAM rests on the
   SRAM clock's scheduled offset, which the sign-off's timing of both levels
   and the flat timing judge.
+
+5.3 Extra runs and proofs
+-------------------------
+
+The extra runs of section 1.1 and the formal checks of section 4 answer
+every survivor of 1.1. The top is judged on its RTL with the ECO's fix
+(design review VF-1), and the tile on the frozen RTL. The figures before
+come from the draw on RTL freeze 1.1 (section 5.1) and those after from
+``signoff run ... --only design,coverage,mutants -j 3`` on the tree of
+commit 0e21396 with the runs and proofs merged, each level with an out
+folder of its own. The results are shown in the following table.
+
+======= ======================= ======================= ======================= =======================
+Level   All modules before      All modules after       Control before          Control after
+======= ======================= ======================= ======================= =======================
+Slice   28 of 30                29 of 30                18 of 20                18 of 20
+Top     30 of 30                30 of 30                19 of 20                20 of 20
+======= ======================= ======================= ======================= =======================
+
+A release run counts the twelve runs of the design's own bench alone, which
+give the figures of section 5.1 (slice 93.3% and 90.0%, top 100% and 95.0%).
+The survivors of 1.1 end as shown in the following table.
+
+====== ================================================ ================================================
+Level  Mutant                                           Outcome
+====== ================================================ ================================================
+Slice  Word-0 term of ``read_blocked`` stuck at 0       Caught by ``word0_read``, which fails at frame 3's
+       (``csirx_line_store.sv``:108)                    row 2 with the term removed from a copy of the
+                                                        RTL. Its row 1 is cut four cycles after row 0's
+                                                        block is taken, so row 2's word-0 prefetch comes
+                                                        a cycle before that block's write. This needs
+                                                        the trios' edges within 0.76 ns, which the run
+                                                        gets by stopping trio 2's idle clock for one edge
+Slice  ``have_credit`` stuck at 0 in the next value     Proved to change no output
+       of ``fetch_in_line`` (``csirx_chunk_buffer.sv``  (``formal-chunk_buffer-le_fetch_in_line``). It
+       :264)                                            differs only for a chunk between an LE and the
+                                                        next LS, or a frame marker inside a line
+Slice  ``write_word`` loses its reset                   Proved to change no output
+       (``csirx_chunk_buffer.sv``:42)                   (``formal-chunk_buffer-write_word_reset``). The
+                                                        first marker after reset clears the count before
+                                                        any word arrives
+Slice  LS select of ``skipping_next`` inverted          Proved to change no output
+       (``csirx_chunk_buffer.sv``:254)                  (``formal-chunk_buffer-ls_skipping``). An LS
+                                                        reaches the head only with no line open, where
+                                                        ``skipping`` is 0
+Top    Bit 4 of the overflow delta stuck at 0           Caught by ``overflow_rate``, which reads 6 for 22
+       (``csirx_event_count.sv``:40)                    overflows with the bit forced in a copy of the
+                                                        RTL. Sixteen overflows reach one transfer only
+                                                        while a disabled receiver discards full buffers
+                                                        of flagged words. With the receiver enabled a
+                                                        transfer sees at most 14 or 15, and 16 would need
+                                                        a word clock 11% above its specified rate
+====== ================================================ ================================================
+
+Sign-off still counts the three chunk-buffer mutants as survivors, because
+its own proof takes any input at the tile's ports, and inputs that break
+the port rules do expose them (each fault task of section 4 finds such a
+sequence). The project's
+proofs hold them equivalent, so no mutant of either level is left without
+a run that catches it or a proof. The proofs assume that the top writes the
+chunk-write port by its rules, which rests on a reading of the demux and on
+a monitor of all four tiles' ports that saw no violation in the twelve runs,
+not on a proof.
+
+The run ``overflow_burst`` fails on the frozen RTL of 1.1, with
+``CNT_OVERFLOW`` at 18 for 22 flagged words, and passes on the RTL with the
+ECO's fix. No other run found a fault of the RTL.
 
 6. Coverage
 ===========
@@ -355,27 +519,58 @@ for the tile and 123aa36 for the top) the tile reaches 98.7% of lines (519
 of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 1,245) and 96.8% (551 of 569).
 
-No run toggles ``scan_clk``, so scan shift is covered by ``make scan-flush``
-alone. The lines and branches that no run reaches are listed in
-``coverage/uncovered.txt`` of each out folder.
+With the extra runs of section 1.1, on the tree of commit 0e21396, the tile
+reaches 98.7% of lines (519 of 526) and 99.1% of branches (228 of 230), and
+the top, judged on its RTL with the ECO's fix, 99.0% (1,232 of 1,245) and
+98.4% (560 of 569). The design's own twelve runs alone give the figures of
+RTL freeze 1.1. The lines and branches that no run reaches are listed in
+``coverage/uncovered.txt`` of each out folder, and each one's reason is
+given in the following table.
 
-7. Open items of release 1.1
-============================
+============================================ =====================================================
+Line or branch                               Reason
+============================================ =====================================================
+``csirx_align.sv``:168 and 175, an abort in  Reachable, not exercised. In those states only a
+the check and decision states                link-down aborts, and a trio reset or a disable
+                                             would have to be seen in exactly that core cycle
+``csirx_align.sv``:177, the decision state   Unreachable at the specified clocks (section 5.2)
+waiting for the gearbox
+``csirx_align.sv``:190, default of the state Codes 5 to 7 of the 3-bit state never occur
+``csirx_align.sv``:345, the waiting          At most 30 overflows can wait (specification
+overflow count saturating at 31              section 2.7)
+``csirx_apb_regs.sv``:274, a 16-bit counter  Reachable, not exercised. It needs 65,536 events
+saturating                                   between clears, about 0.2 ms of link time
+``csirx_event_count.sv``:48, an 8-bit delta  Unreachable. A transfer takes about 21 core cycles
+saturating                                   and a count gets at most 4 pulses a cycle
+``csirx_chunk_buffer.sv``:288 and 289,       The demux never writes marker codes 6 and 7
+default of the marker code
+``csirx_slice_control.sv``:176 to 183,       The demux sets bit 56 on every RAW word
+a RAW word without its marker bit
+============================================ =====================================================
 
-Release 1.1 signs off at both levels in run 0052. The checks that stay open,
-or that rest on a stand-in, are listed in the following table.
+7. Open items
+=============
+
+The checks that stay open after the runs and proofs of section 5.3, or
+that rest on a stand-in, are listed in the following table. The items of
+the bench and the proofs come from commit 0e21396, and those of the layout
+from the rebuild of 1.1 (run 0053).
 
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
 ===================================== ===================================================== =====================================================
-Two tile mutants survive the draw     The testbench is locked in this release, so no run    The reasons of section 5.1, read from the RTL
-over all modules                      is added for them
-(``csirx_line_store.sv``:108,
-``csirx_chunk_buffer.sv``:264)
-Tile 0's demux data skid is not       No locked run gives a RAW flush, a line start in the  The top's bench passes with the skid removed, and
-reached                               next cycle and a beat for tile 0 together             the case is described in section 5.2
-DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows, 36   Every draw of run 0052 passed, and the windows that
-                                      of 77 at the tile and 81 of 403 at the top            no draw reached are unchecked
+Port rules of the chunk-write port    The chunk-buffer proofs assume them, and no proof     A reading of the demux, and a monitor of all four
+are not proved at the top             shows that the demux keeps them                       tiles' ports that saw no violation in twelve runs
+Tile 0's demux data skid is dead at   The link never outpaces the gearbox at 850 MHz, and   ``demux_skid`` exercises it with ``core_clk`` at
+the specified clocks                  the RTL is frozen                                     1.8 ns, and it fails with the skid removed
+Two align aborts and a 16-bit         Reachable, but only in one core cycle of a state or   The reasons of section 6
+counter's saturation not exercised    after 65,536 events
+``scan_capture`` shown failing on     Six of the nine bad copies of a test clock mux or a   The three copies that were run all fail
+three bad copies only                 reset synchronizer were not run
+DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows (81   Every draw passed, and the windows that no draw
+                                      of 403 at the top in run 0053)                        reached are unchecked
+Detailed-router markers after the     The repair ECO's routing ended with 453 markers in    Sign-off's rule check of the final database finds
+ECO's routing                         run 0053, most on clock nets of a non-default rule    none with the LEF's spacing
 LVS without device extraction         Sign-off traces metal and vias to the pins, and the   Every run of the bench passes on the final netlists
                                       SRAMs are black boxes taken as their LEF pins         of both levels in sign-off's gate-level check
 SRAM timing at TT only                The kit gives the SRAMs one typical Liberty view      A 10% derate on the SRAM cells at every corner, so
@@ -383,9 +578,9 @@ SRAM timing at TT only                The kit gives the SRAMs one typical Libert
 Trio trees above their plan           Each trio tree starts at its test clock mux and an    The PPI ports are timed at the pin with these trees
                                       SLVT root buffer (126.8 to 141.2 ps at SS, plan       and meet setup and hold
                                       100 ps)
-Partial RTL-to-netlist proof at the   13 compare points, the header checks'                 20,000 random cycles of the RTL against the netlist
-top                                   ``header_fixed`` and ``header_good`` registers, are   in sign-off's RTL check
-                                      not proved
-``scan_clk`` is never toggled by the  The bench drives the functional clocks only           ``make scan-flush`` shifts a pattern through every
-bench                                                                                       chain of both routed netlists
 ===================================== ===================================================== =====================================================
+
+The items of 1.1 that are closed are the five mutant survivors (section
+5.3), tile 0's unreached skid (reached by ``demux_skid``), the bench that
+never drove ``scan_clk`` (``scan_capture``) and the partial RTL-to-netlist
+proof of the top (every point proved in run 0053, section 4).
