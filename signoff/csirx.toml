@@ -21,6 +21,12 @@ gds   = "build/top/results/asap7/csirx/eco/6_final.gds"
 start = "build/top/results/asap7/csirx/base/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
+# The fix removes only the old next-state logic of the align's overflow
+# count, and the repair steps remove nothing.
+[[goal]]
+figure = "cells_removed"
+max    = 23
+
 # ============================================================================
 # Modes
 # ============================================================================
