@@ -28,6 +28,11 @@ Insertion, skew SS and FF      324.2, 49.4, 56.0 324.2, 49.4, 56.0
 IR drop summed                 2.35%             2.35%
 ============================== ================= =================
 
+Release 1.0's commit a19dc11 still builds with the installed tools: its
+``make flow-ci`` placed both levels and passed both floorplan checks in
+630 s on 4 threads. Its full sign-off was not run again, because the die
+area that the present limits allow excludes 1.0's outline.
+
 The top's RTL check proved every compare point of 1.1:
 
 .. code-block:: text

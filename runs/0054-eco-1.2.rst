@@ -1,0 +1,100 @@
+.. ----------------------------------------------------------------------------
+.. 0054-eco-1.2.rst  Align overflow fix as an ECO of 1.1's routed top
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run 0054: align overflow fix as an ECO of 1.1
+==================================================
+
+1. Fix
+======
+
+Run ``overflow_burst`` fails on 1.1's RTL (run 0053), because the align's
+count of waiting overflows saturates at 7. The patch
+``eco/align_overflow.patch`` widens that count to 5 bits in a copy of the
+frozen RTL, and the ECO carries it into 1.1's routed top. The tile does not
+change.
+
+2. Netlist change
+=================
+
+The ECO's first step reads the routed base of the frozen RTL. It takes the
+cells whose every load lies in the next-state logic of the count's three
+flops and of ``ev_overflow``, bounded by registers, ports and the named nets
+``pop``, ``head_valid`` and ``head*[33]`` that the RTL's count reads. These
+are 23 cells, of which ``_0881_`` to ``_0903_`` and ``_1056_`` to ``_1064_``
+of the align are the adder and saturation. The fixed logic is mapped alone
+by Yosys and ABC with the LVT cells of synthesis, to 40 cells, and two scan
+flops hold the new bits 3 and 4 on the clock and scan enable of bit 2. The
+step's report reads:
+
+.. code-block:: text
+
+   [INFO FLW-0442] ECO function: 23 cells removed, 42 added, 104 nets routed again.
+   chain          u_link/u_align/overflow_pending[2]$_SDFF_PN0_ -> u_link/u_align/overflow_pending[3]$_SDFF_PN0_
+                  -> u_link/u_align/overflow_pending[4]$_SDFF_PN0_ -> u_link/u_eb2/rd_flush$_SDFFE_PN0P_
+
+The two flops join chain 8 behind bit 2, so the later flops of the chain
+keep their polarity, and the step writes the chain report again with 495
+flops on that chain. Every other cell is locked while the new ones are
+legalized, and only the nets of the new cells and of their neighbours within
+1 um are routed again.
+
+3. First trial
+==============
+
+The first trial ran the step on a copy of run 0053's routed base. Sign-off's
+checks of the netlist ran on the step's database against the fixed RTL and
+its resynthesis:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  rtl          6 of 6 items passed
+   figures: cells_added 42, cells_removed 23, cells_resized 0, cells_moved 0
+
+The repair steps that followed showed two faults of the step. The new flops
+had been given names without the database's escapes, so the extraction's
+names did not match them and the timer read no parasitics for their pins,
+and the func repair then inserted 23 hold buffers on paths beside the fix:
+
+.. code-block:: text
+
+   [WARNING STA-1648] .../6_final.spef line 173149, instance u_link/u_align/overflow_pending\[3\]$_SDFF_PN0_:SE not found.
+
+The shift repair then stopped in global routing:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The new names now carry the escapes and the new nets no brackets, and the
+incremental global routes of the fix and of the repairs may end with a
+little overflow, which detailed routing resolves (commit 94e34a8). The
+routed header-check proof now reads the fixed RTL, whose new registers the
+frozen RTL lacks.
+
+The detailed router of the step met the same pin without an access point
+as 1.1's repair (``u_output0/px_data[6]``), routed that cell's nets again,
+and ended with 421 markers against 453 in 1.1's repair step (run 0053).
+
+4. Run of record
+================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` started on a fresh clone of
+commit 0e21396 with an empty build folder, 8 flow threads and 4 sign-off
+jobs. The clone was moved to commit 70b040d before its ECO stage, since the
+commits between them change only the ECO's scripts, the routed header-check
+proof and the top's sign-off configuration, none of which the base stages
+read. The base stages of both levels and the tile's views were built from
+nothing. The ECO's first step was then stopped by hand, by a command meant
+for the trial's processes, and the target ended. The remaining steps of
+``make signoff`` were run by hand on the same build folder in the target's
+order: ``make top-eco`` from the routed base, ``make top-eco-synth``, the
+sign-off of each level with ``--record``, the scan flush, the four-state
+check, the routed header-check proof, ``make measure`` and ``make handoff``.
+The tile's sign-off ran while the top's ECO was still running, since the
+tile's build was complete.

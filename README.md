@@ -17,7 +17,13 @@ Each release is named by its release commit, and is rebuilt by `make signoff` on
 | 1.0 | a19dc11 | 88f04b0 | 0046, on 6ddaa97 | 082127c (die 41,200 to 43,700 um2) | 324.0 x 129.6 um, 68.20 x 107.73 um |
 | 1.1 | 2899cd8 | 123aa36 | 0052, on 8c59efb | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
 
-The project's own repository also carries the annotated tags `v1.0` and `v1.1` on these commits, but a clone need not hold them, so the documents name each release by its commit.
+The project's own repository also carries the annotated tags `v1.0` and `v1.1` on these commits, but a clone need not hold them, so the documents name each release by its commit. In run 0053 a clean `make signoff` of 2899cd8 gave every figure of 1.1's run of record again, and `make flow-ci` of a19dc11 placed both levels of 1.0 and passed their floorplan checks. A full sign-off of 1.0 was not run again, because the present limits' die area excludes 1.0's outline.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with the align's count of waiting overflows widened from 3 to 5 bits, carried into 1.1's routed top as an ECO (design review VF-1). The RTL stays frozen at 123aa36, the fix is the patch `eco/align_overflow.patch`, which `make eco-rtl` applies to a copy of the RTL, and the tile is unchanged. The ECO's first step (`flow/top/eco_function.tcl`) works on the routed base of the frozen RTL, which `make` rebuilds as before. It removes the count's old next-state logic, the 23 cells whose every load lies in it, and maps the fixed logic alone with the LVT cells that synthesis uses (`eco/csirx_eco_overflow.sv`, 42 cells). Two of them are scan flops for the new count bits, stitched into chain 8 behind bit 2, which then holds 495 flops. Only the new cells are placed, with every other cell locked, and only their nets and their neighbours' are routed again (104 nets). The step's report lists every removed and added cell and net. The repair steps of 1.1 then follow. The top's sign-off judges the fixed RTL, resynthesized by the flow's own script for its equivalence check (`make top-eco-synth`), with a `[frozen]` table that holds the ports, pins, pin order and outline to the routed base and a goal of at most 23 removed cells.
+
+On the first step's database the ECO's netlist passes sign-off's equivalence, RTL, frozen, structure and size checks, with 42 cells added, 23 removed and none moved or resized (run 0054).
 
 ## Release 1.1
 
@@ -43,15 +49,18 @@ Closure kept 1.0's margins where the causes allowed (runs 0051 and 0052, specifi
 
 Insertion stays 1.9 ps above 1.0's, because the tile's tree to its latest register takes 184.3 ps against 1.0's 170.0 ps, while the trunk to the far tile fell from 102.1 ps in run 0050 to 88.3 ps (specification section 9.3). Skew is the sum of a tile's own spread (29.7 ps at SS, 31.1 ps at FF) and the trunk's balance between tiles. The trunk is balanced at the tree step to within one root stage at SS, and on the routed layouts the far tile's registers come 19.7 ps after tile 0's at SS and 25.0 ps after them at FF, where the balance buffers at the root speed up more than the long trunk wires. Skew at FF is therefore 1.3 ps above run 0050's.
 
-The following items of 1.1 stay open, each with what stands in for it. The verification plan (section 7) lists them too.
+The following items of 1.1 stay open, each with what stands in for it. The verification plan (section 7) lists them with the rest.
 
-- Two tile mutants of the draw over all modules survive (`csirx_line_store.sv`:108 and `csirx_chunk_buffer.sv`:264), and no run reaches the data skid of tile 0's demux writer. The testbench is locked in this release, so they stay open, with their reasons in the verification plan (sections 5.1 and 5.2).
 - DRC is judged on samples of 10 um windows (36 of 77 at the tile and 81 of 403 at the top in run 0052). Four more draws at the tile and three at the top passed too (run 0052), but the windows that no draw reached are unchecked.
+- The repair ECO's detailed routing ends with 453 router markers, mostly on clock nets of a non-default rule, which sign-off's rule check of the final database does not find with the LEF's spacing (run 0053).
 - LVS traces metal and vias to the pins but extracts no device, and the SRAMs are black boxes taken as their LEF pins.
 - The SRAMs have only the kit's typical Liberty view, derated by 10%, so slack at SRAM pins is an estimate.
 - The trio clock trees are 126.8 to 141.2 ps at SS, above the specification's plan of 100 ps (section 9.3). The PPI ports meet their budgets with these trees.
-- The equivalence of the top's RTL and its netlist is not a full proof. Sign-off's RTL check proves all but 13 of its compare points, the header checks' `header_fixed` and `header_good` registers, which rest on 20,000 random cycles.
-- No testbench run toggles `scan_clk`, so shift is not simulated by the bench. The scan flush on the routed netlists of both levels (`make scan-flush`) stands in for it.
+- The data skid of tile 0's demux writer is dead logic at the specified clocks, and is exercised only with `core_clk` at 1.8 ns (verification plan section 5.2).
+
+The items of 1.1's verification that the bench had left open are closed on commit 0e21396 (verification plan sections 5.3 and 6). Every surviving mutant of 1.1 is caught by a new run or proved to change no output, a run reaches tile 0's data skid, a run drives `scan_clk` at RTL, and the 13 unproved compare points that 1.1's documents listed were release 1.0's: the rebuild of 1.1 in run 0053 proves every point of the top's RTL check, and a proof of the header checks of the project's own runs in `make test`.
+
+One new run, `overflow_burst`, fails on 1.1's RTL. The align counts the overflows that it has read and not yet reported in 3 bits, which saturate at 7, so a disabled receiver that discards two full buffers of flagged words loses four of 22 (design review VF-1). The fix is release 1.2's.
 
 `signoff/pending` is empty.
 
@@ -69,7 +78,7 @@ The CI test command is
 
     make test
 
-It runs the model's tests, the check that `tests/cases` matches the model, the elastic-buffer unit testbench, the four-state reset check, the design, testbench, coverage and mutant checks of both levels, the flows of both levels through placement with their floorplan checks, and the early constraint checks of both levels on the placed databases. `make signoff` rebuilds both levels to GDS, runs the ECO on the routed top, the whole sign-off on each level, the scan flush, the four-state check, the cross-level measurements and flat timing, and writes the hand-off views (`make handoff`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` at a run of record.
+It runs the model's tests, the check that `tests/cases` matches the model, the elastic-buffer unit testbench, the four-state reset check, the design, testbench, coverage and mutant checks of both levels (with the extra runs of verification plan section 1.1), the flows of both levels through placement with their floorplan checks, the early constraint checks of both levels on the placed databases, and the formal checks of the chunk buffer and of the header checks, each with its run on a bad input. `make signoff` rebuilds both levels to GDS, runs the ECO on the routed top with the fixes of `eco/`, resynthesizes the fixed RTL for the proof, runs the whole sign-off on each level, the scan flush, the four-state check, the header-check proof on the routed top, the cross-level measurements and flat timing, and writes the hand-off views (`make handoff`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` at a run of record.
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at both levels counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, and Python 3 with pytest.
 
@@ -77,7 +86,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 Release 1.0's RTL was frozen at commit 88f04b0, with coverage of 98.7% of lines and 98.3% of branches in the tile and 98.3% and 97.2% at the top (`signoff run --only coverage`, commit 753c99b).
 
-RTL freeze 1.1 is commit 123aa36. Its RTL does what 1.0's does in a third less area, and the locked testbench passes on it at both levels. Coverage is 98.7% of lines and 98.3% of branches in the tile and 98.1% and 96.8% at the top. The freeze was first declared at aa5ebe2, and the first full pass on it (run 0049) found the register block's crossings out of scheme, so that block went back to its 1.0 form at 123aa36. The RTL has not changed since.
+RTL freeze 1.1 is commit 123aa36. Its RTL does what 1.0's does in a third less area, and the locked testbench passes on it at both levels. Coverage is 98.7% of lines and 98.3% of branches in the tile and 98.1% and 96.8% at the top. The freeze was first declared at aa5ebe2, and the first full pass on it (run 0049) found the register block's crossings out of scheme, so that block went back to its 1.0 form at 123aa36. The RTL has not changed since. The fix of release 1.2 is a patch in `eco/`, applied to a copy of the RTL, so the frozen RTL still rebuilds 1.1's routed base.
 
 ## Targets against measured results
 
