@@ -1,20 +1,20 @@
 name,figure,value
 csirx,bench_cycles,13651
 csirx,bench_pixels_per_cycle,8
-csirx,cell_area_um2,2513.45
+csirx,cell_area_um2,2516.03
 csirx,core_area_um2,35991.8
 csirx,die_area_um2,36905.6
 csirx,die_aspect,2.5
-csirx,excepted_endpoints,1538
+csirx,excepted_endpoints,1550
 csirx,exceptions,8
-csirx,hold_slack_ns,0.003142
+csirx,hold_slack_ns,0.002862
 csirx,max_delays_ns,1.176
 csirx,period_ns,1.176
-csirx,power_mw,86.3477
-csirx,setup_slack_ns,0.223677
-csirx,synth_cells,13137
-csirx,timed_endpoints,17428
-csirx,wire_length_um,102030
+csirx,power_mw,86.3509
+csirx,setup_slack_ns,0.168218
+csirx,synth_cells,13162
+csirx,timed_endpoints,17438
+csirx,wire_length_um,102150
 csirx_slice,bench_cycles,13651
 csirx_slice,bench_pixels_per_cycle,8
 csirx_slice,cell_area_um2,1072.96
