@@ -14,7 +14,12 @@ fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
 The figures below are those of release 1.1, which signs off at both levels
-in run 0052. Its open items are listed in the verification plan, section 7.
+in run 0052. Release 1.2 (run 0054) is 1.1 with the align's count of
+waiting overflows widened by an ECO of the top's routed layout. Its outline,
+pins, clocks, port budgets, power grid and tile are 1.1's, its top netlist,
+GDS, timing views and parasitics are renewed, and the figures that the ECO
+moves are given where they differ. The open items are listed in the
+verification plan, section 7.
 
 1. Outline and pins
 ===================
@@ -147,6 +152,9 @@ Clock        Port           Frequency Source                   Insertion at SS, 
 ``pclk``     ``pclk``       200 MHz   APB bridge               169.4 to 184.8 ps
 ``scan_clk`` ``scan_clk``   100 MHz   Tester, in test only     Not recorded
 ============ ============== ========= ======================== =====================================
+
+In release 1.2 the ``core_clk`` insertion is 324.3 ps to the latest of 6,919
+sinks (run 0054), since the ECO adds two flops to the top's tree.
 
 The chip's clock trees must balance each clock pin against their own sinks
 by the insertion above, so that the chip's registers at the pixel streams
@@ -319,14 +327,15 @@ Chains   Ports                                        Domain       Place
 ======== ============================================ ============ ==================
 
 The chains hold the flip-flops shown in the following table (``make
-scan-flush`` on the routed netlists of run 0052). ATPG traces the chains
-from the netlists of both levels.
+scan-flush`` on the routed netlists of run 0054). ATPG traces the chains
+from the netlists of both levels. In 1.1 chain 8 held 493 flip-flops, and
+1.2's ECO adds the two new bits of the align's overflow count to it.
 
 ============ ==================================
 Chains       Flip-flops
 ============ ==================================
 0 to 7       613 and 614 in each tile
-8 to 11      493, 493, 493 and 494
+8 to 11      495, 493, 493 and 494
 12 to 14     289 each
 15           391
 ============ ==================================
@@ -423,5 +432,8 @@ After reset the receiver is disabled. Software writes FORMAT and CTRL.VC,
 then sets CTRL.ENABLE, and waits for STATUS.CONFIG_DONE before it relies on
 the new configuration. Configuration is changed only while the receiver is
 disabled. The counters are read and cleared by software, and the interrupt
-is served from IRQ_STATUS. The registers are listed in the interface
+is served from IRQ_STATUS. In release 1.1, ``CNT_OVERFLOW`` can read fewer
+overflows than occurred when the receiver is disabled while two trios'
+buffers are full of flagged words (18 of 22 in run ``overflow_burst``),
+and release 1.2 counts every one. The registers are listed in the interface
 specification, section 3.

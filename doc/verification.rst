@@ -554,7 +554,7 @@ a RAW word without its marker bit
 The checks that stay open after the runs and proofs of section 5.3, or
 that rest on a stand-in, are listed in the following table. The items of
 the bench and the proofs come from commit 0e21396, and those of the layout
-from the rebuild of 1.1 (run 0053).
+from release 1.2 (run 0054).
 
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
@@ -568,9 +568,10 @@ counter's saturation not exercised    after 65,536 events
 ``scan_capture`` shown failing on     Six of the nine bad copies of a test clock mux or a   The three copies that were run all fail
 three bad copies only                 reset synchronizer were not run
 DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows (81   Every draw passed, and the windows that no draw
-                                      of 403 at the top in run 0053)                        reached are unchecked
-Detailed-router markers after the     The repair ECO's routing ended with 453 markers in    Sign-off's rule check of the final database finds
-ECO's routing                         run 0053, most on clock nets of a non-default rule    none with the LEF's spacing
+                                      of 403 at the top in run 0054)                        reached are unchecked
+Detailed-router markers after the     The ECO's routing ended with 421 and 599 markers in   Sign-off's rule check of the final database finds
+ECO's routing                         run 0054 (453 in 1.1), most on clock nets of a        none with the LEF's spacing
+                                      non-default rule
 LVS without device extraction         Sign-off traces metal and vias to the pins, and the   Every run of the bench passes on the final netlists
                                       SRAMs are black boxes taken as their LEF pins         of both levels in sign-off's gate-level check
 SRAM timing at TT only                The kit gives the SRAMs one typical Liberty view      A 10% derate on the SRAM cells at every corner, so

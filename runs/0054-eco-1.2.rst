@@ -98,3 +98,72 @@ sign-off of each level with ``--record``, the scan flush, the four-state
 check, the routed header-check proof, ``make measure`` and ``make handoff``.
 The tile's sign-off ran while the top's ECO was still running, since the
 tile's build was complete.
+
+The base stages gave the figures of run 0053 again, and the tile's sign-off
+ended ``SIGNOFF PASS`` with 26 checks. The top's ECO ran its first step
+with the same netlist change as the trial, the func repair changed nothing,
+and the shift repair added 183 cells at 72 hold repairs (1.1: 180 at 67).
+Each detailed routing met a pin without an access point once and routed
+that cell's nets again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output0/px_data\[6\]$_DFFE_PP_/D does not have access point
+   [ERROR DRT-1231] Pin u_demux/gen_slice\[1\].u_slice/skid_valid$_SDFF_PN0_/SE does not have access point
+   [INFO DRT-0199]   Number of violations = 421.
+   [INFO DRT-0199]   Number of violations = 599.
+
+The top's sign-off then ended ``SIGNOFF PASS`` with 29 checks, the lock not
+applicable in the clone:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   figures: cells_added 225, cells_removed 23, cells_resized 0, cells_moved 0, nets_rerouted 1351
+
+The router's markers are not found by sign-off's rule check of the final
+database, which holds nets of a non-default rule to the LEF's spacing
+(``rules | 0 violations``). The scan flush passed on all 16 chains with 495
+flops on chain 8, the four-state check passed on the fixed RTL, and the
+routed header-check proof passed on 117 registers and nets. It first
+stopped because two targets that ran side by side both copied the fixed
+RTL, and it passed when run again alone.
+
+5. Figures
+==========
+
+The figures that the ECO moves are shown in the following table. The
+tile's are those of run 0053.
+
+======================================== ================= =================
+Figure                                   1.1, run 0052     1.2, run 0054
+======================================== ================= =================
+Top setup at SS, func and shift          +223.7, +5,078.4  +168.2, +5,077.2
+Top hold at FF, func and shift           +3.1, +3.1        +3.1, +2.9
+Flat setup, func; flat hold at FF, shift +46.7; +3.1       +46.7; +2.9
+Top cells, area                          16,431, 2,513.4   16,453, 2,516.0
+Insertion at SS, skew at SS and FF       324.2, 49.4, 56.0 324.3, 49.6, 56.1
+Hold buffers, SLVT                       5.98%, 5.00%      5.98%, 5.00%
+IR drop summed, flat utilization         2.35%, 53.2%      2.35%, 53.2%
+Loops, header setup and hold at SS       +335.2, +35.9     +335.2, +35.9
+======================================== ================= =================
+
+The top's worst setup path now runs from the gearbox to bit 2 of the
+count, through the fix's logic, which is mapped without timing repair:
+
+.. code-block:: text
+
+   slack max setup 0.168218 u_link/u_align/overflow_pending[2]$_SDFF_PN0_/D u_link/u_gearbox/whole_left[0]$_SDFFE_PP0P_/QN
+
+6. Not done
+===========
+
+The run of record is not one unbroken ``make signoff``, because of the stop
+at the ECO's first step. The steps that followed are those of the target,
+in its order, on the same build, and the tile's sign-off ran ahead of the
+top's ECO. The count's new logic was mapped for area alone, which leaves
+55.5 ps less setup slack at the top than 1.1, still positive.

@@ -46,4 +46,6 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0052  top     release     +223.7  0.0     +3.1    0        0     2,513      16,431    ``0052-release-1.1.rst``
 0053  tile    sign-off    +41.4   0.0     +4.7    0        0     1,073      7,358     ``0053-verification.rst``
 0053  top     sign-off    +223.7  0.0     +3.1    0        0     2,513      16,431    ``0053-verification.rst``
+0054  tile    release     +41.4   0.0     +4.7    0        0     1,073      7,358     ``0054-eco-1.2.rst``
+0054  top     release     +168.2  0.0     +3.1    0        0     2,516      16,453    ``0054-eco-1.2.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
