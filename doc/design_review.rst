@@ -150,8 +150,8 @@ Case  Failing case                                 Severity Fix                 
 VF-1  The align's count of overflows waiting to    Serious  The count is widened to 5 bits by the top's  ``overflow_burst`` passes on
       be reported saturates at 7, and a disabled            ECO (``eco/align_overflow.patch``), and at   the fixed RTL; sign-off's
       receiver discarding two full buffers of               most 30 flagged words can wait               ``equiv`` and ``rtl`` checks
-      flagged words lost four of 22 overflows                                                            of the ECO's netlist
-      (``overflow_burst`` on 1.1's RTL)
+      flagged words lost four of 22 overflows                                                            of the ECO's netlist, run
+      (``overflow_burst`` on 1.1's RTL)                                                                  0054 (release 1.2)
 VF-2  No run read word 0 of an above row ahead of  Minor    Run ``word0_read``, with one trio clock      Mutant of
       a short row's write, so the line store's              moved by half a word period while idle       ``csirx_line_store.sv``:108
       word-0 guard survived as a mutant                                                                  caught

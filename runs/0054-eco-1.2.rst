@@ -127,7 +127,7 @@ applicable in the clone:
 
 The router's markers are not found by sign-off's rule check of the final
 database, which holds nets of a non-default rule to the LEF's spacing
-(``rules | 0 violations``). The scan flush passed on all 16 chains with 495
+(``rules | 0 violations``). The hand-off views were written and all 58 read-back lines passed. The ``--release`` runs on the same build, from the project's folder with the lock, ended ``SIGNOFF PASS`` at both levels (tile 28 checks, top 31 checks, with lock, levels, goals and record passing). The scan flush passed on all 16 chains with 495
 flops on chain 8, the four-state check passed on the fixed RTL, and the
 routed header-check proof passed on 117 registers and nets. It first
 stopped because two targets that ran side by side both copied the fixed

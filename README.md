@@ -2,11 +2,11 @@
 
 Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes PPI words from three trios, checks and merges the packets, and delivers four slice streams of two pixels a cycle, decoding compressed lines in four hardened slice tiles. It is built in ASAP7 at 850 MHz as a top level `csirx` with four copies of the tile `csirx_slice`, each with three SRAMs.
 
-![Release 1.1, with the tiles' cells merged in and coloured by unit, the SRAMs outlined and the core_clk trunk drawn, run 0052](runs/0052-top-units.png)
+![Release 1.2, with the tiles' cells merged in and coloured by unit, the SRAMs outlined and the core_clk trunk drawn, run 0054](runs/0054-top-units.png)
 
-The tile alone is in `runs/0052-tile-units.png`, and the layouts of release 1.0 in `runs/0046-top-units.png` and `runs/0046-tile-units.png`. `make unit-pictures` draws them.
+The tile, which 1.2 shares with 1.1, is in `runs/0052-tile-units.png`, 1.1's top in `runs/0052-top-units.png`, and the layouts of release 1.0 in `runs/0046-top-units.png` and `runs/0046-tile-units.png`. `make unit-pictures` draws them.
 
-Release 1.1 is the signed-off release. One `make signoff` from a clean checkout of commit 8c59efb, with an empty build folder, rebuilt both levels to GDS, ran the top's ECO, and ended with `SIGNOFF PASS` for the tile (26 checks) and the top (28 checks), with every project check passing (run 0052, 115 minutes). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 30 checks). Release 1.1 is commit 2899cd8, which differs from 8c59efb only in the records and documents of that run and in a measurement script (`scripts/insertion_split.tcl`).
+Release 1.2 is the signed-off release. It is release 1.1 with a fix of the align's overflow count, carried into 1.1's routed top by an ECO, and its tile is 1.1's. One `make signoff SIGNOFF_FLAGS=--record` built both levels from an empty build folder, and after a stop by hand at the ECO's first step the target's remaining steps ran by hand on the same build. Both levels ended `SIGNOFF PASS` (tile 26 checks, top 29 checks), with every project check passing, and the `--release` runs of both levels on that build ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 31 checks, run 0054).
 
 ## Releases
 
@@ -23,9 +23,23 @@ The project's own repository also carries the annotated tags `v1.0` and `v1.1` o
 
 Release 1.2 is release 1.1 with the align's count of waiting overflows widened from 3 to 5 bits, carried into 1.1's routed top as an ECO (design review VF-1). The RTL stays frozen at 123aa36, the fix is the patch `eco/align_overflow.patch`, which `make eco-rtl` applies to a copy of the RTL, and the tile is unchanged. The ECO's first step (`flow/top/eco_function.tcl`) works on the routed base of the frozen RTL, which `make` rebuilds as before. It removes the count's old next-state logic, the 23 cells whose every load lies in it, and maps the fixed logic alone with the LVT cells that synthesis uses (`eco/csirx_eco_overflow.sv`, 42 cells). Two of them are scan flops for the new count bits, stitched into chain 8 behind bit 2, which then holds 495 flops. Only the new cells are placed, with every other cell locked, and only their nets and their neighbours' are routed again (104 nets). The step's report lists every removed and added cell and net. The repair steps of 1.1 then follow. The top's sign-off judges the fixed RTL, resynthesized by the flow's own script for its equivalence check (`make top-eco-synth`), with a `[frozen]` table that holds the ports, pins, pin order and outline to the routed base and a goal of at most 23 removed cells.
 
-On the first step's database the ECO's netlist passes sign-off's equivalence, RTL, frozen, structure and size checks, with 42 cells added, 23 removed and none moved or resized (run 0054).
+On the first step's database the ECO's netlist passes sign-off's equivalence, RTL, frozen, structure and size checks, with 42 cells added, 23 removed and none moved or resized (run 0054). On the final layout the shift repair has added 183 cells at 72 hold repairs (1.1: 180 at 67), the func repair none, and the count's new logic is the top's slowest path, from the gearbox to bit 2 of the count. The top's figures that the ECO moves are shown in the following table, and every other figure, the tile's included, is that of 1.1.
+
+| Figure | 1.1 (run 0052) | 1.2 (run 0054) |
+|---|---|---|
+| Top setup at SS, func | +223.7 ps | +168.2 ps |
+| Top hold at FF, func and shift | +3.1, +3.1 ps | +3.1, +2.9 ps |
+| Flat hold across both levels at FF, func and shift | +3.1, +3.1 ps | +3.1, +2.9 ps |
+| Top cells in the final layout | 16,431, 2,513.4 um2 | 16,453, 2,516.0 um2 |
+| `core_clk` insertion at SS, skew at SS and FF | 324.2, 49.4, 56.0 ps | 324.3, 49.6, 56.1 ps |
+| Scan chain 8 | 493 flops | 495 flops |
+
+Against the routed base the final layout has 225 cells added, 23 removed and none moved or resized, and its ports, pins, pin order and outline are unchanged (sign-off's `[frozen]` table). The detailed router of the ECO's steps ended with 421 and 599 markers that it could not clear, against 453 in 1.1, and sign-off's rule check of the final database finds none with the LEF's spacing.
+
 
 ## Release 1.1
+
+Release 1.1 is commit 2899cd8. One `make signoff` from a clean checkout of commit 8c59efb, with an empty build folder, rebuilt both levels to GDS, ran the top's ECO, and ended with `SIGNOFF PASS` for the tile (26 checks) and the top (28 checks), with every project check passing (run 0052, 115 minutes). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 30 checks). Commit 2899cd8 differs from 8c59efb only in the records and documents of that run and in a measurement script (`scripts/insertion_split.tcl`).
 
 Release 1.1 does what 1.0 does in a third less standard-cell area. Its RTL is frozen at commit 123aa36, and its testbench and cases are those of 1.0, which pass on it at both levels with 8.0 pixels a cycle. The area of both releases, measured by `make area-report` after detailed placement without taps, fill and SRAMs, is given in the following table.
 
@@ -90,24 +104,24 @@ RTL freeze 1.1 is commit 123aa36. Its RTL does what 1.0's does in a third less a
 
 ## Targets against measured results
 
-The targets of the requirements and the figures measured on the final layouts are listed below. Every figure of 1.1 comes from run 0052, the clean `make signoff` of commit 8c59efb and the `--release` runs on its build, through the sign-off of both levels and `make measure` on the extracted layouts. Every figure of 1.0 comes from run 0046 (commit 6ddaa97).
+The targets of the requirements and the figures measured on the final layouts are listed below. Every figure of 1.2 comes from run 0054, the build of commit 70b040d, through the sign-off of both levels, `make measure` on the extracted layouts and the `--release` runs. The placed count of `make area-report` is that of the routed base, which 1.2 shares with 1.1 (run 0052). Every figure of 1.0 comes from run 0046 (commit 6ddaa97), and 1.1's are given in its own section and in run 0052's record.
 
-| Target | Required | 1.1, run 0052 (8c59efb) | 1.0, run 0046 (6ddaa97) |
+| Target | Required | 1.2, run 0054 (70b040d) | 1.0, run 0046 (6ddaa97) |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) on `core_clk` | met at both levels, routed and extracted | met at both levels |
-| Size | about 48,000 instances and 12 SRAMs as placed | 37,911 placed by `make area-report` (4 x 6,193 in the tiles and 13,139 at the top), 21% under, and 45,863 in sign-off's final layouts (4 x 7,358 and 16,431), with 12 SRAMs and `EB_DEPTH` at its least value of 8 | 4 x 12,446 in the tiles and 21,718 at the top (sign-off's count), 71,502, 49% over |
+| Size | about 48,000 instances and 12 SRAMs as placed | 37,911 placed by `make area-report` (4 x 6,193 in the tiles and 13,139 at the top, run 0052), 21% under, and 45,885 in sign-off's final layouts (4 x 7,358 and 16,453), with 12 SRAMs and `EB_DEPTH` at its least value of 8 | 4 x 12,446 in the tiles and 21,718 at the top (sign-off's count), 71,502, 49% over |
 | Throughput | 8 pixels a cycle in the workload run | 8.0 (`bench_pixels_per_cycle`) | 8.0 |
-| Setup at SS, 5% OCV, both modes | no negative slack | tile +41.4 ps; top +223.7 ps func, +5,078.4 ps shift; flat across both levels +46.7 ps func, +5,082.6 ps shift | tile +129.9 ps; top +123.4 ps func; flat +123.4 ps |
-| Hold at SS and FF, both modes | no negative slack | tile +4.7 ps; top +3.1 ps func and +3.1 ps shift at FF; flat +3.1 ps func and +3.1 ps shift | tile +2.8 ps; top +2.3 and +3.9 ps; flat +2.3 and +2.8 ps |
-| Insertion delay, `core_clk` | at most 350 ps before offsets | 324.2 ps at SS at the latest sink of both levels | 322.3 ps |
-| Skew | at most 80 ps outside scheduled offsets | 49.4 ps at SS and 56.0 ps at FF over 6,917 sinks | 41.8 and 44.4 ps |
+| Setup at SS, 5% OCV, both modes | no negative slack | tile +41.4 ps; top +168.2 ps func, +5,077.2 ps shift; flat across both levels +46.7 ps func, +5,081.0 ps shift | tile +129.9 ps; top +123.4 ps func; flat +123.4 ps |
+| Hold at SS and FF, both modes | no negative slack | tile +4.7 ps; top +3.1 ps func and +2.9 ps shift at FF; flat +3.1 ps func and +2.9 ps shift | tile +2.8 ps; top +2.3 and +3.9 ps; flat +2.3 and +2.8 ps |
+| Insertion delay, `core_clk` | at most 350 ps before offsets | 324.3 ps at SS at the latest sink of both levels | 322.3 ps |
+| Skew | at most 80 ps outside scheduled offsets | 49.6 ps at SS and 56.1 ps at FF over 6,919 sinks | 41.8 and 44.4 ps |
 | Scheduled offsets | within +/-120 ps | routed SRAM offsets at most 85.3 ps, within 7.3 ps of the schedule; the loops need none | 88.3 ps, within 12.2 ps |
-| Hold buffers | at most 8% of standard-cell area | 5.98% of 6,805.3 um2 over both levels | 3.34% |
-| SLVT cells | at most 28% of cells | 2,295 of 45,863 cells (5.00%) over both levels | 3.54% |
+| Hold buffers | at most 8% of standard-cell area | 5.98% of 6,807.9 um2 over both levels | 3.34% |
+| SLVT cells | at most 28% of cells | 2,295 of 45,885 cells (5.00%) over both levels | 3.54% |
 | Outline | rectangle of 2.5:1, long side north, 53% utilization | 303.75 x 121.50 um (36,906 um2), 53.2% flat | 324.0 x 129.6 um (41,990 um2), 53.7% |
 | Routing layers | signals on M1 to M7, M8 and M9 for power | tile signals on M2 to M6, top on M2 to M7; grid to M9 | the same |
 | Static IR drop | at most 3% per rail, 1% in the tile and 2% at the top | 2.35% summed: tile 0.75%, top 1.60% | 2.55%: tile 0.93%, top 1.62% |
 | Electrical | slew, capacitance and fanout within limits | pass at both levels | pass |
 | DRC and LVS | no error beyond a stock block's | pass at both levels (DRC on sampled windows, LVS without device extraction) | pass, the same |
 
-Scan has 16 chains, flushed on the routed netlists by `make scan-flush` (passes in run 0052; the tile's chains hold 613 and 614 flip-flops). The four-state reset check passes on the RTL. Flat timing across both levels takes the top's port budgets from the reference registers that the top's own sign-off takes. The loops close without scheduled offsets (`make measure-loops`, specification section 9.4). The scripted ECO (`make top-eco`) repairs what the base layout leaves in func and then in shift, each step on extracted parasitics with every old cell locked. `make handoff` writes the hand-off views of both levels and reads each back (58 of 58 lines pass in run 0052).
+Scan has 16 chains, flushed on the routed netlists by `make scan-flush` (passes in run 0054; the tile's chains hold 613 and 614 flip-flops, and the top's chain 8 holds 495 with the ECO's two flops). The four-state reset check passes on the RTL with the ECO's fix. Flat timing across both levels takes the top's port budgets from the reference registers that the top's own sign-off takes. The loops close without scheduled offsets (`make measure-loops`, specification section 9.4). The scripted ECO (`make top-eco`) applies the fixes of `eco/` to the routed base and then repairs what is left in func and in shift, each step on extracted parasitics with every old cell locked. `make handoff` writes the hand-off views of both levels and reads each back (58 of 58 lines pass in run 0054).
