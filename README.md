@@ -16,8 +16,9 @@ Each release is named by its release commit, and is rebuilt by `make signoff` on
 |---|---|---|---|---|---|
 | 1.0 | a19dc11 | 88f04b0 | 0046, on 6ddaa97 | 082127c (die 41,200 to 43,700 um2) | 324.0 x 129.6 um, 68.20 x 107.73 um |
 | 1.1 | 2899cd8 | 123aa36 | 0052, on 8c59efb | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
+| 1.2 | 5075a36 | 123aa36, with `eco/align_overflow.patch` | 0054, on 70b040d | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
 
-The project's own repository also carries the annotated tags `v1.0` and `v1.1` on these commits, but a clone need not hold them, so the documents name each release by its commit. In run 0053 a clean `make signoff` of 2899cd8 gave every figure of 1.1's run of record again, and `make flow-ci` of a19dc11 placed both levels of 1.0 and passed their floorplan checks. A full sign-off of 1.0 was not run again, because the present limits' die area excludes 1.0's outline.
+The project's own repository also carries the annotated tags `v1.0`, `v1.1` and `v1.2` on these commits, but a clone need not hold them, so the documents name each release by its commit. In run 0053 a clean `make signoff` of 2899cd8 gave every figure of 1.1's run of record again, and `make flow-ci` of a19dc11 placed both levels of 1.0 and passed their floorplan checks. A full sign-off of 1.0 was not run again, because the present limits' die area excludes 1.0's outline.
 
 ## Release 1.2
 
