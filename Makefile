@@ -33,16 +33,16 @@ unit-eb:
 	bash tests/unit/run_eb.sh
 
 # A run empties its --out folder, so every partial run gets one of its own.
-bench: eco-rtl
+bench:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only lock,design,bench --out $(CI_OUT)/top -j $(JOBS)
 
 # Coverage is held from the RTL freeze on.
-coverage: eco-rtl
+coverage:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only coverage --out $(CI_OUT)/slice-coverage -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only coverage --out $(CI_OUT)/top-coverage -j $(JOBS)
 
-mutants: eco-rtl
+mutants:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only mutants --out $(CI_OUT)/slice-mutants -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only mutants --out $(CI_OUT)/top-mutants -j $(JOBS)
 
@@ -99,18 +99,16 @@ formal-chunk_buffer-fault: formal-chunk_buffer-src
 	exit $$status
 
 # The header checks' registers are proved against the RTL one cycle at a
-# time, cut at every register. CI has the placed top, sign-off the ECO's
-# routed top, and the fault run swaps one gate of the header CRC in a copy.
+# time, cut at every register. CI has the placed top, sign-off the routed
+# top, and the fault run swaps one gate of the header CRC in a copy.
 FORMAL_WORK          ?= build/formal
 HEADER_CHECK_NETLIST ?= $(TOP_RESULTS)/3_place.odb
 
 formal-header-check:
 	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check
 
-# The routed top carries the ECO's fixes, so its proof reads the fixed RTL
-formal-header-check-routed: eco-rtl
-	HEADER_CHECK_RTL=$(TOP_ECO_RTL) bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb \
-	  $(FORMAL_WORK)/header_check_routed
+formal-header-check-routed:
+	bash tests/formal/header_check/run.sh $(TOP_ECO_RESULTS)/6_final.odb $(FORMAL_WORK)/header_check_routed
 
 formal-header-check-fault:
 	bash tests/formal/header_check/run.sh $(HEADER_CHECK_NETLIST) $(FORMAL_WORK)/header_check_fault --fault
@@ -249,7 +247,6 @@ signoff:
 	$(MAKE) slice-views
 	$(MAKE) top-clean
 	$(MAKE) top-eco
-	$(MAKE) top-eco-synth
 	status=0; \
 	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -7,7 +7,7 @@ PYTHON      ?= python3
 
 .PHONY: scan-flush scan-flush-slice scan-flush-top xcheck
 
-# Reads the routed databases (the top's after its ECO) and the chain reports
+# Reads the routed databases (the top's after its repair) and the chain reports
 # of both levels. It builds neither.
 scan-flush:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py slice top --out $(CHECKS_WORK)/scan
@@ -18,7 +18,5 @@ scan-flush-slice:
 scan-flush-top:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py top --out $(CHECKS_WORK)/scan
 
-# The top's RTL is the frozen RTL with the fixes of eco/ applied
-xcheck: eco-rtl
-	$(PYTHON) $(CHECKS_ROOT)/tests/xcheck/run_xcheck.py --design $(CHECKS_ROOT)/eco/design.json \
-	  --out $(CHECKS_WORK)/xcheck
+xcheck:
+	$(PYTHON) $(CHECKS_ROOT)/tests/xcheck/run_xcheck.py --out $(CHECKS_WORK)/xcheck

@@ -84,53 +84,10 @@ top-final: top-route
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# The functional fixes in eco/ are applied to the routed base database
-# first. Slew and hold misses are then repaired on the result, which is the
-# variant eco, whose final database and GDS are the ones that sign-off reads.
-TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/csirx/eco
-TOP_ECO_FUNCTION = $(TOP_ECO_RESULTS)/function
-TOP_ECO_RTL      = $(TOP_ROOT)/build/eco/rtl
-TOP_ECO_LIBS     = $(foreach group,AO INVBUF OA SIMPLE,\
-                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz))
-
-.PHONY: eco-rtl top-eco-map top-eco-synth
-
-# The RTL of the fixes is the frozen RTL with every patch of eco/ applied,
-# in a copy that the ECO's sign-off and resynthesis read.
-eco-rtl:
-	rm -rf $(TOP_ECO_RTL)
-	mkdir -p $(dir $(TOP_ECO_RTL))
-	cp -r $(TOP_ROOT)/rtl $(TOP_ECO_RTL)
-	for patch in $(sort $(wildcard $(TOP_ROOT)/eco/*.patch)); do \
-	  patch -d $(dir $(TOP_ECO_RTL)) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
-	done
-
-# Sign-off proves the ECO's netlist against the fixed RTL synthesized by the
-# flow's own script, in a work folder of its own.
-TOP_ECO_SYNTH = $(TOP_ROOT)/build/top-eco-synth
-
-top-eco-synth: eco-rtl
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk PROJECT_ROOT=$(TOP_ROOT) \
-	  WORK_HOME=$(TOP_ECO_SYNTH) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	  VERILOG_FILES="$$(ls $(TOP_ECO_RTL)/*.sv | grep -v '/csirx_slice\.sv$$' | tr '\n' ' ')" synth
-
-# The fix's next-state logic is mapped alone, with the LVT cells that
-# synthesis uses, and placed into the routed base by eco_function.tcl.
-top-eco-map:
-	test -n "$(TOP_ECO_LIBS)"
-	mkdir -p $(TOP_ECO_FUNCTION)
-	for lib in $(TOP_ECO_LIBS); do \
-	  gunzip -c $$lib > $(TOP_ECO_FUNCTION)/$$(basename $$lib .gz) || exit 1; \
-	done
-	yosys -q -l $(TOP_ECO_FUNCTION)/map.log -p "read_slang $(TOP_ROOT)/eco/csirx_eco_overflow.sv; \
-	  read_liberty -lib $(foreach lib,$(TOP_ECO_LIBS),$(TOP_ECO_FUNCTION)/$(notdir $(lib:.gz=))); \
-	  synth -top csirx_eco_overflow -flatten; \
-	  abc $(foreach lib,$(TOP_ECO_LIBS),-liberty $(TOP_ECO_FUNCTION)/$(notdir $(lib:.gz=))) \
-	    -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
-	  opt_clean -purge; check -assert -mapped; stat; write_json $(TOP_ECO_FUNCTION)/cells.json"
-	$${PYTHON:-python3} $(TOP_ROOT)/scripts/eco_cells.py $(TOP_ECO_FUNCTION)/cells.json \
-	  --top csirx_eco_overflow --prefix eco_overflow_ > $(TOP_ECO_FUNCTION)/cells.tcl
+# Slew and hold misses left by the flow are repaired on the routed base
+# database, and the result is the variant eco, whose final database and GDS
+# are the ones that sign-off reads.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/csirx/eco
 
 top-eco: top-final
 	TOP_BASE_RESULTS=$(TOP_RESULTS) $${PYTHON:-python3} $(TOP_ROOT)/scripts/stage_inputs.py \
@@ -138,15 +95,10 @@ top-eco: top-final
 	  --variant asap7/csirx/eco --setting 'cores=$(TOP_CORES)' --upto eco
 	if [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  mkdir -p $(TOP_ECO_RESULTS) && \
-	  $(MAKE) --no-print-directory top-eco-map && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_function.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_function TOP_ECO_BASE=$(TOP_RESULTS) \
-	    TOP_ECO_FUNCTION=$(TOP_ECO_FUNCTION) TOP_ECO_CELLS=$(TOP_ECO_FUNCTION)/cells.tcl \
-	    TOP_ECO_CHAINS=$(TOP_WORK)/reports/asap7/csirx/base/3_scan_chains.rpt && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_func TOP_ECO_STEP=func TOP_ECO_SOURCE=$(TOP_ECO_FUNCTION) && \
+	    RUN_LOG_NAME_STEM=6_0_eco_func TOP_ECO_STEP=func TOP_ECO_SOURCE=$(TOP_RESULTS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_shift TOP_ECO_STEP=shift TOP_ECO_SOURCE=$(TOP_ECO_FUNCTION) && \
+	    RUN_LOG_NAME_STEM=6_0_eco_shift TOP_ECO_STEP=shift TOP_ECO_SOURCE=$(TOP_RESULTS) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; \
 	fi
 
@@ -159,4 +111,4 @@ top-picture-final: top-final
 	  RUN_LOG_NAME_STEM=picture_final TOP_PICTURE_STAGE=6_final
 
 top-clean:
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_ECO_SYNTH)
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

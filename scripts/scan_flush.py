@@ -24,9 +24,7 @@ DATABASES = {
                "top": ROOT / "build/top/results/asap7/csirx/base/3_place.odb"},
 }
 SLICE_REPORT = ROOT / "build/slice/reports/asap7/slice/base/3_scan_chains.rpt"
-# The ECO adds flops to a chain of the routed top and writes the chains again
-TOP_REPORTS  = {"routed": ROOT / "build/top/reports/asap7/csirx/eco/3_scan_chains.rpt",
-                "placed": ROOT / "build/top/reports/asap7/csirx/base/3_scan_chains.rpt"}
+TOP_REPORT   = ROOT / "build/top/reports/asap7/csirx/base/3_scan_chains.rpt"
 
 SRAM_MODELS = [ROOT / "sim/fakeram_256x128.sv", ROOT / "sim/fakeregfile_64x64.sv"]
 BENCH       = ROOT / "tests/scan"
@@ -100,7 +98,7 @@ def read_chains(report):
     return chains
 
 
-def expected_chains(level, stage):
+def expected_chains(level):
     tile = read_chains(SLICE_REPORT)
     if level == "slice":
         return {port: (length, DOMAIN_NAMES.get(domain, domain), "tile")
@@ -111,7 +109,7 @@ def expected_chains(level, stage):
     for tile_index in range(4):
         for port, (length, domain) in tile.items():
             chains[2 * tile_index + port] = (length, DOMAIN_NAMES.get(domain, domain), f"u_slice{tile_index}")
-    for port, (length, domain) in read_chains(TOP_REPORTS[stage]).items():
+    for port, (length, domain) in read_chains(TOP_REPORT).items():
         if port in chains:
             raise FlushError(f"top chain on scan_in[{port}] clashes with a tile chain")
         chains[port] = (length, DOMAIN_NAMES.get(domain, domain), "top")
@@ -213,7 +211,7 @@ def run_level(level, args):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     started = time.time()
-    chains = expected_chains(level, args.stage)
+    chains = expected_chains(level)
 
     if args.slice_netlist:
         slice_netlist = Path(args.slice_netlist).absolute()

@@ -2,30 +2,13 @@
 # csirx.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 include = "signoff/csirx.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 
-# The layout is the ECO's, which make signoff builds from the routed base of
-# the frozen RTL. The ECO carries the fixes of eco/ into that layout, so the
-# design is the frozen RTL with those fixes, synthesized again for the proof.
+# The layout is the ECO's, which make signoff builds from the routed base.
 [files]
-synth = "build/top-eco-synth/results/asap7/csirx/base/1_2_yosys.v"
+synth = "build/top/results/asap7/csirx/base/1_2_yosys.v"
 odb   = "build/top/results/asap7/csirx/eco/6_final.odb"
 gds   = "build/top/results/asap7/csirx/eco/6_final.gds"
-
-# ============================================================================
-# ECO
-# ============================================================================
-# Only the fix's cells and the repair's buffers and sizes may differ from
-# the routed base.
-[frozen]
-start = "build/top/results/asap7/csirx/base/6_final.odb"
-keep  = ["ports", "pins", "pin_order", "outline"]
-
-# The fix removes only the old next-state logic of the align's overflow
-# count, and the repair steps remove nothing.
-[[goal]]
-figure = "cells_removed"
-max    = 23
 
 # ============================================================================
 # Modes

@@ -136,9 +136,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 440 "ECO $step: [llength $changed] cells changed, [dict size $touched] nets of theirs and of $neighbours neighbours routed again."
-# The fix's cells crowd the align, where the incremental global route can
-# end with a little overflow that detailed routing resolves.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # Routing, fill and supplies
 # A step that changed nothing leaves the routing as it is. Where the router
