@@ -205,9 +205,12 @@ Pin                            Domain                         Note
 
 The resets can be released in any order, and each domain can be reset alone
 while the others run. What each reset alone does is given in the
-specification, section 7. After a core reset, a packet whose first word comes
-four or more word-clock edges after the reset ends is received in full, and
-earlier words are discarded.
+specification, section 7. After a core reset, a packet is received in full
+when its first word comes 17.4 ns or more after ``core_rst_n`` rises, which
+at the rated clocks holds for the ninth word-clock edge after the rise and
+every later one. Earlier words can be discarded, because the core side stays
+disabled until its configuration has come back through the configuration
+handshake.
 
 With ``test_mode`` at 1 the synchronizers pass their pins straight through,
 so each reset pin reaches its whole domain. The tester holds all five reset
@@ -432,8 +435,5 @@ After reset the receiver is disabled. Software writes FORMAT and CTRL.VC,
 then sets CTRL.ENABLE, and waits for STATUS.CONFIG_DONE before it relies on
 the new configuration. Configuration is changed only while the receiver is
 disabled. The counters are read and cleared by software, and the interrupt
-is served from IRQ_STATUS. In release 1.1, ``CNT_OVERFLOW`` can read fewer
-overflows than occurred when the receiver is disabled while two trios'
-buffers are full of flagged words (18 of 22 in run ``overflow_burst``),
-and release 1.2 counts every one. The registers are listed in the interface
+is served from IRQ_STATUS. The registers are listed in the interface
 specification, section 3.

@@ -136,11 +136,14 @@ Address Name         Type  Reset         Fields
 0x048   CNT_LINE     RC    0             [15:0] lines accepted, RAW and compressed
 ======= ============ ===== ============= =========================================
 
-FORMAT.DT is the compressed data type, FORMAT.DEPTH the pixel depth of
-compressed lines (0 is 10, 1 is 12, 2 and 3 are 14 bits), and FORMAT.BLOCKS
-the blocks per slice line minus one (255 gives 2,048 pixels a slice).
-STATUS.CONFIG_DONE is 1 when the core side holds the last written
-configuration, and STATUS.CONFIG_BUSY is 1 while a transfer is in flight.
+FORMAT.DT is the compressed data type. It is taken as the compressed type
+only when it names a long type other than 0x2B to 0x2D, and a short or RAW
+type keeps its own use. FORMAT.DEPTH is the pixel depth of compressed lines
+(0 is 10, 1 is 12, 2 and 3 are 14 bits), and FORMAT.BLOCKS the blocks per
+slice line minus one (255 gives 2,048 pixels a slice). STATUS.CONFIG_DONE is
+1 when the core side holds the last written configuration or, when none has
+been written since the APB reset, the reset configuration. STATUS.CONFIG_BUSY
+is 1 while a transfer is in flight.
 
 Counters saturate at 0xFFFF. "RC" means that a read returns the count and a
 write of any value clears it. A line is counted when its packet passes the
@@ -150,7 +153,8 @@ frame end packet passes the filter.
 The events, in the same bit order in IRQ_STATUS and IRQ_ENABLE, are shown in
 the following table. A status bit is set when its event has crossed to
 ``pclk``, and the counter of the same event increments in that cycle.
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, from a register.
+``irq`` is the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set. It is
+driven by a register and follows those bits by one ``pclk`` cycle.
 
 === =============== =================================
 Bit Event           Counter

@@ -97,6 +97,9 @@ matches, else its second copy if that CRC matches (counted as a corrected
 header), else the trio has a header error. The packet is accepted only if no
 trio has a header error and the three trios' headers agree in DT, VC and WC.
 A header error and a header mismatch are counted and the packet is dropped.
+A dropped packet counts one header error or one header mismatch, however
+many trios are at fault. Each trio that used its second copy counts one
+corrected header, also in a packet that is dropped.
 
 2.3 Short and long packets
 --------------------------
@@ -131,8 +134,13 @@ DT        Packet               Use
 0x2B      RAW10 line           Unpacked and dealt to the streams
 0x2C      RAW12 line           Unpacked and dealt to the streams
 0x2D      RAW14 line           Unpacked and dealt to the streams
-FORMAT.DT Compressed line      Chunks to the tiles (reset value 0x30)
-other                          Dropped without an event
+FORMAT.DT Compressed line      Chunks to the tiles (reset value 0x30). Only a
+                               long type other than 0x2B to 0x2D is taken as
+                               compressed, and a short or RAW type keeps its
+                               own use
+other                          Dropped without an event, except that a long
+                               packet with an odd WC is a length error
+                               (section 2.3)
 ========= ==================== ===============================================
 
 A compressed line's WC must be a non-zero multiple of 256 bytes (the same
@@ -142,10 +150,10 @@ the packet is dropped before any chunk is written.
 2.5 Payload CRC
 ---------------
 
-The payload CRC is computed over the WC bytes at 64 bits a cycle, with a
-tail of 2, 4 or 6 bytes where WC is not a multiple of 8. A mismatch is
-counted as a payload CRC error. The line's pixels have already been delivered
-by then and are not withdrawn.
+The payload CRC is computed over the WC bytes at 64 bits a cycle, with a tail
+of 2, 4 or 6 bytes where WC is not a multiple of 8. A packet that is dropped
+for its length is not checked. A mismatch is counted as a payload CRC error.
+The line's pixels have already been delivered by then and are not withdrawn.
 
 2.6 Trio alignment and skew
 ---------------------------
@@ -180,13 +188,14 @@ form in its own domain before it crosses.
 
 A word that arrives to a full buffer is lost, and the next word written
 carries the overflow flag. Alignment counts an overflow and aborts the packet
-when it reads that flag. The overflows that alignment has read wait in a
-count of up to 31 and are reported one a cycle. A disabled receiver discards
-a word of each trio every cycle, and the three buffers and their read-aheads
-hold at most 30 words, so no overflow is lost. Release 1.1 kept this count in
-3 bits, which saturated at 7 when two full buffers of flagged words were
-discarded together (run ``overflow_burst``), and the ECO of release 1.2
-widens it to 5 bits.
+when it reads that flag. A flag on a packet's first word is counted, and that
+packet is received. The overflows that alignment has read wait in a count of
+up to 31 and are reported one a cycle. A flagged word is written only into a
+full buffer that alignment pops one word at a time, and such pops need packet
+starts from a third trio, which is not itself full. At most two trios' buffers
+therefore hold flagged words. A disabled receiver discards a word of each trio
+every cycle, which leaves at most ``EB_DEPTH`` + 2 overflows waiting (26 at a
+depth of 24), so no overflow is lost at any depth.
 
 3. RAW lines
 ============
@@ -197,7 +206,9 @@ RAW12 (2 pixels in 3 bytes) and 14 bytes for RAW14 (4 pixels in 7 bytes).
 Pixels are output right-aligned in 14 bits. Pixel pair *k* of a line, pixels
 2 *k* and 2 *k* + 1, goes to stream *k* mod 4, so each group of 8 pixels gives
 each stream one pair. Bytes left at the end of a line that do not fill a group
-are discarded and counted as a length error.
+are discarded and counted as a length error. A line with no whole group
+gives one pad pair of value 0 with ``px_ls`` and ``px_le`` in every stream,
+and counts as a cut line in each tile.
 
 The demux packs each stream's pairs two to a 64-bit word and writes them into
 that stream's tile as RAW chunks of up to eight words. The tile outputs them
@@ -263,12 +274,13 @@ otherwise                As coded in the block header
 ======================== ====================================================
 
 Here *x* is the column within the stripe and *y* the number of compressed
-lines since the last frame start, both from 0.
+lines since the last frame start or core reset, both from 0.
 
 4.4 Errors in a line
 --------------------
 
-A block width of 16 or more is a width error. No pixel of that block is
+A block width of 16 or more is a width error as soon as the block header has
+arrived, whether or not the rest of the block has. No pixel of that block is
 output. The tile stops decoding the line, ends it at once (section 5.4),
 discards the line's remaining chunks and starts again at the next line.
 
@@ -384,8 +396,9 @@ width error) is ended at once: the tile outputs one pair of value 0 with
 than configured, and it costs no more than that line, because the tile does
 not spend the rest of the line's cycles on padding.
 
-A RAW line that is aborted ends the same way, after the pairs that arrived,
-with one pad pair carrying ``px_le``.
+A RAW line that is aborted ends the same way. Its pairs up to the abort are
+output, of which the last group's can be missing, and then one pad pair
+carrying ``px_le``.
 
 An LS with a line still open ends the open line as a cut line first. An FS
 ends an open line the same way and then restarts the row count, so the next
@@ -413,7 +426,9 @@ it is transferred, which takes about 25 ns, so no count is lost at any event
 rate that the link can cause.
 
 Configuration should be changed only while the receiver is disabled. A
-change while enabled takes effect at an unspecified packet boundary.
+change while enabled takes effect at an unspecified packet boundary. The
+exception is clearing CTRL.ENABLE, which aborts the packet in progress at
+once (section 2.6).
 
 7. Resets
 =========
@@ -458,12 +473,15 @@ pin rises. The ports then behave as follows.
 * ``apb_pready`` is 0 while the APB side is in reset, so a transfer waits.
   A transfer in the first ``pclk`` cycle after the reset ends is served
   normally.
-* A trio accepts words from the first word-clock edge at which its own reset
-  has ended and its side sees the core out of reset. The trio side learns the
-  core's release through a two-stage synchronizer, so a packet whose first
-  word comes four or more word-clock edges after the core reset ends is
-  received in full. Earlier words are discarded, and the core side starts at
-  the next packet start.
+* A trio accepts words from the third word-clock edge after its reset pin
+  rises, the first at which its reset has ended, once its side sees the core
+  out of reset.
+* After a core reset, a packet is received in full when its first word comes
+  17.4 ns or more after ``core_rst_n`` rises, which at the rated clocks holds
+  for the ninth word-clock edge after the rise and every later one. Earlier
+  words can be discarded, because the core side stays disabled until its
+  configuration has come back through the configuration handshake
+  (section 6). The core side then starts at the next packet start.
 * The streams are idle during a core reset and stay idle until the first
   packet after it is decoded.
 

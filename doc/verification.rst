@@ -536,8 +536,8 @@ the check and decision states                link-down aborts, and a trio reset 
 ``csirx_align.sv``:177, the decision state   Unreachable at the specified clocks (section 5.2)
 waiting for the gearbox
 ``csirx_align.sv``:190, default of the state Codes 5 to 7 of the 3-bit state never occur
-``csirx_align.sv``:345, the waiting          At most 30 overflows can wait (specification
-overflow count saturating at 31              section 2.7)
+``csirx_align.sv``:345, the waiting          At most ``EB_DEPTH`` + 2 overflows can wait, 26 at
+overflow count saturating at 31              a depth of 24 (specification section 2.7)
 ``csirx_apb_regs.sv``:274, a 16-bit counter  Reachable, not exercised. It needs 65,536 events
 saturating                                   between clears, about 0.2 ms of link time
 ``csirx_event_count.sv``:48, an 8-bit delta  Unreachable. A transfer takes about 21 core cycles
