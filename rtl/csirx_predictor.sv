@@ -8,9 +8,9 @@ module csirx_predictor
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
-  input  logic [1:0]           depth,
 
   input  logic                 slot_valid,
+  input  logic [1:0]           slot_depth,
   input  logic                 slot_flat,
   input  logic                 slot_first,
   input  logic                 slot_top,
@@ -27,10 +27,11 @@ module csirx_predictor
   output logic [TAG_WIDTH-1:0] pixel_tag
 );
 
-  // Depth of 12 bits or more, and of 14 bits
+  // Depth of 12 bits or more, and of 14 bits, carried with each pair
   logic [1:0] depth_wide;
+  logic [1:0] stage_depth_wide;
 
-  assign depth_wide = {depth[1], depth[1] | depth[0]};
+  assign depth_wide = {slot_depth[1], slot_depth[1] | slot_depth[0]};
 
   // Edge rules replace the block's predictor
   logic [1:0]  mode;
@@ -73,7 +74,8 @@ module csirx_predictor
 
   always_ff @(posedge clk) begin
     if (slot_valid) begin
-      stage_mode <= mode;
+      stage_mode       <= mode;
+      stage_depth_wide <= depth_wide;
     end
   end
 
@@ -82,8 +84,8 @@ module csirx_predictor
 
   csirx_predictor_lane u_lane0 (
     .clk           (clk),
-    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
+    .slot_wide     (depth_wide),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
     .slot_median   (median),
@@ -91,14 +93,15 @@ module csirx_predictor
     .slot_pair     (slot_pair),
     .slot_word     (above_even),
     .stage_valid   (stage_valid),
+    .stage_wide    (stage_depth_wide),
     .stage_pick    (stage_pick),
     .pixel         (pixel0)
   );
 
   csirx_predictor_lane u_lane1 (
     .clk           (clk),
-    .depth_wide    (depth_wide),
     .slot_valid    (slot_valid),
+    .slot_wide     (depth_wide),
     .slot_flat     (slot_flat),
     .slot_corner   (corner),
     .slot_median   (median),
@@ -106,6 +109,7 @@ module csirx_predictor
     .slot_pair     (slot_pair),
     .slot_word     (above_odd),
     .stage_valid   (stage_valid),
+    .stage_wide    (stage_depth_wide),
     .stage_pick    (stage_pick),
     .pixel         (pixel1)
   );

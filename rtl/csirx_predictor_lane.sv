@@ -3,9 +3,9 @@
 // ----------------------------------------------------------------------------
 module csirx_predictor_lane (
   input  logic        clk,
-  input  logic [1:0]  depth_wide,
 
   input  logic        slot_valid,
+  input  logic [1:0]  slot_wide,
   input  logic        slot_flat,
   input  logic        slot_corner,
   input  logic        slot_median,
@@ -14,6 +14,7 @@ module csirx_predictor_lane (
   input  logic [55:0] slot_word,
 
   input  logic        stage_valid,
+  input  logic [1:0]  stage_wide,
   input  logic [3:0]  stage_pick,
   output logic [13:0] pixel
 );
@@ -36,13 +37,15 @@ module csirx_predictor_lane (
     end
   endfunction
 
-  // Depth limits
-  logic [13:0] pixel_max;
-  logic [13:0] pixel_half;
+  // Depth limits of each stage
+  logic [13:0] slot_max;
+  logic [13:0] slot_half;
+  logic [13:0] stage_max;
 
-  assign pixel_max  = {{2{depth_wide[1]}}, {2{depth_wide[0]}}, 10'h3FF};
-  assign pixel_half = {depth_wide[1], 1'b0, depth_wide[0] & ~depth_wide[1], 1'b0,
-                       ~depth_wide[0], 9'd0};
+  assign slot_max  = {{2{slot_wide[1]}}, {2{slot_wide[0]}}, 10'h3FF};
+  assign slot_half = {slot_wide[1], 1'b0, slot_wide[0] & ~slot_wide[1], 1'b0,
+                      ~slot_wide[0], 9'd0};
+  assign stage_max = {{2{stage_wide[1]}}, {2{stage_wide[0]}}, 10'h3FF};
 
   // ==========================================================================
   // Stage 1: terms that do not depend on the left neighbor
@@ -59,11 +62,11 @@ module csirx_predictor_lane (
   logic [16:0] term;
 
   assign slot_above = slot_word[14 * slot_pair +: 14];
-  assign base       = slot_corner ? pixel_half : slot_above;
+  assign base       = slot_corner ? slot_half : slot_above;
   assign above_sum  = 16'(base) + 16'($signed(slot_residual));
-  assign above_over = over(above_sum[14], above_sum[13:10], depth_wide);
+  assign above_over = over(above_sum[14], above_sum[13:10], slot_wide);
   assign above_clip = slot_flat ? slot_residual[13:0]
-                    : clip(above_sum[15], above_over, above_sum[13:0], pixel_max);
+                    : clip(above_sum[15], above_over, above_sum[13:0], slot_max);
 
   // Median edge adds (b + r) - c, average adds (b + r) + r
   assign offset = slot_median ? ~17'(above) : 17'($signed(slot_residual));
@@ -100,9 +103,9 @@ module csirx_predictor_lane (
 
   assign left_sum  = 16'(pixel) + 16'($signed(stage_residual));
   assign term_sum  = 17'(pixel) + stage_term;
-  assign left_over = over(left_sum[14], left_sum[13:10], depth_wide);
-  assign term_over = over(term_sum[15] | term_sum[14], term_sum[13:10], depth_wide);
-  assign half_over = over(term_sum[15], term_sum[14:11], depth_wide);
+  assign left_over = over(left_sum[14], left_sum[13:10], stage_wide);
+  assign term_over = over(term_sum[15] | term_sum[14], term_sum[13:10], stage_wide);
+  assign half_over = over(term_sum[15], term_sum[14:11], stage_wide);
 
   // Median edge
   // With c at or above b, a up to b gives a + r, a up to c gives b + r and a
@@ -143,7 +146,7 @@ module csirx_predictor_lane (
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      pixel <= clip(negative, saturate, value, pixel_max);
+      pixel <= clip(negative, saturate, value, stage_max);
     end
   end
 

@@ -1,7 +1,10 @@
 // ----------------------------------------------------------------------------
 // csirx_slice.sv  Slice tile of the compressed-Bayer decoder
 // ----------------------------------------------------------------------------
-module csirx_slice (
+module csirx_slice
+  import csirx_pkg::*;
+  import csirx_slice_pkg::*;
+(
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -82,6 +85,49 @@ module csirx_slice (
   );
 
   // ==========================================================================
+  // Line configuration
+  // ==========================================================================
+
+  // A compressed line is decoded under the depth and block count in force
+  // when its LS marker arrives. The demux holds two order-queue entries for
+  // each line it starts, so no more than eight lines wait behind the one on
+  // its way to the decoder.
+  localparam int CONFIG_SLOTS = 8;
+
+  logic [CONFIG_SLOTS-1:0][9:0] config_queue;
+  logic [2:0]                   config_tail;
+  logic [2:0]                   config_head;
+  logic                         config_push;
+  logic                         config_pop;
+  logic [1:0]                   next_depth;
+  logic [7:0]                   next_last_block;
+
+  assign config_push = cw_mark_valid & (cw_mark == MARK_LS);
+  assign config_pop  = item_valid & ((item_kind == ITEM_LS) | (item_kind == ITEM_LE_LS));
+
+  always_ff @(posedge core_clk) begin
+    if (config_push) begin
+      config_queue[config_tail] <= {depth, last_block};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      config_tail <= 3'd0;
+      config_head <= 3'd0;
+    end else begin
+      config_tail <= config_tail + 3'(config_push);
+      config_head <= config_head + 3'(config_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (config_pop) begin
+      {next_depth, next_last_block} <= config_queue[config_head];
+    end
+  end
+
+  // ==========================================================================
   // Bit parser and slice control
   // ==========================================================================
 
@@ -145,11 +191,15 @@ module csirx_slice (
   logic        slot_fe;
   logic        slot_cut;
   logic        slot_width_error;
+  logic [1:0]  slot_depth;
+  logic [7:0]  line_last_block;
 
   csirx_slice_control u_slice_control (
     .clk               (core_clk),
     .reset_n           (reset_n),
-    .last_block        (last_block),
+    .next_depth        (next_depth),
+    .next_last_block   (next_last_block),
+    .line_last_block   (line_last_block),
     .head_valid        (head_valid),
     .head_kind         (head_kind),
     .head_data         (head_data),
@@ -186,7 +236,8 @@ module csirx_slice (
     .slot_fs           (slot_fs),
     .slot_fe           (slot_fe),
     .slot_cut          (slot_cut),
-    .slot_width_error  (slot_width_error)
+    .slot_width_error  (slot_width_error),
+    .slot_depth        (slot_depth)
   );
 
   // ==========================================================================
@@ -210,8 +261,8 @@ module csirx_slice (
   ) u_predictor (
     .clk            (core_clk),
     .reset_n        (reset_n),
-    .depth          (depth),
     .slot_valid     (slot_valid),
+    .slot_depth     (slot_depth),
     .slot_flat      (slot_flat),
     .slot_first     (slot_first),
     .slot_top       (slot_top),
@@ -247,7 +298,7 @@ module csirx_slice (
   csirx_line_store u_line_store (
     .clk               (core_clk),
     .reset_n           (reset_n),
-    .last_block        (last_block),
+    .last_block        (line_last_block),
     .above_take        (above_take),
     .above_restart     (above_restart),
     .above_restart_odd (above_restart_odd),

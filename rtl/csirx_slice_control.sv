@@ -6,7 +6,9 @@ module csirx_slice_control
 (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic [7:0]  last_block,
+  input  logic [1:0]  next_depth,
+  input  logic [7:0]  next_last_block,
+  output logic [7:0]  line_last_block,
 
   input  logic        head_valid,
   input  logic [2:0]  head_kind,
@@ -50,7 +52,8 @@ module csirx_slice_control
   output logic        slot_fs,
   output logic        slot_fe,
   output logic        slot_cut,
-  output logic        slot_width_error
+  output logic        slot_width_error,
+  output logic [1:0]  slot_depth
 );
 
   localparam logic [1:0] STATE_IDLE       = 2'd0;
@@ -68,11 +71,13 @@ module csirx_slice_control
   logic       line_parity;
   logic       line_started;
   logic       raw_second;
+  logic [1:0] line_depth;
 
   // Block in the residual stage
   logic       block_first;
   logic       block_last;
   logic       block_top;
+  logic [1:0] block_depth;
 
   logic       free_for_load;
   logic       free_for_event;
@@ -80,7 +85,7 @@ module csirx_slice_control
 
   assign free_for_load  = ~pair_busy | (pair_index == 2'd3);
   assign free_for_event = ~pair_busy;
-  assign count_at_last  = block_count == last_block;
+  assign count_at_last  = block_count == line_last_block;
 
   assign line_active    = state == STATE_COMPRESSED;
   assign decoder_parity = line_parity;
@@ -284,11 +289,27 @@ module csirx_slice_control
     end
   end
 
+  // Configuration of the open line
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_last_block <= 8'hFF;
+    end else if (open_line) begin
+      line_last_block <= next_last_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_line) begin
+      line_depth <= next_depth;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_block) begin
       block_first <= block_count == 8'd0;
       block_last  <= count_at_last;
       block_top   <= row_top;
+      block_depth <= line_depth;
     end
   end
 
@@ -329,6 +350,7 @@ module csirx_slice_control
       slot_predictor <= pair_predictor;
       slot_residual0 <= pair_busy ? pair_residual0 : {1'b0, event_pixels[13:0]};
       slot_residual1 <= pair_busy ? pair_residual1 : {1'b0, event_pixels[27:14]};
+      slot_depth     <= block_depth;
     end
   end
 
