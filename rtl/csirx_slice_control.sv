@@ -247,9 +247,15 @@ module csirx_slice_control
     endcase
   end
 
-  // Line-store prefetch restarts after a cut line and at a frame start
-  assign above_restart     = frame_start | (line_end & event_cut & (state == STATE_COMPRESSED));
-  assign above_restart_odd = ~frame_start & ~row_odd;
+  // Line-store prefetch restarts after a cut line and at a frame start. It
+  // also restarts at a line start whose block count differs from the open
+  // line's, since its read of the next row's word 0 may have gone past it.
+  logic blocks_change;
+
+  assign blocks_change     = open_line & (next_last_block != line_last_block);
+  assign above_restart     = frame_start | blocks_change
+                           | (line_end & event_cut & (state == STATE_COMPRESSED));
+  assign above_restart_odd = open_line ? row_odd : ~frame_start & ~row_odd;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
