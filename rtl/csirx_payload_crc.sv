@@ -64,8 +64,12 @@ module csirx_payload_crc (
     end
   end
 
+  // A packet with no beat is checked as if its last beat were whole, so that
+  // the received CRC meets the initial value with no zero words behind it.
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (start) begin
+      size_1 <= 2'd3;
+    end else if (beat_valid) begin
       size_1 <= beat_size;
     end
   end
@@ -86,7 +90,7 @@ module csirx_payload_crc (
   end
 
   // The received CRC holds until the next packet's last read, and size_1
-  // until its first beat, so both are still this packet's at the check
+  // until its header, so both are still this packet's at the check
   logic [15:0] expected;
 
   assign expected = (size_1 == 2'd3) ? check_crc : term_1;
