@@ -70,21 +70,28 @@ module csirx_apb_regs
   //
   // A transfer that reached its access cycle while pready was 0 in reset is
   // captured at the first edge after the reset, with pready still 0.
+  //
+  // The synchronized reset asserts at once, so pready is gated with it and
+  // falls with presetn, ahead of the first pclk edge of the reset. The flop
+  // alone would show 1 at that edge, and a flop with an asynchronous reset
+  // has no scan cell.
   logic        access;
   logic        capture;
+  logic        ready;
   logic [11:0] address_q;
   logic [31:0] wdata_q;
   logic        write_q;
 
-  assign capture = apb_psel && !access && (!apb_penable || !apb_pready);
+  assign apb_pready = ready & apb_rst_n;
+  assign capture    = apb_psel && !access && (!apb_penable || !apb_pready);
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      access     <= 1'b0;
-      apb_pready <= 1'b0;
+      access <= 1'b0;
+      ready  <= 1'b0;
     end else begin
-      access     <= capture;
-      apb_pready <= 1'b1;
+      access <= capture;
+      ready  <= 1'b1;
     end
   end
 
