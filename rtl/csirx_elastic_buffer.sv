@@ -87,6 +87,9 @@ module csirx_elastic_buffer #(
   logic [PTR_BITS-1:0] wr_ptr;
   logic [EB_DEPTH-1:0] wr_slot;
   logic [PTR_BITS-1:0] rd_ptr_seen;
+  logic [PTR_BITS-1:0] wr_rd_view;
+  logic                wr_rd_stale;
+  logic                wr_released;
   logic                wr_room;
   logic                wr_open;
   logic [EB_DEPTH-1:0] wr_armed;
@@ -98,7 +101,8 @@ module csirx_elastic_buffer #(
   // Room and slot come from registers early in the cycle, so that the late
   // PPI valid meets them in a single AND in front of each word register.
   assign rd_ptr_seen = from_gray(rd_gray_seen);
-  assign wr_room     = used(wr_ptr, rd_ptr_seen) < PTR_DEPTH;
+  assign wr_rd_view  = wr_rd_stale ? PTR_FIRST : rd_ptr_seen;
+  assign wr_room     = used(wr_ptr, wr_rd_view) < PTR_DEPTH;
   assign wr_open     = wr_rst_n & core_up_seen;
   assign wr_slot     = slot(wr_ptr);
   assign wr_armed    = wr_slot & {EB_DEPTH{wr_open & wr_room}};
@@ -112,6 +116,24 @@ module csirx_elastic_buffer #(
     end else if (write) begin
       wr_ptr  <= step(wr_ptr);
       wr_gray <= to_gray(step(wr_ptr));
+    end
+  end
+
+  // A trio reset clears the write pointer at once, while the read side clears
+  // its own only after its view of the reset, and the cleared value needs two
+  // more edges to arrive here. Until it does, the read pointer is taken at its
+  // reset value, or a short reset would meet the old one and read as full.
+  // The view seen at the first edge after the release may still predate the
+  // read side's reset, so it is not trusted.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_released <= 1'b0;
+      wr_rd_stale <= 1'b1;
+    end else begin
+      wr_released <= 1'b1;
+      if (wr_released && rd_gray_seen == to_gray(PTR_FIRST)) begin
+        wr_rd_stale <= 1'b0;
+      end
     end
   end
 
