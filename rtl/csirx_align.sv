@@ -110,7 +110,7 @@ module csirx_align (
   assign take_start = (state == SEARCH) & link_up & all_start;
   assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
   assign abort_now  = ~link_up | (reading & any_flag);
-  assign discard    = (state == SEARCH) ? head_valid & ~(start_flag & {3{cfg_enable}}) : 3'b000;
+  assign discard    = (state == SEARCH) ? head_valid & ~(start_flag & {3{link_up}}) : 3'b000;
 
   assign pop = discard | {3{take_start | take}};
 
