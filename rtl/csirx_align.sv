@@ -7,6 +7,7 @@ module csirx_align (
   input  logic        cfg_enable,
   input  logic [2:0]  trio_up,
   input  logic [2:0]  eb_ready,
+  input  logic [2:0]  eb_full,
   input  logic [33:0] eb_word0,
   input  logic [33:0] eb_word1,
   input  logic [33:0] eb_word2,
@@ -99,6 +100,29 @@ module csirx_align (
   assign all_start     = &start_flag;
   assign any_flag      = |(start_flag | overflow_flag);
 
+  // Held starts
+  // A start is given up once its own buffer and read-ahead are full behind
+  // it, which no tolerated skew reaches, or once starts have been held for
+  // 256 cycles without all three trios at one, which covers a start with
+  // nothing behind it before an idle gap. Either way it cannot belong to the
+  // packet that the other trios will show next.
+  logic [7:0] hold_time;
+  logic       hold_expired;
+  logic [2:0] stale;
+  logic [2:0] keep;
+
+  assign hold_expired = &hold_time;
+  assign stale        = start_flag & eb_full;
+  assign keep         = start_flag & ~stale & {3{link_up & ~hold_expired}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != SEARCH || !link_up || start_flag == 3'b000 || all_start) begin
+      hold_time <= 8'd0;
+    end else if (!hold_expired) begin
+      hold_time <= hold_time + 8'd1;
+    end
+  end
+
   // Read decision
   logic       reading;
   logic       take_start;
@@ -107,10 +131,10 @@ module csirx_align (
   logic [2:0] discard;
 
   assign reading    = (state == HEADER) | (state == PAYLOAD);
-  assign take_start = (state == SEARCH) & link_up & all_start;
+  assign take_start = (state == SEARCH) & (&keep);
   assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
   assign abort_now  = ~link_up | (reading & any_flag);
-  assign discard    = (state == SEARCH) ? head_valid & ~(start_flag & {3{link_up}}) : 3'b000;
+  assign discard    = (state == SEARCH) ? head_valid & ~keep : 3'b000;
 
   assign pop = discard | {3{take_start | take}};
 

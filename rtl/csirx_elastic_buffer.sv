@@ -12,6 +12,7 @@ module csirx_elastic_buffer #(
   input  logic        rd_rst_n,
   input  logic        rd_en,
   output logic        rd_ready,
+  output logic        rd_full,
   output logic [33:0] rd_word
 );
 
@@ -238,6 +239,11 @@ module csirx_elastic_buffer #(
     if (!rd_rst_n) begin
       rd_target <= wr_gray_seen;
     end
+  end
+
+  // Every word slot in use, as the read side sees it
+  always_ff @(posedge rd_clk) begin
+    rd_full <= used(from_gray(wr_gray_seen), rd_ptr) == PTR_DEPTH;
   end
 
 endmodule

@@ -43,6 +43,7 @@ module csirx_link #(
 
   // Elastic buffers
   logic [2:0]  eb_ready;
+  logic [2:0]  eb_full;
   logic [2:0]  eb_read;
   logic [33:0] eb_word0;
   logic [33:0] eb_word1;
@@ -59,6 +60,7 @@ module csirx_link #(
     .rd_rst_n (core_rst_n),
     .rd_en    (eb_read[0]),
     .rd_ready (eb_ready[0]),
+    .rd_full  (eb_full[0]),
     .rd_word  (eb_word0)
   );
 
@@ -73,6 +75,7 @@ module csirx_link #(
     .rd_rst_n (core_rst_n),
     .rd_en    (eb_read[1]),
     .rd_ready (eb_ready[1]),
+    .rd_full  (eb_full[1]),
     .rd_word  (eb_word1)
   );
 
@@ -87,6 +90,7 @@ module csirx_link #(
     .rd_rst_n (core_rst_n),
     .rd_en    (eb_read[2]),
     .rd_ready (eb_ready[2]),
+    .rd_full  (eb_full[2]),
     .rd_word  (eb_word2)
   );
 
@@ -132,6 +136,7 @@ module csirx_link #(
     .cfg_enable  (cfg_enable),
     .trio_up     (trio_up),
     .eb_ready    (eb_ready),
+    .eb_full     (eb_full),
     .eb_word0    (eb_word0),
     .eb_word1    (eb_word1),
     .eb_word2    (eb_word2),
