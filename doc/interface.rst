@@ -51,7 +51,8 @@ Port                  Dir    Clock   Edge   Description
 ``scan_out``          out    scan    West   [15:0] chain outputs
 ===================== ====== ======= ====== ===================================
 
-Every output is driven by a register. Every input except the clocks, resets
+Every output is driven by a register, and ``apb_pready`` is its register
+gated by the APB side's synchronized reset. Every input except the clocks, resets
 and ``test_mode`` is captured by a register on its own clock. The PPI words
 go straight into the elastic buffer's word registers under the write enable,
 and the APB address and control pass through the access decode ahead of
@@ -84,8 +85,8 @@ Port                    Dir    Description
 ``cw_mark[2:0]``        in     Marker code (specification, section 5.1)
 ``cw_slot_free``        out    Pulse: one chunk slot has been read out
 ``cw_entry_free``       out    Pulse: one order-queue entry has been taken
-``cfg_depth[1:0]``      in     Pixel depth: 0 is 10, 1 is 12, 2 and 3 are 14 bits
-``cfg_last_block[7:0]`` in     Blocks per slice line minus one
+``cfg_depth[1:0]``      in     Pixel depth: 0 is 10, 1 is 12, 2 and 3 are 14 bits, taken at each LS marker
+``cfg_last_block[7:0]`` in     Blocks per slice line minus one, taken at each LS marker
 ``po_valid``            out    Pixel pair valid
 ``po_data[27:0]``       out    Pixel pair
 ``po_fs``               out    Frame start pulse
@@ -111,8 +112,9 @@ valid pair only at the end of a line.
 The registers are 32 bits wide at word addresses, as listed in the following
 table. Reads of unused bits return 0. An access to an address that is not
 listed or not a multiple of 4, or a write to a read-only register, gets
-``apb_pslverr`` and has no effect. ``apb_pready`` is 1 except while the APB side is in reset, so every
-access takes the two APB cycles.
+``apb_pslverr`` and has no effect. ``apb_pready`` is 1 except from the assertion of ``presetn`` until
+the APB side's reset ends, so every access takes the two APB cycles and an
+access that meets a reset waits for its end.
 
 ======= ============ ===== ============= =========================================
 Address Name         Type  Reset         Fields

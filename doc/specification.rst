@@ -169,6 +169,26 @@ With ``EB_DEPTH`` = 8, as built, the tolerated trio-to-trio skew is 5 words
 while the last trio's first word is awaited, and the lockstep reads drain it
 at up to twice the write rate.
 
+A held start that cannot belong to the packet that the other trios show next
+is given up and discarded, in the following cases:
+
+* The trio's own elastic buffer is full behind the start, so that
+  ``EB_DEPTH`` + 1 words have arrived after it (9 words at a depth of 8, 13 at
+  a depth of 12). No tolerated skew reaches this.
+* Starts have been held for 256 core cycles (301 ns) without all three trios
+  at a start. Every held start is then given up.
+* The receiver is disabled or a trio is in reset. Every held start is then
+  given up.
+
+Alignment that has lost step, for example after the receiver was enabled or
+the core was reset while packets were arriving, is back in step at the first
+packet whose first words lie within the tolerated skew and that follows a
+packet long enough to fill a buffer. At the latest it is back in step after
+an idle gap of more than 256 core cycles. Until then packets of at most
+``EB_DEPTH`` words a trio, sent back to back, can be paired with the next
+packet on another trio, and are counted as header mismatches or, where the
+headers agree, as payload CRC errors.
+
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line
 is ended at once in every stream (section 5.4).
@@ -254,7 +274,8 @@ Code Predictor   Prediction *P*
 ==== =========== =================================================================
 
 The pixel is *P* + *r* clipped to 0 and 2^depth - 1, with the depth of
-``FORMAT.DEPTH`` (10, 12 or 14 bits). The sum is formed wide enough that it
+``FORMAT.DEPTH`` (10, 12 or 14 bits) that the line took at its start
+(section 6). The sum is formed wide enough that it
 never wraps before the clip.
 
 4.3 Edge rules
@@ -331,6 +352,10 @@ counted as a drop.
 A marker discards a chunk whose last word has not arrived, so a line that is
 aborted in the middle of a chunk leaves no partial chunk behind.
 
+Each tile queues the FORMAT.DEPTH and FORMAT.BLOCKS values in force when an LS
+marker arrives, for up to eight lines. The demux holds two entries for every
+line that it starts, so no more lines can wait.
+
 Words are written to the SRAM in the cycle that they arrive. A chunk's entry
 is written with its last word and counted one cycle later. The demux writes a
 slot only while it is free and the tile reads it only after its chunk entry
@@ -376,11 +401,19 @@ takes it. A block's last pixel pair is written with the three pairs held
 before it, in the cycle that the pair leaves the predictor, and the block
 counts as in flight until the next cycle.
 
+The prefetch reads word 0 of the next row while the last block of the current
+row is decoded, and it counts words under the current line's block count.
+When a line starts with a block count different from the line before it, the
+prefetch is restarted at that line's start and reads word 0 of row *y* - 2
+again. This holds after a FORMAT.BLOCKS change with no frame start and after
+a core reset, where the first read is made under the reset value.
+
 5.4 Line end
 ------------
 
 The last pixel pair of a line carries ``px_le``. A compressed line ends after
-its ``FORMAT.BLOCKS`` + 1 blocks, and any data left in the line's chunks is
+``FORMAT.BLOCKS`` + 1 blocks, with the value that the line took at its start,
+and any data left in the line's chunks is
 discarded up to its LE marker. A RAW line ends with its last pair.
 
 The chunks that a finished line leaves behind are dropped at one a cycle
@@ -426,9 +459,15 @@ it is transferred, which takes about 25 ns, so no count is lost at any event
 rate that the link can cause.
 
 Configuration should be changed only while the receiver is disabled. A
-change while enabled takes effect at an unspecified packet boundary. The
-exception is clearing CTRL.ENABLE, which aborts the packet in progress at
-once (section 2.6).
+change while enabled takes effect at a packet boundary. ENABLE, VC and DT are
+taken at each packet header. Each tile takes FORMAT.DEPTH and FORMAT.BLOCKS
+when the line's LS marker reaches it, a few core cycles after the line's
+header, and holds them until the line ends, so every compressed line is
+decoded whole under one depth and one block count in all four slices. A
+change that reaches the core side between a line's header and its LS marker
+applies to the line's decoding and not to its filter. The exception is
+clearing CTRL.ENABLE, which aborts the packet in progress at once
+(section 2.6).
 
 7. Resets
 =========
@@ -456,9 +495,12 @@ Reset          Effect
                takes its configuration again from the APB registers, and reads
                from the next packet start.
 ``tw``\ *n*    The trio's write pointer returns to zero, and its words are
-``_rst_n``     discarded until the release. The core side holds that buffer's
-               read pointer at zero while it sees the trio in reset, aborts the
-               packet in progress and ends any open line as a cut line.
+``_rst_n``     discarded until the release. Until the core side's cleared read
+               pointer has reached the trio side, the trio side takes the read
+               pointer at zero. The core side holds that buffer's read pointer
+               at zero while it sees the trio in reset, aborts the packet in
+               progress, discards the packet starts that the other trios hold,
+               and ends any open line as a cut line.
                The word clock may be stopped during the reset. The trio side then
                stays in reset until the clock runs, and the core side waits.
 ``presetn``    The registers, counters and interrupt return to their reset
@@ -470,9 +512,10 @@ Reset          Effect
 A domain's reset ends at the second rising edge of its clock after its reset
 pin rises. The ports then behave as follows.
 
-* ``apb_pready`` is 0 while the APB side is in reset, so a transfer waits.
-  A transfer in the first ``pclk`` cycle after the reset ends is served
-  normally.
+* ``apb_pready`` is 0 from the assertion of ``presetn`` until the APB side's
+  reset ends, so a transfer whose access cycle meets the reset waits and is
+  served after it. A transfer in the first ``pclk`` cycle after the reset
+  ends is served normally.
 * A trio accepts words from the third word-clock edge after its reset pin
   rises, the first at which its reset has ended, once its side sees the core
   out of reset.
