@@ -122,3 +122,10 @@ reason = "unused bits read as 0, and no register, the ID included, has a 1 in bi
 top      = "csirx_tb"
 files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 plusargs = ["+test=word0_read", "+test=overflow_rate", "+test=back_to_back", "+test=demux_skid", "+test=overflow_burst", "+test=scan_capture"]
+
+# Resets, enables and configuration writes while the link is busy
+[[extra_bench]]
+top      = "csirx_tb"
+files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
+plusargs = ["+test=align_recover", "+test=trio_reset_hold", "+test=core_reset_start", "+test=trio_reset_pulse",
+            "+test=blocks_change", "+test=crc_empty", "+test=format_line", "+test=apb_reset_ready"]

@@ -70,3 +70,10 @@ files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 # overflow_burst stays at the top, whose ECO fixes the align fault that it
 # shows, since the tile's runs take the frozen RTL of the top.
 plusargs = ["+test=word0_read", "+test=overflow_rate", "+test=back_to_back", "+test=demux_skid", "+test=scan_capture"]
+
+# Resets, enables and configuration writes while the link is busy
+[[extra_bench]]
+top      = "csirx_tb"
+files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
+plusargs = ["+test=align_recover", "+test=trio_reset_hold", "+test=core_reset_start", "+test=trio_reset_pulse",
+            "+test=blocks_change", "+test=crc_empty", "+test=format_line", "+test=apb_reset_ready"]
