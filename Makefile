@@ -46,6 +46,49 @@ mutants:
 	$(SIGNOFF) run signoff/csirx_slice.toml --only mutants --out $(CI_OUT)/slice-mutants -j $(JOBS)
 	$(SIGNOFF) run signoff/csirx.toml --only mutants --out $(CI_OUT)/top-mutants -j $(JOBS)
 
+# ============================================================================
+# Bench at the deepest elastic buffer
+# ============================================================================
+# Verilator sets the parameters of its top module only, so the bench is
+# built from a copy of csirx_tb that takes EB_DEPTH and passes it to the
+# design. A run passes when its last line, ahead of the simulator's own
+# report lines that begin with a dash, is BENCH PASS and it printed no
+# failure.
+DEPTH_OUT      ?= build/bench-depth24
+DEPTH_VALUE    ?= 24
+DEPTH_RUNS      = workload linerate predictor errors raw frames backlog reset_core reset_trio reset_pclk \
+                  stopped_clock apb align_recover trio_reset_hold core_reset_start trio_reset_pulse \
+                  blocks_change crc_empty format_line apb_reset_ready
+DEPTH_PACKAGES  = rtl/csirx_pkg.sv rtl/csirx_crc_pkg.sv rtl/csirx_slice_pkg.sv tb/csirx_tb_pkg.sv
+DEPTH_SOURCES   = $(DEPTH_PACKAGES) $(filter-out $(DEPTH_PACKAGES),$(wildcard rtl/*.sv)) $(wildcard sim/*.sv) \
+                  tb/csirx_tb_stream.sv tb/csirx_tb_trio.sv $(DEPTH_OUT)/csirx_tb.sv
+
+.PHONY: bench-depth24
+
+bench-depth24:
+	rm -rf $(DEPTH_OUT)
+	mkdir -p $(DEPTH_OUT)
+	sed -e 's/^module csirx_tb;$$/module csirx_tb #(parameter int EB_DEPTH = 8);/' \
+	    -e 's/^  csirx dut ($$/  csirx #(.EB_DEPTH(EB_DEPTH)) dut (/' tb/csirx_tb.sv > $(DEPTH_OUT)/csirx_tb.sv
+	test $$(grep -c EB_DEPTH $(DEPTH_OUT)/csirx_tb.sv) -eq 2
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module csirx_tb -GEB_DEPTH=$(DEPTH_VALUE) -o bench \
+	  --Mdir $(DEPTH_OUT)/obj --output-groups $(JOBS) --output-split-cfuncs 1000 -j $(JOBS) \
+	  $(DEPTH_SOURCES) > $(DEPTH_OUT)/build.log 2>&1 || { tail -20 $(DEPTH_OUT)/build.log; exit 1; }
+	status=0; \
+	for run in $(DEPTH_RUNS); do \
+	  log=$(DEPTH_OUT)/$$run.log; \
+	  timeout 300 $(DEPTH_OUT)/obj/bench +test=$$run +period_ns=1.176 > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && \
+	     ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' $$log || echo "exit $$code without BENCH PASS")"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # The tile is placed and held to its floorplan first, since the top's
 # floorplan is built on the tile's abstract. The top's sign-off also reads
 # a typical view of the tile, which slice-abstract does not write, so it is
