@@ -113,6 +113,72 @@ core takes, so a compressed line would overflow the buffers. Its compressed
 row is therefore received on the functional clocks, which stop while the
 row is still being decoded.
 
+1.2 Recovery runs
+-----------------
+
+A second extra bench holds the runs in the following table. They drive
+legal input that the receiver must ride through: resets and enables while
+the link is busy, a trio that ends a packet early, configuration writes
+inside a line and long packets without payload. Sign-off's coverage and
+mutant checks run them at both levels, as they do the runs of section 1.1.
+``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and runs
+these eight runs with the twelve runs of section 1. Verilator sets the
+parameters of its top module only, so that target builds a copy of
+``csirx_tb`` that passes its own ``EB_DEPTH`` to the design.
+
+==================== ============================================== ==============================================
+Run                  Sends                                          Checks
+==================== ============================================== ==============================================
+``align_recover``    Trains of RAW10 lines of 1 to 5 groups on VC   The frame at the end of each train exact, each
+                     5, each line with a trio skew of 0 to 4        frame after the short line exact, and an
+                     words, with ``CTRL.ENABLE`` written part way   overflow counted for the short line
+                     through six trains and a core reset of 1 to
+                     20 cycles in six more. Then a RAW12 line of
+                     100 groups that ends 20 or 36 words early on
+                     trio 0, a RAW10 line on time behind it, and
+                     frames after idle gaps of 5 us
+``trio_reset_hold``  A RAW14 line of 85 groups on VC 3 with one     The frame exact and no header mismatch
+                     trio's reset pin low from 4 ns before to 2 ns
+                     after that trio's first word, for 2 to 20
+                     word periods, then after 2 us a frame of one
+                     RAW10 line, twice for each trio
+``core_reset_start`` Core resets of 1 to 18 cycles with the link    The frame exact, no header mismatch, and the
+                     idle, each followed by a RAW10 line on VC 4    line ahead of it counted once at most. That
+                     whose first word on each trio comes 4 to 24    line may be lost, since its words come so
+                     edges of that trio's clock after the reset     soon after the reset
+                     ends, then after 2 us a frame of one RAW12
+                     line
+``trio_reset_pulse`` RAW10 lines of 1 and 2 groups on VC 6 that     The RAW12 line exact with no overflow, and
+                     leave trio 0's pointers 3 to 7 words from      the frame exact. In the last trial, where
+                     zero, a ``tw0_rst_n`` pulse of 0.3 to 1.6 ns   trio 0 drops the line's first word, only the
+                     between two word-clock edges, a RAW12 line     frame
+                     whose first word on trio 0 comes at the third
+                     edge after the pin rises (the second in the
+                     last trial), and after 2 us a frame of a
+                     RAW14 line and a compressed line
+``blocks_change``    FS and four compressed rows of six blocks at   Every pixel, with *b* from row *y* - 2 and *y*
+                     depth 12 on VC 3, ``FORMAT.BLOCKS`` set to 0   counted from the FS or from the reset
+                     with the receiver disabled and three rows of
+                     one block with no FS, then a core reset,
+                     ``FORMAT`` written to one block at depth 14
+                     and five rows with no FS
+``crc_empty``        RAW10, RAW12 and RAW14 lines on VC 5 with WC   No payload CRC or length error, every line
+                     0 and the checksum 0xFFFF, eight of them       counted, and for each empty line one pad pair
+                     right behind RAW lines of 1 to 5 groups        with ``px_ls`` and ``px_le`` in every stream
+``format_line``      Frames of one compressed row on VC 6 with      Each row whole in every stream under the old
+                     ``FORMAT`` written while the row is decoded.   or the new configuration, and no cut line
+                     DEPTH goes from 14 to 10 bits 500 ns into a
+                     row of 2,048 pixels a slice whose
+                     left-predicted values climb to the top rail,
+                     and BLOCKS from 9 to 19 and from 19 to 9 at
+                     20 times spread over the row
+``apb_reset_ready``  A write or read of IRQ_ENABLE driven at the    ``apb_pready`` 0 at the first edge after the
+                     pins, with ``presetn`` falling 0.5 to 3.5 ns   fall and until the reset ends, then the
+                     after the setup cycle ends and low for 3 to    transfer completed. A write leaves its value
+                     12 ``pclk`` periods, eight times               in IRQ_ENABLE and a read returns the reset
+                                                                    value 0
+==================== ============================================== ==============================================
+
 2. Tile cases of the register run
 =================================
 
