@@ -103,20 +103,23 @@ module csirx_align (
   // Held starts
   // A start is given up once its own buffer and read-ahead are full behind
   // it, which no tolerated skew reaches, or once starts have been held for
-  // 256 cycles without all three trios at one, which covers a start with
-  // nothing behind it before an idle gap. Either way it cannot belong to the
-  // packet that the other trios will show next.
+  // 256 cycles without a take, which covers a start with nothing behind it
+  // before an idle gap. Either way it cannot belong to the packet that the
+  // other trios will show next. Starts are held while a trio is down, since
+  // the other trios' starts of the first packet after its release can come
+  // before the core sees it up.
   logic [7:0] hold_time;
   logic       hold_expired;
   logic [2:0] stale;
   logic [2:0] keep;
+  logic [2:0] skip;
 
   assign hold_expired = &hold_time;
   assign stale        = start_flag & eb_full;
-  assign keep         = start_flag & ~stale & {3{link_up & ~hold_expired}};
+  assign keep         = start_flag & ~stale & ~skip & {3{cfg_enable & ~hold_expired}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != SEARCH || !link_up || start_flag == 3'b000 || all_start) begin
+    if (!rst_n || state != SEARCH || !cfg_enable || keep == 3'b000 || (link_up && &keep)) begin
       hold_time <= 8'd0;
     end else if (!hold_expired) begin
       hold_time <= hold_time + 8'd1;
@@ -131,7 +134,7 @@ module csirx_align (
   logic [2:0] discard;
 
   assign reading    = (state == HEADER) | (state == PAYLOAD);
-  assign take_start = (state == SEARCH) & (&keep);
+  assign take_start = (state == SEARCH) & link_up & (&keep);
   assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
   assign abort_now  = ~link_up | (reading & any_flag);
   assign discard    = (state == SEARCH) ? head_valid & ~keep : 3'b000;
@@ -157,6 +160,71 @@ module csirx_align (
   assign long_packet     = header0[5:4] != 2'b00;
   assign even_length     = ~header0[10];
   assign decide          = (state == DECIDE) & ~abort_now & ~gear_busy;
+
+  // Resynchronization
+  // A disable, a reset or an overflow can leave the trios at starts of
+  // different packets, and a header mismatch is then the only sign of it.
+  // Until the link has been idle for 256 cycles, a mismatch makes every trio
+  // whose header differs from that of the trio whose start came last pass
+  // its next start, since that trio holds the newest packet.
+  logic [2:0] waited;
+  logic [2:0] newest;
+  logic       suspect;
+  logic [7:0] idle_time;
+  logic       idle_expired;
+  logic [2:0] older;
+
+  assign idle_expired = &idle_time;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != SEARCH) begin
+      waited <= 3'b000;
+    end else begin
+      waited <= keep & {3{~take_start}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_start) begin
+      newest <= keep & ~waited;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != SEARCH || head_valid != 3'b000) begin
+      idle_time <= 8'd0;
+    end else if (!idle_expired) begin
+      idle_time <= idle_time + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up || overflow_flag != 3'b000) begin
+      suspect <= 1'b1;
+    end else if (idle_expired) begin
+      suspect <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (newest[0]) begin
+      older = {header2 != header0, header1 != header0, 1'b0};
+    end else if (newest[1]) begin
+      older = {header2 != header1, 1'b0, header0 != header1};
+    end else begin
+      older = {1'b0, header1 != header2, header0 != header2};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      skip <= 3'b000;
+    end else if (decide && header_mismatch && suspect) begin
+      skip <= older;
+    end else if (state == SEARCH) begin
+      skip <= skip & ~start_flag;
+    end
+  end
 
   // Sequence
   logic [1:0]  header_count;
