@@ -175,19 +175,24 @@ is given up and discarded, in the following cases:
 * The trio's own elastic buffer is full behind the start, so that
   ``EB_DEPTH`` + 1 words have arrived after it (9 words at a depth of 8, 13 at
   a depth of 12). No tolerated skew reaches this.
-* Starts have been held for 256 core cycles (301 ns) without all three trios
-  at a start. Every held start is then given up.
-* The receiver is disabled or a trio is in reset. Every held start is then
-  given up.
+* Starts have been held for 256 core cycles (301 ns) without being read.
+  Every held start is then given up.
+* The receiver is disabled. Every held start is then given up.
 
-Alignment that has lost step, for example after the receiver was enabled or
-the core was reset while packets were arriving, is back in step at the first
-packet whose first words lie within the tolerated skew and that follows a
-packet long enough to fill a buffer. At the latest it is back in step after
-an idle gap of more than 256 core cycles. Until then packets of at most
-``EB_DEPTH`` words a trio, sent back to back, can be paired with the next
-packet on another trio, and are counted as header mismatches or, where the
-headers agree, as payload CRC errors.
+While a trio is in reset, the other trios' starts are held, because the
+starts of the first packet after the release can reach them before the core
+side sees the trio up.
+
+A disable, a reset or an overflow can leave the trios at starts of different
+packets, and a header mismatch is then the first sign of it. After any of
+these events, and until no trio has had a word for 256 core cycles, a header
+mismatch makes every trio whose header differs from that of the trio whose
+start came last pass its next packet start, because that trio holds the newest
+packet. Alignment is therefore back in step at the packet after the first
+mismatch, and at the latest after an idle gap of more than 256 core cycles.
+Until then, consecutive packets with equal headers can be paired across trios
+and are counted as payload CRC errors. A mismatch on a link that has been
+idle since its last such event is counted and changes nothing else.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line
@@ -499,8 +504,8 @@ Reset          Effect
                pointer has reached the trio side, the trio side takes the read
                pointer at zero. The core side holds that buffer's read pointer
                at zero while it sees the trio in reset, aborts the packet in
-               progress, discards the packet starts that the other trios hold,
-               and ends any open line as a cut line.
+               progress and ends any open line as a cut line. Starts that the
+               other trios hold are given up as section 2.6 says.
                The word clock may be stopped during the reset. The trio side then
                stays in reset until the clock runs, and the core side waits.
 ``presetn``    The registers, counters and interrupt return to their reset
