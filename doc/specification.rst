@@ -172,10 +172,12 @@ at up to twice the write rate.
 A held start that cannot belong to the packet that the other trios show next
 is given up and discarded, in the following cases:
 
-* The trio's own elastic buffer is full behind the start, so that
-  ``EB_DEPTH`` + 1 words have arrived after it (9 words at a depth of 8, 13 at
-  a depth of 12). No tolerated skew reaches this.
-* Starts have been held for 256 core cycles (301 ns) without being read.
+* The trio's own elastic buffer and read-ahead are full behind the start,
+  so that ``EB_DEPTH`` + 1 words have arrived after it (9 words at a depth of
+  8, 13 at a depth of 12), and the word right behind it is not a start. No
+  tolerated skew reaches this. A buffer full of one-word packets keeps its
+  start.
+* Starts have been held for 1,024 core cycles (1.2 us) without being read.
   Every held start is then given up.
 * The receiver is disabled. Every held start is then given up.
 
@@ -189,7 +191,7 @@ these events, and until no trio has had a word for 256 core cycles, a header
 mismatch makes every trio whose header differs from that of the trio whose
 start came last pass its next packet start, because that trio holds the newest
 packet. Alignment is therefore back in step at the packet after the first
-mismatch, and at the latest after an idle gap of more than 256 core cycles.
+mismatch, and at the latest after an idle gap of more than 1,024 core cycles.
 Until then, consecutive packets with equal headers can be paired across trios
 and are counted as payload CRC errors. A mismatch on a link that has been
 idle since its last such event is counted and changes nothing else.

@@ -48,6 +48,7 @@ module csirx_align (
   logic [33:0] head1;
   logic [33:0] head2;
   logic [2:0]  pop;
+  logic [2:0]  next_start;
 
   csirx_link_front u_front0 (
     .clk        (clk),
@@ -58,6 +59,7 @@ module csirx_align (
     .eb_read    (eb_read[0]),
     .head_valid (head_valid[0]),
     .head_word  (head0),
+    .next_start (next_start[0]),
     .pop        (pop[0])
   );
 
@@ -70,6 +72,7 @@ module csirx_align (
     .eb_read    (eb_read[1]),
     .head_valid (head_valid[1]),
     .head_word  (head1),
+    .next_start (next_start[1]),
     .pop        (pop[1])
   );
 
@@ -82,6 +85,7 @@ module csirx_align (
     .eb_read    (eb_read[2]),
     .head_valid (head_valid[2]),
     .head_word  (head2),
+    .next_start (next_start[2]),
     .pop        (pop[2])
   );
 
@@ -102,27 +106,27 @@ module csirx_align (
 
   // Held starts
   // A start is given up once its own buffer and read-ahead are full behind
-  // it, which no tolerated skew reaches, or once starts have been held for
-  // 256 cycles without a take, which covers a start with nothing behind it
+  // it with words of its packet, which no tolerated skew reaches, or once starts have been held for
+  // 1,024 cycles without a take, which covers a start with nothing behind it
   // before an idle gap. Either way it cannot belong to the packet that the
   // other trios will show next. Starts are held while a trio is down, since
   // the other trios' starts of the first packet after its release can come
   // before the core sees it up.
-  logic [7:0] hold_time;
+  logic [9:0] hold_time;
   logic       hold_expired;
   logic [2:0] stale;
   logic [2:0] keep;
   logic [2:0] skip;
 
   assign hold_expired = &hold_time;
-  assign stale        = start_flag & eb_full;
+  assign stale        = start_flag & ~next_start & eb_full;
   assign keep         = start_flag & ~stale & ~skip & {3{cfg_enable & ~hold_expired}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != SEARCH || !cfg_enable || keep == 3'b000 || (link_up && &keep)) begin
-      hold_time <= 8'd0;
+      hold_time <= 10'd0;
     end else if (!hold_expired) begin
-      hold_time <= hold_time + 8'd1;
+      hold_time <= hold_time + 10'd1;
     end
   end
 

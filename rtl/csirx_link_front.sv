@@ -10,6 +10,7 @@ module csirx_link_front (
   output logic        eb_read,
   output logic        head_valid,
   output logic [33:0] head_word,
+  output logic        next_start,
   input  logic        pop
 );
 
@@ -30,6 +31,7 @@ module csirx_link_front (
   assign direct     = pop & ~held;
   assign push       = eb_ready & ~flush & ~direct & ((count != 2'd2) | pop);
   assign eb_read    = eb_ready & ~flush & (direct | push);
+  assign next_start = (count == 2'd2) & entry[~first][32];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
