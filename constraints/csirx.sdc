@@ -173,6 +173,13 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # it, so the pins carry no hold or removal check
 set_false_path -hold -from $reset_ports
 
+# apb_pready falls with presetn through the clear of the APB reset
+# synchronizer, outside any clock. Its bound is the same core period inside
+# the block, on top of the APB output budget that the master's capture takes.
+if {$timing_mode ne "shift"} {
+  set_max_delay -ignore_clock_latency [expr {$core_period + 2500}] -from [get_ports presetn] -to [get_ports apb_pready]
+}
+
 # ============================================================================
 # Crossings
 # ============================================================================
