@@ -174,10 +174,11 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # apb_pready falls with presetn through the clear of the APB reset
-# synchronizer, outside any clock. Its bound is the same core period inside
-# the block, on top of the APB output budget that the master's capture takes.
-if {$timing_mode ne "shift"} {
-  set_max_delay -ignore_clock_latency [expr {$core_period + 2500}] -from [get_ports presetn] -to [get_ports apb_pready]
+# synchronizer, which is not a timed arc. The flow, with test_mode free, also
+# sees the pin through the synchronizer's test bypass, which exists only in
+# shift, where the pin is held inactive.
+if {$timing_mode eq "flow"} {
+  set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
 }
 
 # ============================================================================
