@@ -31,7 +31,7 @@ module csirx_link_front (
   assign direct     = pop & ~held;
   assign push       = eb_ready & ~flush & ~direct & ((count != 2'd2) | pop);
   assign eb_read    = eb_ready & ~flush & (direct | push);
-  assign next_start = (count == 2'd2) & entry[~first][32];
+  assign next_start = (count == 2'd2) & (first ? entry[0][32] : entry[1][32]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
