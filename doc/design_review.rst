@@ -141,8 +141,10 @@ IM-14 ``core_clk`` insertion rose to 345.2 ps and  Serious  Late clock groups in
 ===========================
 
 The runs and proofs added after release 1.1 found the cases in the
-following table. Each row names the run or check that shows it, on the
-commit given in verification plan section 5.3.
+following table. Each row names the run or check that shows it. Cases VF-1
+to VF-7 are those of verification plan section 5.3, and VF-8 to VF-15 those
+of the recovery runs of its section 1.2, which fail on the RTL of release
+1.2 and pass on that of release 1.3.
 
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -171,4 +173,28 @@ VF-7  The open items of 1.1 named 13 unproved      Minor    1.1's own report is 
       compare points of the top's RTL check,                which proves every point, and a proof of     ``make formal-header-check``
       read from 1.0's report                                the header checks of the project's own is
                                                             added
+VF-8  Alignment paired a start held on one trio    Serious  Held starts are given up at a full buffer,   ``align_recover``,
+      with a later packet's start on the others             after 1,024 cycles or at a disable, and a    ``core_reset_start``
+      after an enable, a core reset or an early             mismatch after a disable, reset or
+      packet end, and never fell back in step               overflow resynchronizes (specification
+                                                            section 2.6)
+VF-9  A trio reset left the other trios' starts    Serious  The same rules give the starts up, and they  ``trio_reset_hold``
+      of the aborted line held, and the next                are held while a trio is down
+      frame's FS was a header mismatch
+VF-10 A trio reset shorter than one word period    Minor    The write side takes the read pointer at     ``trio_reset_pulse``
+      met the old read pointer and lost the first           its reset value until the cleared pointer
+      word with a false overflow                            arrives
+VF-11 The line store's prefetch stayed past the    Minor    The prefetch restarts at a line start whose  ``blocks_change``
+      last block after a FORMAT.BLOCKS change with          block count differs from the line before
+      no frame start, or after a core reset
+VF-12 A long packet with WC 0 counted a payload    Minor    The last beat's size is loaded at each       ``crc_empty``
+      CRC error after a shorter packet                      header
+VF-13 A FORMAT write while enabled changed the     Minor    Each tile takes FORMAT.DEPTH and             ``format_line``
+      depth or block count inside a line                    FORMAT.BLOCKS at the line's LS marker
+VF-14 ``apb_pready`` was 1 at the first ``pclk``   Minor    ``apb_pready`` is gated by the APB side's    ``apb_reset_ready``
+      edge after ``presetn`` fell, so a write in            synchronized reset, which asserts with
+      its access cycle was lost                             ``presetn``
+VF-15 A packet at the fourth word-clock edge       Minor    The documents state the bound that the       ``core_reset_start``
+      after a core reset could be lost, against             design meets, 17.4 ns (specification
+      the documents' four-edge rule                         section 7)
 ===== ============================================ ======== ============================================ ==============================
