@@ -131,7 +131,8 @@ Run                  Sends                                          Checks
 ==================== ============================================== ==============================================
 ``align_recover``    Trains of RAW10 lines of 1 to 5 groups on VC   The frame at the end of each train exact, each
                      5, each line with a trio skew of 0 to 4        frame after the short line exact, and an
-                     words, with ``CTRL.ENABLE`` written part way   overflow counted for the short line
+                     words, with ``CTRL.ENABLE`` written part way   overflow counted for the line 36 words short,
+                                                                    which overflows at every depth
                      through six trains and a core reset of 1 to
                      20 cycles in six more. Then a RAW12 line of
                      100 groups that ends 20 or 36 words early on
@@ -563,6 +564,25 @@ The run ``overflow_burst`` fails on the frozen RTL of 1.1, with
 ``CNT_OVERFLOW`` at 18 for 22 flagged words, and passes on the RTL with the
 ECO's fix. No other run found a fault of the RTL.
 
+5.4 Recovery runs
+-----------------
+
+The recovery runs of section 1.2 fail on the RTL of release 1.2 (commit
+c060486), each with the symptom of its design review case (VF-8 to VF-15),
+and pass on the RTL of release 1.3 at ``EB_DEPTH`` 8, in sign-off, and at 24
+(``make bench-depth24``). The draw on the RTL of 1.3, with every extra run,
+is shown in the following table. The tile's figures come from its sign-off in
+run 0055 and the top's from ``signoff run signoff/csirx.toml --only mutants
+-j 3`` on the tree of commit 085f237.
+
+======= ============ ============ =====================================
+Level   All modules  Control      Survivors
+======= ============ ============ =====================================
+Slice   29 of 30     18 of 20     The three chunk-buffer mutants of
+                                  section 5.3, proved to change no output
+Top     30 of 30     20 of 20     None
+======= ============ ============ =====================================
+
 6. Coverage
 ===========
 
@@ -585,6 +605,13 @@ for the tile and 123aa36 for the top) the tile reaches 98.7% of lines (519
 of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 1,245) and 96.8% (551 of 569).
 
+With the extra runs of sections 1.1 and 1.2, on the RTL of release 1.3, the
+tile reaches 98.7% of lines and 99.2% of branches (its sign-off in run 0055),
+and the top 99.0% and 98.4% (``signoff run signoff/csirx.toml --only
+coverage -j 3`` on the tree of commit fa60943, whose RTL differs from
+085f237 only in the form of one select). The design's own twelve runs alone
+give 98.7% and 98.4% in the tile and 98.0% and 96.7% at the top.
+
 With the extra runs of section 1.1, on the tree of commit 0e21396, the tile
 reaches 98.7% of lines (519 of 526) and 99.1% of branches (228 of 230), and
 the top, judged on its RTL with the ECO's fix, 99.0% (1,232 of 1,245) and
@@ -596,21 +623,23 @@ given in the following table.
 ============================================ =====================================================
 Line or branch                               Reason
 ============================================ =====================================================
-``csirx_align.sv``:168 and 175, an abort in  Reachable, not exercised. In those states only a
+``csirx_align.sv``:264 and 271, an abort in  Reachable, not exercised. In those states only a
 the check and decision states                link-down aborts, and a trio reset or a disable
                                              would have to be seen in exactly that core cycle
-``csirx_align.sv``:177, the decision state   Unreachable at the specified clocks (section 5.2)
+``csirx_align.sv``:273, the decision state   Unreachable at the specified clocks (section 5.2)
 waiting for the gearbox
-``csirx_align.sv``:190, default of the state Codes 5 to 7 of the 3-bit state never occur
-``csirx_align.sv``:345, the waiting          At most ``EB_DEPTH`` + 2 overflows can wait, 26 at
+``csirx_align.sv``:286, default of the state Codes 5 to 7 of the 3-bit state never occur
+``csirx_align.sv``:441, the waiting          At most ``EB_DEPTH`` + 2 overflows can wait, 26 at
 overflow count saturating at 31              a depth of 24 (specification section 2.7)
-``csirx_apb_regs.sv``:274, a 16-bit counter  Reachable, not exercised. It needs 65,536 events
+``csirx_align.sv``:128, the held-start count Unreachable. An expired count gives up every held
+kept at its end                              start, which clears the count in the next cycle
+``csirx_apb_regs.sv``:281, a 16-bit counter  Reachable, not exercised. It needs 65,536 events
 saturating                                   between clears, about 0.2 ms of link time
 ``csirx_event_count.sv``:48, an 8-bit delta  Unreachable. A transfer takes about 21 core cycles
 saturating                                   and a count gets at most 4 pulses a cycle
 ``csirx_chunk_buffer.sv``:288 and 289,       The demux never writes marker codes 6 and 7
 default of the marker code
-``csirx_slice_control.sv``:176 to 183,       The demux sets bit 56 on every RAW word
+``csirx_slice_control.sv``:181,              The demux sets bit 56 on every RAW word
 a RAW word without its marker bit
 ============================================ =====================================================
 
