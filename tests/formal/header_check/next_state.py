@@ -270,6 +270,27 @@ def recode(gold, gate, register, pairs):
                       {'A': [decoded], 'Y': [state]}, {'A': 'input', 'Y': 'output'})
 
 
+# Merged registers
+# ============================================================================
+def merge(gold, merged, kept):
+    """The RTL register merged reads as kept, as in the netlist.
+
+    Both must have the same next value whenever they hold the same value, so
+    that, with equal reset values, they stay equal. That is asserted.
+    """
+    for name in (merged, kept):
+        if 'state:' + name not in gold.inputs or name not in gold.nexts:
+            sys.exit(f'{name} is not an RTL register')
+    bit = gold.inputs.pop('state:' + merged)[0]
+    gold.add_cell('$pos', {'A_SIGNED': 0, 'A_WIDTH': 1, 'Y_WIDTH': 1},
+                  {'A': [gold.inputs['state:' + kept][0]], 'Y': [bit]}, {'A': 'input', 'Y': 'output'})
+    same = gold.new_bit()
+    gold.add_cell('$eq', {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': 1, 'B_WIDTH': 1, 'Y_WIDTH': 1},
+                  {'A': [gold.nexts[merged]], 'B': [gold.nexts[kept]], 'Y': [same]},
+                  {'A': 'input', 'B': 'input', 'Y': 'output'})
+    gold.check('$assert', same)
+
+
 # ============================================================================
 # Matching and miter halves
 # ============================================================================
@@ -282,6 +303,8 @@ def main():
     parser.add_argument('--nets', nargs='*', default=[], help='RTL net names, * allowed, compared where the netlist keeps them')
     parser.add_argument('--encoding', nargs='*', default=[],
                         help='REGISTER=RTL>NETLIST,... with codes MSB first, for a recoded state register')
+    parser.add_argument('--same', nargs='*', default=[],
+                        help='MERGED=KEPT, an RTL register that synthesis merged into another of equal value')
     parser.add_argument('--tie', nargs='*', default=[], help='PORT=0 or PORT=1')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
@@ -301,6 +324,8 @@ def main():
     for item in arguments.encoding:
         register, table = item.split('=')
         recode(gold, gate, register, [tuple(pair.split('>')) for pair in table.split(',')])
+    for item in arguments.same:
+        merge(gold, *item.split('='))
 
     compared = sorted(register for register in gold.nexts
                       if any(fnmatch.fnmatchcase(register, pattern) for pattern in arguments.compare))

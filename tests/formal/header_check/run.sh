@@ -14,13 +14,21 @@ python=${PYTHON:-python3}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 # Registers and nets compared, and pins held in functional mode
-# The align FSM is one-hot in the netlist. Each RTL code (MSB first) is
-# paired with the flop that Yosys's FSM recoding gives it.
 compare="u_link.u_align.u_header_check* u_link.u_align.hdr_valid u_link.u_align.gear_load"
 compare="$compare u_link.u_align.ev_hdr_* u_link.u_align.fix_pending* u_link.u_align.state*"
 nets="u_link.u_align.header_good* u_link.u_align.header_fixed*"
-encoding="u_link.u_align.state=000>00001,100>00010,010>00100,001>01000,011>10000"
 ties="core_clk=1 test_mode=0 scan_en=0"
+
+# Where Yosys recodes the align FSM it is one-hot in the netlist, and each
+# RTL code (MSB first) is paired with the flop that the recoding gives it.
+# Where it keeps the RTL's binary codes, the state bits are compared as they
+# are.
+one_hot="u_link.u_align.state=000>00001,100>00010,010>00100,001>01000,011>10000"
+
+# The top bit of each read pointer's Gray code equals its binary top bit, and
+# synthesis keeps only the binary flop.
+same="u_link.u_eb0.rd_gray[3]=u_link.u_eb0.rd_ptr[3] u_link.u_eb1.rd_gray[3]=u_link.u_eb1.rd_ptr[3]"
+same="$same u_link.u_eb2.rd_gray[3]=u_link.u_eb2.rd_ptr[3]"
 
 if [ ! -f "$netlist" ]; then
   echo "FAIL  netlist $netlist not found"
@@ -100,10 +108,14 @@ yosys -q -l gate.log -p "
 # Register cut and miter
 # ============================================================================
 # The name patterns are passed unexpanded.
+encoding=()
+if grep -q 'u_align/state\[3\]' netlist.v; then
+  encoding=(--encoding "$one_hot")
+fi
 set -f
 # shellcheck disable=SC2086
 "$python" "$here/next_state.py" --gold gold.json --gate gate.json --top csirx \
-  --compare $compare --nets $nets --encoding "$encoding" --tie $ties \
+  --compare $compare --nets $nets "${encoding[@]}" --same $same --tie $ties \
   --out halves.json --report registers.txt
 set +f
 
