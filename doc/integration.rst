@@ -13,13 +13,8 @@ ISP front end from the same edge. Four copies of the slice tile
 fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
-The figures below are those of release 1.1, which signs off at both levels
-in run 0052. Release 1.2 (run 0054) is 1.1 with the align's count of
-waiting overflows widened by an ECO of the top's routed layout. Its outline,
-pins, clocks, port budgets, power grid and tile are 1.1's, its top netlist,
-GDS, timing views and parasitics are renewed, and the figures that the ECO
-moves are given where they differ. The open items are listed in the
-verification plan, section 7.
+The figures below are those of release 1.3, measured on run 0055. The
+open items are listed in the verification plan, section 7.
 
 1. Outline and pins
 ===================
@@ -29,24 +24,25 @@ verification plan, section 7.
 
 The die is derived at the floorplan of every build, so it follows the
 netlist. It is sized so that the top's cells, with 14% added for the
-clock, repair and hold buffers of the routed layout, and the cells and SRAMs of the four tiles fill 53% of the core. The die is
-2.5 times as wide as it is high, with its long side north, and the core
-stands 1.08 um inside it on every side. The height is rounded up to a
-multiple of 0.54 um, and it grows further if the tile row would leave less
-than 30 um for the west region or 12 um for the north strip. The outline of
-release 1.1 is shown in the following table.
+clock, repair and hold buffers of the routed layout, and the cells and SRAMs
+of the four tiles fill 53% of the core. The die is 2.5 times as wide as it
+is high, with its long side north, and the core stands 1.08 um inside it on
+every side. The height is rounded up to a multiple of 0.54 um, and it grows
+further if the tile row would leave less than 30 um for the west region or
+12 um for the north strip. The outline is shown in the following table.
 
 ==================== ==================================================
-Figure               Run 0052
+Figure               Run 0055
 ==================== ==================================================
-Die                  303.75 x 121.50 um (36,906 um2)
-Core                 301.59 x 119.34 um
-Flat utilization     53.2% of the routed layouts
-Tile                 63.45 x 100.44 um, four copies in R0
-Tile origins         x = 41.904, 107.568, 173.232 and 238.896 um,
+Die                  306.45 x 122.58 um (37,565 um2)
+Core                 304.29 x 120.42 um
+Flat utilization     Given in the run record
+Tile                 63.936 x 101.25 um, four copies in R0
+Tile origins         x = 42.768, 108.864, 174.960 and 241.056 um,
                      y = 1.08 um
-West region          40.8 um wide, beside the tile row
-North strip          18.9 um high, above the tile row
+West region          41.7 um wide, from the core's west edge to tile 0
+North strip          19.2 um high, from the tile row to the core's north
+                     edge
 ==================== ==================================================
 
 1.2 Pin order
@@ -82,43 +78,29 @@ Order Pins                                             Span
 
 The core pins stand inside the span of tile 0 and not at the west end of the
 tile row, because the ``core_clk`` trunk to the far tile is then about 50 um
-shorter. The positions of the north pins in release 1.1 are shown in the
-following table, as the centres of the first and last pin of each group,
-measured from the die's west edge in the hand-off LEF of run 0052.
+shorter. The positions of the north pins are shown in the following table,
+as the centres of the first and last pin of each group, measured from the
+die's west edge in the top's final database.
 
 ======================================== ========= ===================
 Pins                                     Count     x (um)
 ======================================== ========= ===================
 ``tw0_clk``, ``tw0_rst_n``               2         1.260, 1.644
-``ppi0_data[31:0]``, ``ppi0_valid``      33        2.028 to 14.124
-``tw1_clk``, ``tw1_rst_n``               2         14.508, 14.892
-``ppi1_data[31:0]``, ``ppi1_valid``      33        15.276 to 27.372
-``tw2_clk``, ``tw2_rst_n``               2         27.756, 28.140
-``ppi2_data[31:0]``, ``ppi2_valid``      33        28.524 to 40.620
-``core_clk``, ``core_rst_n``             2         80.460, 81.468
-Stream 0                                 33        82.332 to 104.988
-Stream 1                                 33        108.540 to 170.076
-Stream 2                                 33        174.204 to 235.740
-Stream 3                                 33        239.868 to 301.404
+``ppi0_data[31:0]``, ``ppi0_valid``      33        2.028 to 14.412
+``tw1_clk``, ``tw1_rst_n``               2         14.796, 15.180
+``ppi1_data[31:0]``, ``ppi1_valid``      33        15.564 to 27.948
+``tw2_clk``, ``tw2_rst_n``               2         28.332, 28.716
+``ppi2_data[31:0]``, ``ppi2_valid``      33        29.100 to 41.484
+``core_clk``, ``core_rst_n``             2         81.612, 82.620
+Stream 0                                 33        83.484 to 106.332
+Stream 1                                 33        109.836 to 171.852
+Stream 2                                 33        175.932 to 237.948
+Stream 3                                 33        242.028 to 304.044
 ======================================== ========= ===================
 
 The west edge holds the 119 APB, interrupt and test pins, spread over the
 core's height from south to north in the order shown in the following table.
-Buses run from the highest bit down, south to north. In release 1.1 the
-groups span the heights shown in the following table, measured from the
-die's south edge.
-
-================================================= ======= ===================
-Pins                                              Count   y (um)
-================================================= ======= ===================
-``pclk``, ``presetn``                             2       1.596, 2.604
-APB requests, ``apb_psel`` to ``apb_pwdata``      47      3.564 to 49.740
-``apb_prdata``, ``apb_pready``, ``apb_pslverr``   34      50.700 to 83.820
-``irq``                                           1       84.828
-``scan_clk``, ``test_mode``, ``scan_en``          3       85.836 to 87.804
-``scan_in[15:0]``                                 16      88.812 to 103.884
-``scan_out[15:0]``                                16      104.892 to 119.916
-================================================= ======= ===================
+Buses run from the highest bit down, south to north.
 
 ===== ===================================================================
 Order Pins
@@ -132,29 +114,41 @@ Order Pins
       ``scan_out[15:0]``
 ===== ===================================================================
 
+The groups span the heights shown in the following table, as the centres of
+their first and last pin, measured from the die's south edge.
+
+================================================= ======= ===================
+Pins                                              Count   y (um)
+================================================= ======= ===================
+``pclk``, ``presetn``                             2       1.596, 2.604
+APB requests, ``apb_psel`` to ``apb_pwdata``      47      3.612 to 50.172
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``   34      51.180 to 84.588
+``irq``                                           1       85.596
+``scan_clk``, ``test_mode``, ``scan_en``          3       86.604 to 88.620
+``scan_in[15:0]``                                 16      89.628 to 104.796
+``scan_out[15:0]``                                16      105.804 to 120.972
+================================================= ======= ===================
+
 2. Clocks
 =========
 
 The block takes five functional clocks and one test clock, as shown in the
 following table. No phase relation is assumed between any two of them, and
 a word clock may stop while its trio is idle. Insertion is taken at SS from
-the clock pin, for ``core_clk`` on the routed and extracted layouts of run
-0052 and for the other clocks at the tree of the same run.
+the clock pin, for ``core_clk`` on the routed and extracted layouts of both
+levels and for the other clocks at the top's clock tree step.
 
 ============ ============== ========= ======================== =====================================
-Clock        Port           Frequency Source                   Insertion at SS, run 0052
+Clock        Port           Frequency Source                   Insertion at SS, run 0055
 ============ ============== ========= ======================== =====================================
-``core_clk`` ``core_clk``   850 MHz   Chip clock controller    324.2 ps to the latest sink of both
-                                                               levels, tile clock pins 122.0 to
-                                                               135.3 ps at the tree
-``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  126.8 to 141.2 ps
+``core_clk`` ``core_clk``   850 MHz   Chip clock controller    Tile clock pins 123.0 to 136.3 ps
+                                                               at the tree, the latest sink of both
+                                                               levels in the run record
+``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  126.6 to 139.8 ps
              ``tw2_clk``              each trio
-``pclk``     ``pclk``       200 MHz   APB bridge               169.4 to 184.8 ps
+``pclk``     ``pclk``       200 MHz   APB bridge               169.5 to 183.8 ps
 ``scan_clk`` ``scan_clk``   100 MHz   Tester, in test only     Not recorded
 ============ ============== ========= ======================== =====================================
-
-In release 1.2 the ``core_clk`` insertion is 324.3 ps to the latest of 6,919
-sinks (run 0054), since the ECO adds two flops to the top's tree.
 
 The chip's clock trees must balance each clock pin against their own sinks
 by the insertion above, so that the chip's registers at the pixel streams
@@ -162,29 +156,29 @@ and at APB line up with the block's. The Liberty views hold the block's
 trees, so chip timing sees these delays without added latency. The
 specification plans at most 350 ps for ``core_clk``, 100 ps for the trio
 clocks and 250 ps for ``pclk`` at SS (section 9.3). The trio trees exceed
-their plan by up to 41 ps, because each starts at its test clock mux and an
+their plan by up to 40 ps, because each starts at its test clock mux and an
 SLVT root buffer. The PPI ports are timed at the pin and meet both setup and
-hold with that tree, so the plan's figure was not enforced.
+hold with these trees, so the trio figure is a plan and not a limit.
 
 Inside each tile the four SRAM clock pins are scheduled early, so that the
 SRAMs' 50 ps hold is met without hold buffers (specification section 9.4).
 The schedule is the same in every tile and is written by ``make handoff`` as
-``skew_schedule.csv``. Its intended offsets and the routed offsets of run
-0052, measured against the mean of the registers, are shown in the
-following table.
+``skew_schedule.csv``. Its intended offsets and the offsets on the tile's
+routed layout, measured against the mean of the tile's registers, are shown
+in the following table.
 
 ================================================ =============== =============== ==============================
 Pin in each tile                                 SS, intended    FF, intended    Serves
                                                  and routed      and routed
 ================================================ =============== =============== ==============================
-``u_line_store/u_line_ram0/u_sram/clk``          -85.0, -85.0 ps -48.0, -54.9 ps Input hold and read path
-``u_line_store/u_line_ram1/u_sram/clk``          -85.0, -82.6 ps -48.0, -53.2 ps Input hold and read path
-``u_chunk_buffer/u_chunk_ram/u_sram/wclk``       -85.0, -85.3 ps -48.0, -55.3 ps Write port input hold
-``u_chunk_buffer/u_chunk_ram/u_sram/rclk``       -85.0, -84.9 ps -48.0, -54.9 ps Input hold and read path
+``u_line_store/u_line_ram0/u_sram/clk``          -85.0, -82.7 ps -48.0, -54.0 ps Input hold and read path
+``u_line_store/u_line_ram1/u_sram/clk``          -85.0, -87.6 ps -48.0, -57.3 ps Input hold and read path
+``u_chunk_buffer/u_chunk_ram/u_sram/wclk``       -85.0, -79.3 ps -48.0, -54.0 ps Write port input hold
+``u_chunk_buffer/u_chunk_ram/u_sram/rclk``       -85.0, -78.9 ps -48.0, -53.6 ps Input hold and read path
 ================================================ =============== =============== ==============================
 
-The routed offsets differ between tiles by at most 0.1 ps, and none is more
-than 7.3 ps from its intended value.
+No routed offset is more than 9.3 ps from its intended value. The offsets
+of the four tiles in the block are given in the run record.
 
 3. Resets
 =========
@@ -200,7 +194,8 @@ Pin                            Domain                         Note
 ``core_rst_n``                 Core logic and all four tiles  Streams idle, outputs at 0 during reset
 ``tw0_rst_n`` to ``tw2_rst_n`` Write side of each trio        With its word clock stopped, the trio
                                                               stays in reset until the clock runs
-``presetn``                    Registers, counters, interrupt ``apb_pready`` is 0 until the reset ends
+``presetn``                    Registers, counters, interrupt ``apb_pready`` is 0 from the assertion
+                                                              until the reset ends
 ============================== ============================== ==========================================
 
 The resets can be released in any order, and each domain can be reset alone
@@ -211,6 +206,20 @@ at the rated clocks holds for the ninth word-clock edge after the rise and
 every later one. Earlier words can be discarded, because the core side stays
 disabled until its configuration has come back through the configuration
 handshake.
+
+``apb_pready`` falls with ``presetn`` without waiting for ``pclk``, because
+it is gated by the APB side's synchronized reset, and it returns to 1 when
+that reset ends. A transfer whose access cycle meets the reset therefore
+waits and is served after it, and a transfer in the first ``pclk`` cycle
+after the reset ends is served normally.
+
+A disable, a trio or core reset or an elastic buffer overflow can leave the
+trios at the starts of different packets. Alignment then resynchronizes at
+the first header mismatch, which is counted, and is in step again from the
+next packet (specification section 2.6). Until then, consecutive packets
+with equal headers can be paired across trios and are counted as payload
+CRC errors, so such counts just after one of these events do not point to a
+fault of the link.
 
 With ``test_mode`` at 1 the synchronizers pass their pins straight through,
 so each reset pin reaches its whole domain. The tester holds all five reset
@@ -249,7 +258,9 @@ nominal, and their real budget is that of shift (section 6.2). In the
 functional mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
 The reset pins are bounded by one core period (1,176 ps) from the pin to
 their synchronizers and carry no hold or removal check, so the chip's reset
-nets need no timing at the boundary.
+nets need no timing at the boundary. The fall of ``apb_pready`` with
+``presetn`` passes the clear of the APB reset synchronizer, which is not a
+timed arc.
 
 In every mode each input is timed with a ``BUFx2_ASAP7_75t_L`` driving it,
 and each output with a load of 5 fF. A chip net that is longer or more
@@ -299,13 +310,13 @@ this budget. The results are shown in the following table.
 ===== ====== ======================================================== =====
 Level Share  Result                                                   Run
 ===== ====== ======================================================== =====
-Tile  1%     0.64% on VDD, 0.75% on VSS                               0052
-Top   2%     0.73% on VDD, 1.60% on VSS                               0052
+Tile  1%     0.69% on VDD, 0.67% on VSS                               0055
+Top   2%     Given in the run record                                  0055
 ===== ====== ======================================================== =====
 
-Sign-off reads 20.5 mW at TT for one tile and 86.3 mW for the whole block in
-the workload run (run 0052). The four tiles take 82.0 mW of it, and 17.6 mW
-of each tile's share is in its SRAMs.
+Sign-off reads 20.6 mW at TT for one tile in the workload run, and 17.6 mW
+of it is in the tile's SRAMs. The figure for the whole block is given in the
+run record.
 
 6. Test
 =======
@@ -316,7 +327,7 @@ of each tile's share is in its SRAMs.
 The block has 16 scan chains, as shown in the following table. No chain
 crosses a domain, every chain holds at most 900 flip-flops, and the reset
 synchronizers are on no chain. Each chain is non-inverting from its
-``scan_in`` to its ``scan_out`` (run 0020). Clock gates are ``ICGx1`` cells
+``scan_in`` to its ``scan_out``. Clock gates are ``ICGx1`` cells
 whose test enable is ``scan_en``.
 
 ======== ============================================ ============ ==================
@@ -329,17 +340,16 @@ Chains   Ports                                        Domain       Place
 15       ``scan_in[15]``, ``scan_out[15]``            ``pclk``     Top level
 ======== ============================================ ============ ==================
 
-The chains hold the flip-flops shown in the following table (``make
-scan-flush`` on the routed netlists of run 0054). ATPG traces the chains
-from the netlists of both levels. In 1.1 chain 8 held 493 flip-flops, and
-1.2's ECO adds the two new bits of the align's overflow count to it.
+The chains hold the flip-flops shown in the following table, from the
+chain reports of the placed layouts of both levels. ATPG traces the chains
+from the netlists of both levels.
 
 ============ ==================================
 Chains       Flip-flops
 ============ ==================================
-0 to 7       613 and 614 in each tile
-8 to 11      495, 493, 493 and 494
-12 to 14     289 each
+0 to 7       669 and 670 in each tile
+8 to 11      500, 501, 500 and 501
+12 to 14     291 each
 15           391
 ============ ==================================
 
@@ -358,7 +368,7 @@ Pins                                        In test
 ``scan_clk``                                100 MHz (10 ns)
 All five reset pins                         Held inactive (high) through shift and
                                             capture
-``core_clk``, ``twN_clk``, ``pclk``         Held low, as in the scan flush (run 0020)
+``core_clk``, ``twN_clk``, ``pclk``         Held low, as in the scan flush
 ``scan_in``, PPI and APB inputs             Driven on ``scan_clk``
 ``scan_out``, streams, APB outputs, ``irq`` Strobed on ``scan_clk``
 =========================================== ============================================
@@ -396,9 +406,9 @@ Test           ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
 =================
 
 ``make handoff`` collects the views of both levels as sign-off judged them,
-the top's after its ECO, as shown in the following table. NAME is ``csirx``
-for the top and ``csirx_slice`` for the tile, and CORNER is ``ss``, ``tt`` or
-``ff``.
+the top's from its final database, as shown in the following table. NAME is
+``csirx`` for the top and ``csirx_slice`` for the tile, and CORNER is ``ss``,
+``tt`` or ``ff``.
 
 ============================ ===========================================================
 File                         Content
@@ -433,7 +443,11 @@ one corner's view.
 
 After reset the receiver is disabled. Software writes FORMAT and CTRL.VC,
 then sets CTRL.ENABLE, and waits for STATUS.CONFIG_DONE before it relies on
-the new configuration. Configuration is changed only while the receiver is
-disabled. The counters are read and cleared by software, and the interrupt
-is served from IRQ_STATUS. The registers are listed in the interface
-specification, section 3.
+the new configuration. Configuration should be changed only while the
+receiver is disabled. A change while it is enabled takes effect at a packet
+boundary, and each tile takes FORMAT.DEPTH and FORMAT.BLOCKS when the line's
+LS marker reaches it, a few core cycles after the line's header, so every
+compressed line is decoded whole under one depth and one block count
+(specification section 6). The counters are read and cleared by software,
+and the interrupt is served from IRQ_STATUS. The registers are listed in the
+interface specification, section 3.
