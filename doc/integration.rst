@@ -80,7 +80,7 @@ The core pins stand inside the span of tile 0 and not at the west end of the
 tile row, because the ``core_clk`` trunk to the far tile is then about 50 um
 shorter. The positions of the north pins are shown in the following table,
 as the centres of the first and last pin of each group, measured from the
-die's west edge in the top's final database.
+die's west edge in the top's routed layout.
 
 ======================================== ========= ===================
 Pins                                     Count     x (um)
