@@ -712,10 +712,11 @@ Predictor, lane 1  14        +290.7 ps    +68.5 ps    +697.9 ps    +30.6 ps
 The die is a rectangle of 2.5:1 with its long side north. Its size follows
 from 53% utilization, taken as the flat figure: standard cells of both levels
 plus the SRAMs, over the top's core area. The plan's estimate of 300 x 120 um
-grew with the cell count to 324.0 x 129.6 um in release 1.0 (run 0045), and
-the smaller units of 1.1 bring it to 303.75 x 121.50 um (run 0052). Each is
-sized for the top's routed cells, which are 1.14 times its scan netlist's.
-The top's own logic fills a west region of 40.8 um under the PPI pins,
+grew with the cell count to 324.0 x 129.6 um in release 1.0 (run 0045). The
+smaller units of 1.1 brought it to 303.75 x 121.50 um (run 0052), and the
+larger tile of 1.3 gives 306.45 x 122.58 um (run 0055). Each is sized for
+the top's routed cells, which are 1.14 times its scan netlist's. The top's
+own logic fills a west region of 41.7 um under the PPI pins,
 beside the APB and test pins on the west edge. The four tiles stand in a row
 under their own streams' pins, each sized from its own cells at 65%
 utilization of its rows (runs 0003 and 0012). The ``core_clk`` and
