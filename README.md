@@ -4,9 +4,9 @@ Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes
 
 ![Release 1.2, with the tiles' cells merged in and coloured by unit, the SRAMs outlined and the core_clk trunk drawn, run 0054](runs/0054-top-units.png)
 
-The tile, which 1.2 shares with 1.1, is in `runs/0052-tile-units.png`, 1.1's top in `runs/0052-top-units.png`, and the layouts of release 1.0 in `runs/0046-top-units.png` and `runs/0046-tile-units.png`. `make unit-pictures` draws them.
+The layout above is release 1.2's, the last top that has been signed off. `make unit-pictures` draws the layouts of a build.
 
-Release 1.2 is the signed-off release. It is release 1.1 with a fix of the align's overflow count, carried into 1.1's routed top by an ECO, and its tile is 1.1's. One `make signoff SIGNOFF_FLAGS=--record` built both levels from an empty build folder, and after a stop by hand at the ECO's first step the target's remaining steps ran by hand on the same build. Both levels ended `SIGNOFF PASS` (tile 26 checks, top 29 checks), with every project check passing, and the `--release` runs of both levels on that build ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 31 checks, run 0054).
+Release 1.2 is the last signed-off release (run 0054). Release 1.3 mends eight faults of 1.2 that the recovery runs of the verification plan (section 1.2) show, each on legal input at the ports. Its RTL is that of commit 085f237, on which every run of the bench, the extra runs and the recovery runs pass at `EB_DEPTH` 8 and 24. Its tile has been built to GDS and signed off (`SIGNOFF PASS`, 27 checks, run 0055). Its top has been rebuilt through routing, and the top's repair ECO, its sign-off and the checks that follow it had not ended in run 0055 (`signoff/pending`, row `release-1.3-top`). Release 1.3 is therefore not yet signed off.
 
 ## Releases
 
@@ -17,71 +17,47 @@ Each release is named by its release commit, and is rebuilt by `make signoff` on
 | 1.0 | a19dc11 | 88f04b0 | 0046, on 6ddaa97 | 082127c (die 41,200 to 43,700 um2) | 324.0 x 129.6 um, 68.20 x 107.73 um |
 | 1.1 | 2899cd8 | 123aa36 | 0052, on 8c59efb | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
 | 1.2 | 5075a36 | 123aa36, with `eco/align_overflow.patch` | 0054, on 70b040d | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
+| 1.3, not signed off | none yet | 085f237 | 0055, on 085f237 (tile only) | d30b58a (die 35,900 to 38,000 um2) | 306.45 x 122.58 um, 63.936 x 101.25 um |
 
-The project's own repository also carries the annotated tags `v1.0`, `v1.1` and `v1.2` on these commits, but a clone need not hold them, so the documents name each release by its commit. In run 0053 a clean `make signoff` of 2899cd8 gave every figure of 1.1's run of record again, and `make flow-ci` of a19dc11 placed both levels of 1.0 and passed their floorplan checks. A full sign-off of 1.0 was not run again, because the present limits' die area excludes 1.0's outline.
+The project's own repository also carries the annotated tags `v1.0`, `v1.1` and `v1.2` on these commits, but a clone need not hold them, so the documents name each release by its commit. Each release's changes, runs and open items are given in its run records (`runs/0046-release.rst`, `runs/0052-release-1.1.rst`, `runs/0054-eco-1.2.rst`). Release 1.0's outline lies outside the present die-area limit, so it is not signed off again from the present lock.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is release 1.1 with the align's count of waiting overflows widened from 3 to 5 bits, carried into 1.1's routed top as an ECO (design review VF-1). The RTL stays frozen at 123aa36, the fix is the patch `eco/align_overflow.patch`, which `make eco-rtl` applies to a copy of the RTL, and the tile is unchanged. The ECO's first step (`flow/top/eco_function.tcl`) works on the routed base of the frozen RTL, which `make` rebuilds as before. It removes the count's old next-state logic, the 23 cells whose every load lies in it, and maps the fixed logic alone with the LVT cells that synthesis uses (`eco/csirx_eco_overflow.sv`, 42 cells). Two of them are scan flops for the new count bits, stitched into chain 8 behind bit 2, which then holds 495 flops. Only the new cells are placed, with every other cell locked, and only their nets and their neighbours' are routed again (104 nets). The step's report lists every removed and added cell and net. The repair steps of 1.1 then follow. The top's sign-off judges the fixed RTL, resynthesized by the flow's own script for its equivalence check (`make top-eco-synth`), with a `[frozen]` table that holds the ports, pins, pin order and outline to the routed base and a goal of at most 23 removed cells.
+The rules that release 1.3 meets where 1.2 did not are given in the following table, with the sections of the specification that state them and the recovery runs that check them. Design review section 4 (VF-8 to VF-15) lists the faults.
 
-On the first step's database the ECO's netlist passes sign-off's equivalence, RTL, frozen, structure and size checks, with 42 cells added, 23 removed and none moved or resized (run 0054). On the final layout the shift repair has added 183 cells at 72 hold repairs (1.1: 180 at 67), the func repair none, and the count's new logic is the top's slowest path, from the gearbox to bit 2 of the count. The top's figures that the ECO moves are shown in the following table, and every other figure, the tile's included, is that of 1.1.
-
-| Figure | 1.1 (run 0052) | 1.2 (run 0054) |
+| Rule | Specification | Run |
 |---|---|---|
-| Top setup at SS, func | +223.7 ps | +168.2 ps |
-| Top hold at FF, func and shift | +3.1, +3.1 ps | +3.1, +2.9 ps |
-| Flat hold across both levels at FF, func and shift | +3.1, +3.1 ps | +3.1, +2.9 ps |
-| Top cells in the final layout | 16,431, 2,513.4 um2 | 16,453, 2,516.0 um2 |
-| `core_clk` insertion at SS, skew at SS and FF | 324.2, 49.4, 56.0 ps | 324.3, 49.6, 56.1 ps |
-| Scan chain 8 | 493 flops | 495 flops |
+| A held packet start is given up at a full buffer of its own packet, after 1,024 core cycles or at a disable, and after a disable, a reset or an overflow a header mismatch brings the trios back in step | 2.6 | `align_recover` |
+| The other trios' starts are held while a trio is in reset, and a trio reset shorter than a word period leaves no stale read pointer | 2.6, 7 | `trio_reset_hold`, `trio_reset_pulse` |
+| A long packet with WC 0 checks its CRC word against 0xFFFF | 2.5 | `crc_empty` |
+| Each tile takes FORMAT.DEPTH and FORMAT.BLOCKS at the line's LS marker, and the line store's prefetch restarts when the block count changes | 5.1, 5.3, 6 | `format_line`, `blocks_change` |
+| `apb_pready` is 0 from the assertion of `presetn` | 7 | `apb_reset_ready` |
+| After a core reset a packet is received in full when its first word comes 17.4 ns or more after `core_rst_n` rises | 7 | `core_reset_start` |
 
-Against the routed base the final layout has 225 cells added, 23 removed and none moved or resized, and its ports, pins, pin order and outline are unchanged (sign-off's `[frozen]` table). The detailed router of the ECO's steps ended with 421 and 599 markers that it could not clear, against 453 in 1.1, and sign-off's rule check of the final database finds none with the LEF's spacing.
+The tile's RTL changed and its cell area grew from 1,073.0 to 1,145.7 um2, and the outlines of both levels follow the netlist, so 1.3 is a new run of the flow and not an ECO. Release 1.2's functional ECO (`eco/`, `flow/top/eco_function.tcl` and `scripts/eco_cells.py`) stays in the tree outside the build and CI, and runs at commit 5075a36. The top's repair ECO (`make top-eco`) is part of the flow as before.
 
+In run 0055 the tile was built by `make signoff` on a clean checkout of commit 6c29c58, whose tile RTL, constraints and flow are those of 085f237, and that run was stopped once the top's RTL needed more work. The top was then rebuilt by `make top-clean top-eco` at 085f237. The tile's figures against those of 1.2 are given in the following table. After the top's clock tree and its repair, the flow's own timing of the top reads +219.6 ps of setup at SS and +4.4 ps of hold at FF.
 
-## Release 1.1
+| Figure | 1.2 (run 0054) | 1.3 (run 0055) |
+|---|---|---|
+| Tile sign-off | `SIGNOFF PASS`, 26 checks | `SIGNOFF PASS`, 27 checks |
+| Tile setup at SS, func | +41.4 ps | +50.9 ps |
+| Tile hold at FF, func and shift | +4.7 ps | +4.6 ps |
+| Tile cells and area in the final layout | 7,358, 1,073.0 um2 | 7,742, 1,145.7 um2 |
+| Tile outline | 63.45 x 100.44 um | 63.936 x 101.25 um |
+| Tile registers | 1,227 | 1,339 |
+| Tile IR drop | 0.75% | 0.69% |
+| Top die | 303.75 x 121.50 um | 306.45 x 122.58 um (37,564 um2) |
 
-Release 1.1 is commit 2899cd8. One `make signoff` from a clean checkout of commit 8c59efb, with an empty build folder, rebuilt both levels to GDS, ran the top's ECO, and ended with `SIGNOFF PASS` for the tile (26 checks) and the top (28 checks), with every project check passing (run 0052, 115 minutes). The `--release` runs of both levels on the same build then ended `SIGNOFF PASS` with the lock included (tile 28 checks, top 30 checks). Commit 2899cd8 differs from 8c59efb only in the records and documents of that run and in a measurement script (`scripts/insertion_split.tcl`).
+The tile's mutant draw with every extra run catches 29 of 30 and 18 of 20 (the three chunk-buffer survivors are proved to change no output by `make formal-chunk_buffer`), and coverage is 98.7% of lines and 99.2% of branches. At the top the draw on the RTL of 085f237 catches 30 of 30 and 20 of 20, and coverage is 99.0% and 98.4% (verification plan sections 5.4 and 6).
 
-Release 1.1 does what 1.0 does in a third less standard-cell area. Its RTL is frozen at commit 123aa36, and its testbench and cases are those of 1.0, which pass on it at both levels with 8.0 pixels a cycle. The area of both releases, measured by `make area-report` after detailed placement without taps, fill and SRAMs, is given in the following table.
+## Open items
 
-| Level | 1.0 placed (run 0047) | 1.1 placed (run 0052) | Change |
-|---|---|---|---|
-| Tile, each of four | 11,529 cells, 1,518.2 um2 | 6,193 cells, 939.1 um2 | -38.1% |
-| Top | 18,218 cells, 2,752.2 um2 | 13,139 cells, 2,175.0 um2 | -21.0% |
-| Design | 64,334 cells, 8,824.9 um2 | 37,911 cells, 5,931.3 um2 | -32.8% |
-
-Synthesis maps for area under the real period, and the units were rewritten from what each must do each cycle (specification section 12.6). The tile is 63.45 x 100.44 um (1.0: 68.20 x 107.73 um), and the top's outline, sized for 53% flat utilization of the routed cells, is 303.75 x 121.50 um (36,906 um2, 1.0: 41,990 um2). The routed layouts hold 45,863 cells in 6,805.3 um2 of standard cells (1.0: 71,502 in 9,667.4 um2).
-
-Closure kept 1.0's margins where the causes allowed (runs 0051 and 0052, specification section 9.3). In the tile, each clock gate's register group that comes out more than half a buffer stage later than the mean of the groups takes its clock one buffer higher in its tree, and the tile repairs hold with 10 ps and setup with 30 ps over the global route's estimate. At the top, the `core_clk` trunk has one buffer for every 100 um and balances the tiles to within one root stage. The figures against those of 1.0 are given in the following table.
-
-| Figure | 1.0 (run 0046) | 1.1 before closure (run 0050) | 1.1 (run 0052) |
-|---|---|---|---|
-| `core_clk` insertion at SS | 322.3 ps | 345.2 ps | 324.2 ps |
-| Skew at SS and FF | 41.8, 44.4 ps | 58.2, 54.7 ps | 49.4, 56.0 ps |
-| Tile setup at SS, routed | +129.9 ps | +25.4 ps | +41.4 ps |
-| Tile hold at FF | +2.8 ps | -2.3 ps | +4.7 ps |
-| Flat hold across both levels, func and shift at FF | +2.3, +2.8 ps | +0.1, +0.1 ps | +3.1, +3.1 ps |
-
-Insertion stays 1.9 ps above 1.0's, because the tile's tree to its latest register takes 184.3 ps against 1.0's 170.0 ps, while the trunk to the far tile fell from 102.1 ps in run 0050 to 88.3 ps (specification section 9.3). Skew is the sum of a tile's own spread (29.7 ps at SS, 31.1 ps at FF) and the trunk's balance between tiles. The trunk is balanced at the tree step to within one root stage at SS, and on the routed layouts the far tile's registers come 19.7 ps after tile 0's at SS and 25.0 ps after them at FF, where the balance buffers at the root speed up more than the long trunk wires. Skew at FF is therefore 1.3 ps above run 0050's.
-
-The following items of 1.1 stay open, each with what stands in for it. The verification plan (section 7) lists them with the rest.
-
-- DRC is judged on samples of 10 um windows (36 of 77 at the tile and 81 of 403 at the top in run 0052). Four more draws at the tile and three at the top passed too (run 0052), but the windows that no draw reached are unchecked.
-- The repair ECO's detailed routing ends with 453 router markers, mostly on clock nets of a non-default rule, which sign-off's rule check of the final database does not find with the LEF's spacing (run 0053).
-- LVS traces metal and vias to the pins but extracts no device, and the SRAMs are black boxes taken as their LEF pins.
-- The SRAMs have only the kit's typical Liberty view, derated by 10%, so slack at SRAM pins is an estimate.
-- The trio clock trees are 126.8 to 141.2 ps at SS, above the specification's plan of 100 ps (section 9.3). The PPI ports meet their budgets with these trees.
-- The data skid of tile 0's demux writer is dead logic at the specified clocks, and is exercised only with `core_clk` at 1.8 ns (verification plan section 5.2).
-
-The items of 1.1's verification that the bench had left open are closed on commit 0e21396 (verification plan sections 5.3 and 6). Every surviving mutant of 1.1 is caught by a new run or proved to change no output, a run reaches tile 0's data skid, a run drives `scan_clk` at RTL, and the 13 unproved compare points that 1.1's documents listed were release 1.0's: the rebuild of 1.1 in run 0053 proves every point of the top's RTL check, and a proof of the header checks of the project's own runs in `make test`.
-
-One new run, `overflow_burst`, fails on 1.1's RTL. The align counts the overflows that it has read and not yet reported in 3 bits, which saturate at 7, so a disabled receiver that discards two full buffers of flagged words loses four of 22 (design review VF-1). The fix is release 1.2's.
-
-`signoff/pending` is empty.
-
-## Release 1.0
-
-Release 1.0 is commit a19dc11. Its RTL, constraints, flow and sign-off configuration are those of 6ddaa97, on which the clean `make signoff` of run 0046 ran and both levels ended `SIGNOFF PASS`, with the `--release` runs on its build passing the lock of that time. Run 0046 is 1.0's sign-off. The specification's limits now follow 1.1's outline (a die of 35,900 to 38,000 um2), which 1.0's 41,990 um2 does not meet, so a sign-off of 1.0 from the present lock would fail its die-area goal. Its RTL was frozen at 88f04b0. Its figures stand beside 1.1's in the table below, and its open items are listed in its run record (`runs/0046-release.rst`).
+- The top of 1.3 has not been signed off: its repair ECO was still routing when run 0055 ended, so its sign-off, the scan flush, the four-state check on the final netlist, the routed header-check proof, `make measure` and the hand-off views of 1.3 were not run (`signoff/pending`, row `release-1.3-top`). The next run is one `make signoff SIGNOFF_FLAGS=--record` of the release commit.
+- The ECO's detailed routing can take over twenty minutes a step on this top, since its DRT-1231 retry routes every wire again (run 0055).
+- Alignment can pair consecutive packets with equal headers across trios until a mismatch or an idle gap brings it back in step after a disable, reset or overflow. They are counted as payload CRC errors (specification section 2.6).
+- DRC is judged on sampled windows, LVS traces metal without device extraction, and the SRAMs have typical timing only (verification plan section 7).
+- The trio clock trees are above their plan of 100 ps (integration notes section 2).
 
 ## Documents
 
@@ -93,19 +69,13 @@ The CI test command is
 
     make test
 
-It runs the model's tests, the check that `tests/cases` matches the model, the elastic-buffer unit testbench, the four-state reset check, the design, testbench, coverage and mutant checks of both levels (with the extra runs of verification plan section 1.1), the flows of both levels through placement with their floorplan checks, the early constraint checks of both levels on the placed databases, and the formal checks of the chunk buffer and of the header checks, each with its run on a bad input. `make signoff` rebuilds both levels to GDS, runs the ECO on the routed top with the fixes of `eco/`, resynthesizes the fixed RTL for the proof, runs the whole sign-off on each level, the scan flush, the four-state check, the header-check proof on the routed top, the cross-level measurements and flat timing, and writes the hand-off views (`make handoff`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` at a run of record.
+It runs the model's tests, the check that `tests/cases` matches the model, the elastic-buffer unit testbench, the four-state reset check, the design, testbench, coverage and mutant checks of both levels (with the extra runs of verification plan sections 1.1 and 1.2), the flows of both levels through placement with their floorplan checks, the early constraint checks of both levels on the placed databases, and the formal checks of the chunk buffer and of the header checks, each with its run on a bad input. `make signoff` rebuilds both levels to GDS, runs the repair ECO on the routed top, runs the whole sign-off on each level, the scan flush, the four-state check, the header-check proof on the routed top, the cross-level measurements and flat timing, and writes the hand-off views (`make handoff`). `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` at a run of record. `make bench-depth24` runs the twelve main runs and the recovery runs on the RTL at `EB_DEPTH` 24, outside sign-off.
 
-The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at both levels counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, and Python 3 with pytest.
-
-## RTL freeze
-
-Release 1.0's RTL was frozen at commit 88f04b0, with coverage of 98.7% of lines and 98.3% of branches in the tile and 98.3% and 97.2% at the top (`signoff run --only coverage`, commit 753c99b).
-
-RTL freeze 1.1 is commit 123aa36. Its RTL does what 1.0's does in a third less area, and the locked testbench passes on it at both levels. Coverage is 98.7% of lines and 98.3% of branches in the tile and 98.1% and 96.8% at the top. The freeze was first declared at aa5ebe2, and the first full pass on it (run 0049) found the register block's crossings out of scheme, so that block went back to its 1.0 form at 123aa36. The RTL has not changed since. The fix of release 1.2 is a patch in `eco/`, applied to a copy of the RTL, so the frozen RTL still rebuilds 1.1's routed base.
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at both levels counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, SymbiYosys with Z3, and Python 3 with pytest.
 
 ## Targets against measured results
 
-The targets of the requirements and the figures measured on the final layouts are listed below. Every figure of 1.2 comes from run 0054, the build of commit 70b040d, through the sign-off of both levels, `make measure` on the extracted layouts and the `--release` runs. The placed count of `make area-report` is that of the routed base, which 1.2 shares with 1.1 (run 0052). Every figure of 1.0 comes from run 0046 (commit 6ddaa97), and 1.1's are given in its own section and in run 0052's record.
+The targets of the requirements and the figures measured on the final layouts of the last signed-off release are listed below. The figures of 1.3 are those of the table in the Release 1.3 section above, since its top has not been signed off. Every figure of 1.2 comes from run 0054, the build of commit 70b040d, through the sign-off of both levels, `make measure` on the extracted layouts and the `--release` runs. The placed count of `make area-report` is that of the routed base, which 1.2 shares with 1.1 (run 0052). Every figure of 1.0 comes from run 0046 (commit 6ddaa97), and 1.1's are given in run 0052's record.
 
 | Target | Required | 1.2, run 0054 (70b040d) | 1.0, run 0046 (6ddaa97) |
 |---|---|---|---|
@@ -125,4 +95,4 @@ The targets of the requirements and the figures measured on the final layouts ar
 | Electrical | slew, capacitance and fanout within limits | pass at both levels | pass |
 | DRC and LVS | no error beyond a stock block's | pass at both levels (DRC on sampled windows, LVS without device extraction) | pass, the same |
 
-Scan has 16 chains, flushed on the routed netlists by `make scan-flush` (passes in run 0054; the tile's chains hold 613 and 614 flip-flops, and the top's chain 8 holds 495 with the ECO's two flops). The four-state reset check passes on the RTL with the ECO's fix. Flat timing across both levels takes the top's port budgets from the reference registers that the top's own sign-off takes. The loops close without scheduled offsets (`make measure-loops`, specification section 9.4). The scripted ECO (`make top-eco`) applies the fixes of `eco/` to the routed base and then repairs what is left in func and in shift, each step on extracted parasitics with every old cell locked. `make handoff` writes the hand-off views of both levels and reads each back (58 of 58 lines pass in run 0054).
+Scan has 16 chains, flushed on the routed netlists by `make scan-flush` (passes in run 0054; the tile's chains hold 613 and 614 flip-flops, and the top's chain 8 holds 495 with the ECO's two flops). The four-state reset check passes on the RTL with the ECO's fix. Flat timing across both levels takes the top's port budgets from the reference registers that the top's own sign-off takes. The loops close without scheduled offsets (`make measure-loops`, specification section 9.4). In 1.2 the scripted ECO applied the fixes of `eco/` to the routed base and then repaired what was left in func and in shift, each step on extracted parasitics with every old cell locked. `make handoff` writes the hand-off views of both levels and reads each back (58 of 58 lines pass in run 0054).
