@@ -36,7 +36,7 @@ Figure               Run 0055
 ==================== ==================================================
 Die                  306.45 x 122.58 um (37,565 um2)
 Core                 304.29 x 120.42 um
-Flat utilization     Given in the run record
+Flat utilization     Not yet measured on the final layout of 1.3
 Tile                 63.936 x 101.25 um, four copies in R0
 Tile origins         x = 42.768, 108.864, 174.960 and 241.056 um,
                      y = 1.08 um
@@ -143,7 +143,7 @@ Clock        Port           Frequency Source                   Insertion at SS, 
 ============ ============== ========= ======================== =====================================
 ``core_clk`` ``core_clk``   850 MHz   Chip clock controller    Tile clock pins 123.0 to 136.3 ps
                                                                at the tree, the latest sink of both
-                                                               levels in the run record
+                                                               levels not yet measured on 1.3
 ``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  126.6 to 139.8 ps
              ``tw2_clk``              each trio
 ``pclk``     ``pclk``       200 MHz   APB bridge               169.5 to 183.8 ps
@@ -178,7 +178,7 @@ Pin in each tile                                 SS, intended    FF, intended   
 ================================================ =============== =============== ==============================
 
 No routed offset is more than 9.3 ps from its intended value. The offsets
-of the four tiles in the block are given in the run record.
+of the four tiles in the block have not yet been measured on 1.3.
 
 3. Resets
 =========
@@ -311,12 +311,12 @@ this budget. The results are shown in the following table.
 Level Share  Result                                                   Run
 ===== ====== ======================================================== =====
 Tile  1%     0.69% on VDD, 0.67% on VSS                               0055
-Top   2%     Given in the run record                                  0055
+Top   2%     Not yet measured on 1.3                                  0055
 ===== ====== ======================================================== =====
 
 Sign-off reads 20.6 mW at TT for one tile in the workload run, and 17.6 mW
-of it is in the tile's SRAMs. The figure for the whole block is given in the
-run record.
+of it is in the tile's SRAMs. The figure for the whole block has not yet been
+measured on 1.3.
 
 6. Test
 =======
