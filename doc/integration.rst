@@ -13,8 +13,10 @@ ISP front end from the same edge. Four copies of the slice tile
 fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
-The figures below are those of release 1.3, measured on run 0055. The
-open items are listed in the verification plan, section 7.
+The figures below are those of release 1.3, measured on run 0055. The top
+of 1.3 has not yet been signed off, so its figures come from its routed
+layout before the repair ECO, which adds only hold and slew buffers and
+moves no pin. The open items are listed in the verification plan, section 7.
 
 1. Outline and pins
 ===================

@@ -654,6 +654,9 @@ from release 1.2 (run 0054).
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
 ===================================== ===================================================== =====================================================
+The top of release 1.3 is not         Its repair ECO was still routing when run 0055        The tile of 1.3 is signed off, the top's flow timing
+signed off                            ended, so its sign-off, the scan flush and the        after the clock tree meets setup and hold, and every
+                                      routed proofs did not run                             run passes on the RTL
 Port rules of the chunk-write port    The chunk-buffer proofs assume them, and no proof     A reading of the demux, and a monitor of all four
 are not proved at the top             shows that the demux keeps them                       tiles' ports that saw no violation in twelve runs
 Tile 0's demux data skid is dead at   The link never outpaces the gearbox at 850 MHz, and   ``demux_skid`` exercises it with ``core_clk`` at
