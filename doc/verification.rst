@@ -571,9 +571,8 @@ The recovery runs of section 1.2 fail on the RTL of release 1.2 (commit
 c060486), each with the symptom of its design review case (VF-8 to VF-15),
 and pass on the RTL of release 1.3 at ``EB_DEPTH`` 8, in sign-off, and at 24
 (``make bench-depth24``). The draw on the RTL of 1.3, with every extra run,
-is shown in the following table. The tile's figures come from its sign-off in
-run 0055 and the top's from ``signoff run signoff/csirx.toml --only mutants
--j 3`` on the tree of commit 085f237.
+is shown in the following table. The figures come from the sign-off of
+both levels in run 0056.
 
 ======= ============ ============ =====================================
 Level   All modules  Control      Survivors
@@ -606,10 +605,9 @@ of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 1,245) and 96.8% (551 of 569).
 
 With the extra runs of sections 1.1 and 1.2, on the RTL of release 1.3, the
-tile reaches 98.7% of lines and 99.2% of branches (its sign-off in run 0055),
-and the top 99.0% and 98.4% (``signoff run signoff/csirx.toml --only
-coverage -j 3`` on the tree of commit fa60943, whose RTL differs from
-085f237 only in the form of one select). The design's own twelve runs alone
+tile reaches 98.7% of lines and 99.2% of branches, and the top 99.0%
+(1,307 of 1,320) and 98.4% (599 of 609), in the sign-off of both levels in
+run 0056. The design's own twelve runs alone
 give 98.7% and 98.4% in the tile and 98.0% and 96.7% at the top.
 
 With the extra runs of section 1.1, on the tree of commit 0e21396, the tile
@@ -649,14 +647,14 @@ a RAW word without its marker bit
 The checks that stay open after the runs and proofs of section 5.3, or
 that rest on a stand-in, are listed in the following table. The items of
 the bench and the proofs come from commit 0e21396, and those of the layout
-from release 1.2 (run 0054).
+from release 1.3 (run 0056).
 
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
 ===================================== ===================================================== =====================================================
-The top of release 1.3 is not         Its repair ECO was still routing when run 0055        The tile of 1.3 is signed off, the top's flow timing
-signed off                            ended, so its sign-off, the scan flush and the        after the clock tree meets setup and hold, and every
-                                      routed proofs did not run                             run passes on the RTL
+Release 1.3 has no uninterrupted      Its tile and its top's base were built in run 0055,   Every stage was built from committed files, and the
+run of ``make signoff``               and the ECO, sign-off and scripts ran in run 0056     stage script found the inputs of the stages that
+                                      on that build                                         run 0056 took over unchanged by content
 Port rules of the chunk-write port    The chunk-buffer proofs assume them, and no proof     A reading of the demux, and a monitor of all four
 are not proved at the top             shows that the demux keeps them                       tiles' ports that saw no violation in twelve runs
 Tile 0's demux data skid is dead at   The link never outpaces the gearbox at 850 MHz, and   ``demux_skid`` exercises it with ``core_clk`` at
@@ -666,10 +664,11 @@ counter's saturation not exercised    after 65,536 events
 ``scan_capture`` shown failing on     Six of the nine bad copies of a test clock mux or a   The three copies that were run all fail
 three bad copies only                 reset synchronizer were not run
 DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows (81   Every draw passed, and the windows that no draw
-                                      of 403 at the top in run 0054)                        reached are unchecked
-Detailed-router markers after the     The ECO's routing ended with 421 and 599 markers in   Sign-off's rule check of the final database finds
-ECO's routing                         run 0054 (453 in 1.1), most on clock nets of a        none with the LEF's spacing
-                                      non-default rule
+                                      of 403 at the top in run 0056)                        reached are unchecked
+Detailed-router markers after the     The ECO's func step ended with 391 markers in run     Sign-off's rule check of the final database finds
+ECO's routing                         0056, which the router also finds on the base's       none with the LEF's spacing
+                                      unchanged database, 247 on clock nets of a
+                                      non-default rule. The shift step ended with none
 LVS without device extraction         Sign-off traces metal and vias to the pins, and the   Every run of the bench passes on the final netlists
                                       SRAMs are black boxes taken as their LEF pins         of both levels in sign-off's gate-level check
 SRAM timing at TT only                The kit gives the SRAMs one typical Liberty view      A 10% derate on the SRAM cells at every corner, so

@@ -109,9 +109,9 @@ predictor. The predictor loop is not on the tile's worst path.
 4. Not run or open
 ==================
 
-* The top's repair ECO, its sign-off, the scan flush, the four-state check
-  on the final netlist, the routed header-check proof, ``make measure`` and
-  the hand-off views were not run on 1.3.
+* The top's repair ECO, its sign-off, the scan flush, the four-state check,
+  the routed header-check proof, ``make measure`` and the hand-off views were
+  not run on 1.3 in this run. They ran in run 0056, on this run's build.
 * ``runs/signoff.csv`` still holds the figures of release 1.2, because no
   run of record of both levels of 1.3 has ended.
 * No layout picture of 1.3 is committed, because ``make unit-pictures``

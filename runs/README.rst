@@ -50,4 +50,6 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0054  top     release     +168.2  0.0     +3.1    0        0     2,516      16,453    ``0054-eco-1.2.rst``
 0055  tile    sign-off    +50.9   0.0     +4.6    0        0     1,146      7,742     ``0055-release-1.3.rst``
 0055  top     clock tree  +219.6  n/a     +4.4    n/a      n/a   n/a        n/a       ``0055-release-1.3.rst``
+0056  tile    release     +50.9   0.0     +4.6    0        0     1,146      7,742     ``0056-release-1.3.rst``
+0056  top     release     +210.0  0.0     +4.1    0        0     2,583      16,977    ``0056-release-1.3.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
