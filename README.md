@@ -6,7 +6,7 @@ Settat-CSIRX is a C-PHY CSI-2 receiver with a compressed-Bayer decoder. It takes
 
 The layout above is release 1.3's (run 0056). `make unit-pictures` draws the layouts of a build.
 
-Release 1.3 passes sign-off. Both levels end `SIGNOFF PASS` in run 0056 (tile 27 checks, top 29, the lock included), and the scan flush, the four-state check, the routed header-check proof, `make measure` and the hand-off pass on the same build. Release 1.3 mends eight faults of 1.2 that the recovery runs of the verification plan (section 1.2) show, each on legal input at the ports. Its RTL is that of commit 085f237. Its stages were built in two runs on one build folder, so the one uninterrupted `make signoff` from a clean checkout that the requirements ask for has not yet run on 1.3 (see Open items).
+Release 1.3 passes sign-off. Both levels end `SIGNOFF PASS` in run 0056 (tile 27 checks, top 29, the lock included), so do the `--release` runs on the same build (tile 28, top 30, with the record compared), and the scan flush, the four-state check, the routed header-check proof, `make measure` and the hand-off pass on the same build. Release 1.3 mends eight faults of 1.2 that the recovery runs of the verification plan (section 1.2) show, each on legal input at the ports. Its RTL is that of commit 085f237. Its stages were built in two runs on one build folder, so the one uninterrupted `make signoff` from a clean checkout that the requirements ask for has not yet run on 1.3 (see Open items).
 
 ## Releases
 
