@@ -17,7 +17,7 @@ Each release is named by its release commit. The releases are listed in the foll
 | 1.0 | a19dc11 | 88f04b0 | 0046, on 6ddaa97 | 082127c (die 41,200 to 43,700 um2) | 324.0 x 129.6 um, 68.20 x 107.73 um |
 | 1.1 | 2899cd8 | 123aa36 | 0052, on 8c59efb | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
 | 1.2 | 5075a36 | 123aa36, with `eco/align_overflow.patch` | 0054, on 70b040d | d30b58a (die 35,900 to 38,000 um2) | 303.75 x 121.50 um, 63.45 x 100.44 um |
-| 1.3 | the commit that adds this row | 085f237 | 0056, on 5e01287, with the tile and the top's base of run 0055 | d30b58a (die 35,900 to 38,000 um2) | 306.45 x 122.58 um, 63.936 x 101.25 um |
+| 1.3 | 0f21adb | 085f237 | 0056, on 5e01287, with the tile and the top's base of run 0055 | d30b58a (die 35,900 to 38,000 um2) | 306.45 x 122.58 um, 63.936 x 101.25 um |
 
 Releases 1.0 and 1.1 were each rebuilt by one `make signoff` on a clean checkout with an empty build folder. Releases 1.2 and 1.3 ran the targets of `make signoff` by hand on one build folder, in its order. For 1.3 the stage script compared every stage's inputs by content, found the tile, its views and the top's base of run 0055 unchanged at 5e01287, and started at the top's repair ECO. The project's own repository also carries the annotated tags `v1.0` to `v1.3` on the release commits, but a clone need not hold them. Each release's changes, runs and open items are given in its run records (`runs/0046-release.rst`, `runs/0052-release-1.1.rst`, `runs/0054-eco-1.2.rst`, `runs/0055-release-1.3.rst`, `runs/0056-release-1.3.rst`). Release 1.0's outline lies outside the present die-area limit, so it is not signed off again from the present lock.
 
