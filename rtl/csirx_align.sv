@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // csirx_align.sv  Lockstep trio reads and packet header agreement
 // ----------------------------------------------------------------------------
-module csirx_align (
+module csirx_align #(
+  parameter int EB_DEPTH = 12
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_enable,
@@ -94,51 +96,119 @@ module csirx_align (
   logic [2:0] overflow_flag;
   logic       link_up;
   logic       all_ready;
-  logic       all_start;
   logic       any_flag;
 
   assign start_flag    = head_valid & {head2[32], head1[32], head0[32]};
   assign overflow_flag = head_valid & {head2[33], head1[33], head0[33]};
   assign link_up       = cfg_enable & (&trio_up);
   assign all_ready     = &head_valid;
-  assign all_start     = &start_flag;
   assign any_flag      = |(start_flag | overflow_flag);
 
-  // Held starts
-  // A start is given up once its own buffer and read-ahead are full behind
-  // it with words of its packet, which no tolerated skew reaches, or once starts have been held for
-  // 1,024 cycles without a take, which covers a start with nothing behind it
-  // before an idle gap. Either way it cannot belong to the packet that the
-  // other trios will show next. Starts are held while a trio is down, since
-  // the other trios' starts of the first packet after its release can come
-  // before the core sees it up.
-  logic [9:0] hold_time;
-  logic       hold_expired;
-  logic [2:0] stale;
-  logic [2:0] keep;
-  logic [2:0] skip;
+  // Start groups
+  // A group opens at the first packet start that a trio shows while
+  // searching, and every trio must show its own start of that packet within
+  // the tolerated skew. A trio that has already shown one, or has lost its
+  // place, holds any later start until the group closes. A trio loses its
+  // place when it shows a word that follows a lost start (an overflow flag,
+  // or the first word after a reset that is not a start), when its held
+  // start is flushed or has a full buffer behind it, or when it has nothing
+  // left to show once the window has passed. The group then fails, and its
+  // starts are discarded as they come, until every trio has shown its start
+  // or lost its place. A disabled receiver holds nothing.
+  localparam int WINDOW_CYCLES = 2 * (EB_DEPTH - 3) + 4;
+  localparam int WINDOW_BITS   = $clog2(WINDOW_CYCLES + 1);
 
-  assign hold_expired = &hold_time;
-  assign stale        = start_flag & ~next_start & eb_full;
-  assign keep         = start_flag & ~stale & ~skip & {3{cfg_enable & ~hold_expired}};
+  logic                   group_open;
+  logic                   group_failed;
+  logic [2:0]             joined;
+  logic [2:0]             lost;
+  logic [WINDOW_BITS-1:0] group_time;
+  logic                   window_over;
+  logic [2:0]             fresh;
+  logic                   searching;
+  logic                   search_entry;
+
+  logic [2:0] start_word;
+  logic [2:0] overflow_word;
+  logic [2:0] loss_mark;
+  logic [2:0] resolved;
+  logic       opening;
+  logic       active;
+  logic [2:0] arrive;
+  logic [2:0] drop_out;
+  logic [2:0] member;
+  logic [2:0] held_gone;
+  logic [2:0] stale;
+  logic       fail_now;
+  logic       failed;
+  logic [2:0] pending;
+  logic [2:0] keep;
+  logic       take_start;
+  logic       close;
+
+  assign start_word    = {head2[32], head1[32], head0[32]};
+  assign overflow_word = {head2[33], head1[33], head0[33]};
+  assign window_over   = group_time == WINDOW_BITS'(WINDOW_CYCLES);
+
+  // An overflow flag at a head when the search begins is the word that ended
+  // the previous packet, whose own start was read.
+  assign loss_mark = head_valid & ~start_word & (fresh | (overflow_word & {3{~search_entry}}));
+  assign resolved  = joined | lost;
+  assign opening   = (state == SEARCH) & ~group_open & ((start_flag | loss_mark) != 3'b000);
+  assign active    = group_open | opening;
+  assign arrive    = {3{active}} & ~resolved & start_flag;
+  assign drop_out  = {3{active}} & ~resolved & ~start_flag & (loss_mark | ({3{window_over}} & ~head_valid));
+  assign member    = start_flag & ((joined & {3{~group_failed}}) | arrive);
+  assign held_gone = joined & {3{~group_failed}} & ~start_flag;
+  assign stale     = member & ~next_start & eb_full;
+  assign fail_now  = active & (~cfg_enable | ((drop_out | held_gone | stale) != 3'b000));
+  assign failed    = group_failed | fail_now;
+  assign pending   = start_flag & {3{group_open & cfg_enable}} & (lost | (joined & {3{group_failed}}));
+  assign keep      = (member & {3{~failed}}) | pending;
+  assign close     = take_start | (failed & (&(resolved | arrive | drop_out)));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != SEARCH || !cfg_enable || keep == 3'b000 || (link_up && &keep)) begin
-      hold_time <= 10'd0;
-    end else if (!hold_expired) begin
-      hold_time <= hold_time + 10'd1;
+    if (!rst_n || state != SEARCH || close) begin
+      group_open   <= 1'b0;
+      group_failed <= 1'b0;
+      joined       <= 3'b000;
+      lost         <= 3'b000;
+    end else begin
+      group_open   <= active;
+      group_failed <= failed;
+      joined       <= joined | arrive;
+      lost         <= lost | drop_out;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!group_open) begin
+      group_time <= '0;
+    end else if (!window_over) begin
+      group_time <= group_time + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh     <= 3'b111;
+      searching <= 1'b0;
+    end else begin
+      fresh     <= (fresh & ~head_valid) | ~trio_up;
+      searching <= state == SEARCH;
+    end
+  end
+
+  assign search_entry = (state == SEARCH) & ~searching;
+
   // Read decision
   logic       reading;
-  logic       take_start;
   logic       take;
   logic       abort_now;
   logic [2:0] discard;
 
   assign reading    = (state == HEADER) | (state == PAYLOAD);
-  assign take_start = (state == SEARCH) & link_up & (&keep);
+  assign take_start = (state == SEARCH) & link_up & ~failed & (&member);
   assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
   assign abort_now  = ~link_up | (reading & any_flag);
   assign discard    = (state == SEARCH) ? head_valid & ~keep : 3'b000;
@@ -164,71 +234,6 @@ module csirx_align (
   assign long_packet     = header0[5:4] != 2'b00;
   assign even_length     = ~header0[10];
   assign decide          = (state == DECIDE) & ~abort_now & ~gear_busy;
-
-  // Resynchronization
-  // A disable, a reset or an overflow can leave the trios at starts of
-  // different packets, and a header mismatch is then the only sign of it.
-  // Until the link has been idle for 256 cycles, a mismatch makes every trio
-  // whose header differs from that of the trio whose start came last pass
-  // its next start, since that trio holds the newest packet.
-  logic [2:0] waited;
-  logic [2:0] newest;
-  logic       suspect;
-  logic [7:0] idle_time;
-  logic       idle_expired;
-  logic [2:0] older;
-
-  assign idle_expired = &idle_time;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != SEARCH) begin
-      waited <= 3'b000;
-    end else begin
-      waited <= keep & {3{~take_start}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_start) begin
-      newest <= keep & ~waited;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state != SEARCH || head_valid != 3'b000) begin
-      idle_time <= 8'd0;
-    end else if (!idle_expired) begin
-      idle_time <= idle_time + 8'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up || overflow_flag != 3'b000) begin
-      suspect <= 1'b1;
-    end else if (idle_expired) begin
-      suspect <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    if (newest[0]) begin
-      older = {header2 != header0, header1 != header0, 1'b0};
-    end else if (newest[1]) begin
-      older = {header2 != header1, 1'b0, header0 != header1};
-    end else begin
-      older = {1'b0, header1 != header2, header0 != header2};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      skip <= 3'b000;
-    end else if (decide && header_mismatch && suspect) begin
-      skip <= older;
-    end else if (state == SEARCH) begin
-      skip <= skip & ~start_flag;
-    end
-  end
 
   // Sequence
   logic [1:0]  header_count;

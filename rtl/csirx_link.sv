@@ -130,7 +130,9 @@ module csirx_link #(
   logic [15:0] pkt_crc;
   logic        pkt_abort;
 
-  csirx_align u_align (
+  csirx_align #(
+    .EB_DEPTH (EB_DEPTH)
+  ) u_align (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .cfg_enable  (cfg_enable),
