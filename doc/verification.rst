@@ -86,19 +86,24 @@ Run                Sends                                          Checks        
                    header cut by row 2, at 64 phases of the word  after the line ahead
                    clocks. Trio 2's clock skips one edge while
                    idle, so the trios' edges lie within 0.76 ns
-``overflow_rate``  Trios 0 and 1 refill their buffers with        ``CNT_OVERFLOW`` equal to the 22 flagged       VF-4
-                   flagged one-word packets paced by starts on    words, the frame after re-enabling exact
-                   trio 2, then a disable reads 16 flagged words
-                   within one event transfer
+``overflow_rate``  Trios 0 and 1 fill their buffers behind a      ``CNT_OVERFLOW`` equal to the 20 flagged       VF-4
+                   header that trio 2 leaves open, then refill    words at ``EB_DEPTH`` 8 and 24, the frame
+                   them with one-word packets paced by a start    after re-enabling exact
+                   on trio 2 every five word cycles, the last
+                   ten of trio 0 and eight of trio 1 flagged. A
+                   disable then reads 17 flagged words within
+                   one event transfer
 ``back_to_back``   A RAW10 line and a frame start right behind a  Every pair, marker and counter, and ``irq``
                    compressed line, and headers cut after one
                    and two words by the next packet
 ``demux_skid``     ``core_clk`` at 1.8 ns, below its specified    Every pixel and counter, and no overflow       VF-5
                    rate, and RAW10 lines of 13 and 14 groups,
                    each followed at once by a compressed line
-``overflow_burst`` Both buffers of trios 0 and 1 filled with      ``CNT_OVERFLOW`` equal to the 22 flagged       VF-1
-                   flagged words, then discarded together by a    words, the frame after re-enabling exact
-                   disable, two a cycle for ten cycles
+``overflow_burst`` The fill and refill of ``overflow_rate``       ``CNT_OVERFLOW`` equal to the 62 flagged       VF-1
+                   with a loss in every round, so that every      words at ``EB_DEPTH`` 8 and 24, the frame
+                   word held in trios 0 and 1 is flagged, then    after re-enabling exact
+                   discarded together by a disable, two a cycle
+                   for ten cycles at ``EB_DEPTH`` 8 and 26 at 24
 ``scan_capture``   Test mode on ``scan_clk`` alone: a compressed  Every pair, marker, register and counter,      VF-6
                    row decoded across the switch from the         outputs moving only at ``scan_clk`` edges,
                    functional clocks, RAW frames, APB accesses    each domain in reset at the first edge with
@@ -541,7 +546,7 @@ Slice  LS select of ``skipping_next`` inverted          Proved to change no outp
        (``csirx_chunk_buffer.sv``:254)                  (``formal-chunk_buffer-ls_skipping``). An LS
                                                         reaches the head only with no line open, where
                                                         ``skipping`` is 0
-Top    Bit 4 of the overflow delta stuck at 0           Caught by ``overflow_rate``, which reads 6 for 22
+Top    Bit 4 of the overflow delta stuck at 0           Caught by ``overflow_rate``, which reads 4 for 20
        (``csirx_event_count.sv``:40)                    overflows with the bit forced in a copy of the
                                                         RTL. Sixteen overflows reach one transfer only
                                                         while a disabled receiver discards full buffers
@@ -560,9 +565,12 @@ chunk-write port by its rules, which rests on a reading of the demux and on
 a monitor of all four tiles' ports that saw no violation in the twelve runs,
 not on a proof.
 
-The run ``overflow_burst`` fails on the frozen RTL of 1.1, with
+The run ``overflow_burst`` failed on the frozen RTL of 1.1, with
 ``CNT_OVERFLOW`` at 18 for 22 flagged words, and passes on the RTL with the
-ECO's fix. No other run found a fault of the RTL.
+ECO's fix. No other run found a fault of the RTL. On copies of the current
+RTL, an overflow count that saturates at 7 fails both overflow runs at
+``EB_DEPTH`` 8 and 24, and one that saturates at 15 fails ``overflow_burst``
+at 24 only (50 of 62), since at most eleven overflows wait at depth 8.
 
 5.4 Recovery runs
 -----------------
