@@ -58,7 +58,8 @@ DEPTH_OUT      ?= build/bench-depth24
 DEPTH_VALUE    ?= 24
 DEPTH_RUNS      = workload linerate predictor errors raw frames backlog reset_core reset_trio reset_pclk \
                   stopped_clock apb align_recover trio_reset_hold core_reset_start trio_reset_pulse \
-                  blocks_change crc_empty format_line apb_reset_ready
+                  blocks_change crc_empty format_line apb_reset_ready align_enable_lines align_core_stream \
+                  align_trio_stream align_mismatch_step align_short_trio
 DEPTH_PACKAGES  = rtl/csirx_pkg.sv rtl/csirx_crc_pkg.sv rtl/csirx_slice_pkg.sv tb/csirx_tb_pkg.sv
 DEPTH_SOURCES   = $(DEPTH_PACKAGES) $(filter-out $(DEPTH_PACKAGES),$(wildcard rtl/*.sv)) $(wildcard sim/*.sv) \
                   tb/csirx_tb_stream.sv tb/csirx_tb_trio.sv $(DEPTH_OUT)/csirx_tb.sv

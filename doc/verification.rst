@@ -123,67 +123,98 @@ row is still being decoded.
 
 A second extra bench holds the runs in the following table. They drive
 legal input that the receiver must ride through: resets and enables while
-the link is busy, a trio that ends a packet early, configuration writes
-inside a line and long packets without payload. Sign-off's coverage and
+the link is busy, a trio that ends a packet early, a header mismatch with
+the trios in step, configuration writes inside a line and long packets
+without payload. Sign-off's coverage and
 mutant checks run them at both levels, as they do the runs of section 1.1.
 ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and runs
-these eight runs with the twelve runs of section 1. Verilator sets the
+these thirteen runs with the twelve runs of section 1. Verilator sets the
 parameters of its top module only, so that target builds a copy of
 ``csirx_tb`` that passes its own ``EB_DEPTH`` to the design.
 
-==================== ============================================== ==============================================
-Run                  Sends                                          Checks
-==================== ============================================== ==============================================
-``align_recover``    Trains of RAW10 lines of 1 to 5 groups on VC   The frame at the end of each train exact, each
-                     5, each line with a trio skew of 0 to 4        frame after the short line exact, and an
-                     words, with ``CTRL.ENABLE`` written part way   overflow counted for the line 36 words short,
-                                                                    which overflows at every depth
-                     through six trains and a core reset of 1 to
-                     20 cycles in six more. Then a RAW12 line of
-                     100 groups that ends 20 or 36 words early on
-                     trio 0, a RAW10 line on time behind it, and
-                     frames after idle gaps of 5 us
-``trio_reset_hold``  A RAW14 line of 85 groups on VC 3 with one     The frame exact and no header mismatch
-                     trio's reset pin low from 4 ns before to 2 ns
-                     after that trio's first word, for 2 to 20
-                     word periods, then after 2 us a frame of one
-                     RAW10 line, twice for each trio
-``core_reset_start`` Core resets of 1 to 18 cycles with the link    The frame exact, no header mismatch, and the
-                     idle, each followed by a RAW10 line on VC 4    line ahead of it counted once at most. That
-                     whose first word on each trio comes 4 to 24    line may be lost, since its words come so
-                     edges of that trio's clock after the reset     soon after the reset
-                     ends, then after 2 us a frame of one RAW12
-                     line
-``trio_reset_pulse`` RAW10 lines of 1 and 2 groups on VC 6 that     The RAW12 line exact with no overflow, and
-                     leave trio 0's pointers 3 to 7 words from      the frame exact. In the last trial, where
-                     zero, a ``tw0_rst_n`` pulse of 0.3 to 1.6 ns   trio 0 drops the line's first word, only the
-                     between two word-clock edges, a RAW12 line     frame
-                     whose first word on trio 0 comes at the third
-                     edge after the pin rises (the second in the
-                     last trial), and after 2 us a frame of a
-                     RAW14 line and a compressed line
-``blocks_change``    FS and four compressed rows of six blocks at   Every pixel, with *b* from row *y* - 2 and *y*
-                     depth 12 on VC 3, ``FORMAT.BLOCKS`` set to 0   counted from the FS or from the reset
-                     with the receiver disabled and three rows of
-                     one block with no FS, then a core reset,
-                     ``FORMAT`` written to one block at depth 14
-                     and five rows with no FS
-``crc_empty``        RAW10, RAW12 and RAW14 lines on VC 5 with WC   No payload CRC or length error, every line
-                     0 and the checksum 0xFFFF, eight of them       counted, and for each empty line one pad pair
-                     right behind RAW lines of 1 to 5 groups        with ``px_ls`` and ``px_le`` in every stream
-``format_line``      Frames of one compressed row on VC 6 with      Each row whole in every stream under the old
-                     ``FORMAT`` written while the row is decoded.   or the new configuration, and no cut line
-                     DEPTH goes from 14 to 10 bits 500 ns into a
-                     row of 2,048 pixels a slice whose
-                     left-predicted values climb to the top rail,
-                     and BLOCKS from 9 to 19 and from 19 to 9 at
-                     20 times spread over the row
-``apb_reset_ready``  A write or read of IRQ_ENABLE driven at the    ``apb_pready`` 0 at the first edge after the
-                     pins, with ``presetn`` falling 0.5 to 3.5 ns   fall and until the reset ends, then the
-                     after the setup cycle ends and low for 3 to    transfer completed. A write leaves its value
-                     12 ``pclk`` periods, eight times               in IRQ_ENABLE and a read returns the reset
-                                                                    value 0
-==================== ============================================== ==============================================
+======================= ============================================== ==============================================
+Run                     Sends                                          Checks
+======================= ============================================== ==============================================
+``align_recover``       Trains of RAW10 lines of 1 to 5 groups on VC   The frame at the end of each train exact, each
+                        5, each line with a trio skew of 0 to 4        frame after the short line exact, and an
+                        words, with ``CTRL.ENABLE`` written part way   overflow counted for the line 36 words short,
+                        through six trains and a core reset of 1 to    which overflows at every depth
+                        20 cycles in six more. Then a RAW12 line of
+                        100 groups that ends 20 or 36 words early on
+                        trio 0, a RAW10 line on time behind it, and
+                        frames after idle gaps of 5 us
+``trio_reset_hold``     A RAW14 line of 85 groups on VC 3 with one     The frame exact and no header mismatch
+                        trio's reset pin low from 4 ns before to 2 ns
+                        after that trio's first word, for 2 to 20
+                        word periods, then after 2 us a frame of one
+                        RAW10 line, twice for each trio
+``core_reset_start``    Core resets of 1 to 18 cycles with the link    The frame exact, no header mismatch, and the
+                        idle, each followed by a RAW10 line on VC 4    line ahead of it counted once at most. That
+                        whose first word on each trio comes 4 to 24    line may be lost, since its words come so
+                        edges of that trio's clock after the reset     soon after the reset
+                        ends, then after 2 us a frame of one RAW12
+                        line
+``trio_reset_pulse``    RAW10 lines of 1 and 2 groups on VC 6 that     The RAW12 line exact with no overflow, and
+                        leave trio 0's pointers 3 to 7 words from      the frame exact. In the last trial, where
+                        zero, a ``tw0_rst_n`` pulse of 0.3 to 1.6 ns   trio 0 drops the line's first word, only the
+                        between two word-clock edges, a RAW12 line     frame
+                        whose first word on trio 0 comes at the third
+                        edge after the pin rises (the second in the
+                        last trial), and after 2 us a frame of a
+                        RAW14 line and a compressed line
+``blocks_change``       FS and four compressed rows of six blocks at   Every pixel, with *b* from row *y* - 2 and *y*
+                        depth 12 on VC 3, ``FORMAT.BLOCKS`` set to 0   counted from the FS or from the reset
+                        with the receiver disabled and three rows of
+                        one block with no FS, then a core reset,
+                        ``FORMAT`` written to one block at depth 14
+                        and five rows with no FS
+``crc_empty``           RAW10, RAW12 and RAW14 lines on VC 5 with WC   No payload CRC or length error, every line
+                        0 and the checksum 0xFFFF, eight of them       counted, and for each empty line one pad pair
+                        right behind RAW lines of 1 to 5 groups        with ``px_ls`` and ``px_le`` in every stream
+``format_line``         Frames of one compressed row on VC 6 with      Each row whole in every stream under the old
+                        ``FORMAT`` written while the row is decoded.   or the new configuration, and no cut line
+                        DEPTH goes from 14 to 10 bits 500 ns into a
+                        row of 2,048 pixels a slice whose
+                        left-predicted values climb to the top rail,
+                        and BLOCKS from 9 to 19 and from 19 to 9 at
+                        20 times spread over the row
+``apb_reset_ready``     A write or read of IRQ_ENABLE driven at the    ``apb_pready`` 0 at the first edge after the
+                        pins, with ``presetn`` falling 0.5 to 3.5 ns   fall and until the reset ends, then the
+                        after the setup cycle ends and low for 3 to    transfer completed. A write leaves its value
+                        12 ``pclk`` periods, eight times               in IRQ_ENABLE and a read returns the reset
+                                                                       value 0
+``align_enable_lines``  FS and 24 RAW10 lines of one WC (20 to 70      Every line whose first words come 1 us or more
+                        bytes) on VC 5, 150 to 900 ns apart with a     after the event whole, and no payload CRC
+                        trio skew of 0 to 4 words. ``CTRL.ENABLE``     error counted from it on. Earlier lines may be
+                        reaches the core between one trio's first word lost or cut but never show other pixels
+                        of a line and the other two trios', or a core
+                        reset of 1 to 20 cycles brings the
+                        configuration back there, twice each
+``align_core_stream``   Trains of 24 RAW10 lines of 1 to 7 groups on   Every line whose first word on every trio
+                        VC 5, one idle word apart with a trio skew of  comes 17.4 ns or more after ``core_rst_n``
+                        up to 4 words, and a core reset of 1.2 to 24   rises whole. Earlier lines may be lost or cut
+                        ns after which the configuration comes back
+                        between one line's first words on different
+                        trios, twelve times
+``align_trio_stream``   Seven RAW10, RAW12 and RAW14 lines of 1 to 14  The lines ahead of the reset whole, and every
+                        groups on VC 3, 70 to 300 ns apart with a trio line whose first word on that trio comes at or
+                        skew of up to 4 words. One trio's reset pin is after the third edge after the pin rises whole
+                        low for 2 to 20 periods over its first word of
+                        a line of at most 8 words, twice for each trio
+``align_mismatch_step`` Three RAW10 lines, a disable and an enable,    Every other line whole, ``CNT_HDR_MIS`` equal
+                        and from 110 ns after the enable write 12 RAW  to the number of mismatched packets, and no
+                        lines of 1 to 12 groups back to back, line 4 a overflow counted
+                        RAW12 line of WC 36 with WC 66 in both header
+                        copies of trio 1, three times. Then two trains
+                        of 48 such lines with six packets whose WC or
+                        VC differs on one trio
+``align_short_trio``    Frames on VC 15 of a RAW10 line, a compressed  Every line whole, the second of the pair with
+                        line of WC 1280 or a RAW12 or RAW14 line that  its own pixels. Only the short line and the
+                        one trio ends 11 to 40 words early, two lines  line behind it may be lost or cut
+                        of one header (RAW12 of WC 60 or compressed of
+                        WC 256) and two RAW lines, back to back with
+                        trio skews of up to 4 words, six times
+======================= ============================================== ==============================================
 
 2. Tile cases of the register run
 =================================
