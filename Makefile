@@ -59,7 +59,7 @@ DEPTH_VALUE    ?= 24
 DEPTH_RUNS      = workload linerate predictor errors raw frames backlog reset_core reset_trio reset_pclk \
                   stopped_clock apb align_recover trio_reset_hold core_reset_start trio_reset_pulse \
                   blocks_change crc_empty format_line apb_reset_ready align_enable_lines align_core_stream \
-                  align_trio_stream align_mismatch_step align_short_trio
+                  align_trio_stream align_mismatch_step align_short_trio overflow_rate overflow_burst
 DEPTH_PACKAGES  = rtl/csirx_pkg.sv rtl/csirx_crc_pkg.sv rtl/csirx_slice_pkg.sv tb/csirx_tb_pkg.sv
 DEPTH_SOURCES   = $(DEPTH_PACKAGES) $(filter-out $(DEPTH_PACKAGES),$(wildcard rtl/*.sv)) $(wildcard sim/*.sv) \
                   tb/csirx_tb_stream.sv tb/csirx_tb_trio.sv $(DEPTH_OUT)/csirx_tb.sv
@@ -282,21 +282,30 @@ handoff-level:
 # Every level is rebuilt from its sources to GDS and judged in full, and
 # the project's own checks run on the result. Every step runs even when an
 # earlier one fails, and the target fails after. SIGNOFF_FLAGS passes
-# --record to the sign-off runs at a run of record.
+# --record to the sign-off runs at a run of record. The tile is judged while
+# the top is built, and the top's scan flush and proofs run beside its
+# judgement, each with its log in SIGNOFF_LOGS, printed when it ends.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  ?= build/signoff-logs
 
 signoff:
 	$(MAKE) slice-clean
 	$(MAKE) slice-final
 	$(MAKE) slice-views
 	$(MAKE) top-clean
-	$(MAKE) top-eco
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/csirx_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/csirx_slice.log 2>&1 & tile=$$!; \
+	$(MAKE) top-eco || status=1; \
+	wait $$tile || status=1; \
+	cat $(SIGNOFF_LOGS)/csirx_slice.log; \
+	$(SIGNOFF) run signoff/csirx.toml -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/csirx.log 2>&1 & top=$$!; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) formal-header-check-routed || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/csirx.log; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -144,7 +144,9 @@ The runs and proofs added after release 1.1 found the cases in the
 following table. Each row names the run or check that shows it. Cases VF-1
 to VF-7 are those of verification plan section 5.3, and VF-8 to VF-15 those
 of the recovery runs of its section 1.2, which fail on the RTL of release
-1.2 and pass on that of release 1.3.
+1.2 and pass on that of release 1.3. Cases VF-16 to VF-20 are those of the
+recovery runs that fail on the RTL of release 1.3 and pass on that of
+release 1.4.
 
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -173,14 +175,13 @@ VF-7  The open items of 1.1 named 13 unproved      Minor    1.1's own report is 
       compare points of the top's RTL check,                which proves every point, and a proof of     ``make formal-header-check``
       read from 1.0's report                                the header checks of the project's own is
                                                             added
-VF-8  Alignment paired a start held on one trio    Serious  Held starts are given up at a full buffer,   ``align_recover``,
-      with a later packet's start on the others             after 1,024 cycles or at a disable, and a    ``core_reset_start``
-      after an enable, a core reset or an early             mismatch after a disable, reset or
-      packet end, and never fell back in step               overflow resynchronizes (specification
-                                                            section 2.6)
-VF-9  A trio reset left the other trios' starts    Serious  The same rules give the starts up, and they  ``trio_reset_hold``
-      of the aborted line held, and the next                are held while a trio is down
-      frame's FS was a header mismatch
+VF-8  Alignment paired a start held on one trio    Serious  Starts are matched in groups within a        ``align_recover``,
+      with a later packet's start on the others             window of 2 x ``EB_DEPTH`` - 1 cycles, and   ``core_reset_start``
+      after an enable, a core reset or an early             a group in which a trio lost its start is
+      packet end, and never fell back in step               discarded (specification section 2.6)
+VF-9  A trio reset left the other trios' starts    Serious  The same rules give the starts up when the   ``trio_reset_hold``
+      of the aborted line held, and the next                window ends, and they are held within it
+      frame's FS was a header mismatch                      while a trio is down
 VF-10 A trio reset shorter than one word period    Minor    The write side takes the read pointer at     ``trio_reset_pulse``
       met the old read pointer and lost the first           its reset value until the cleared pointer
       word with a false overflow                            arrives
@@ -197,4 +198,23 @@ VF-14 ``apb_pready`` was 1 at the first ``pclk``   Minor    ``apb_pready`` is ga
 VF-15 A packet at the fourth word-clock edge       Minor    The documents state the bound that the       ``core_reset_start``
       after a core reset could be lost, against             design meets, 17.4 ns (specification
       the documents' four-edge rule                         section 7)
+VF-16 An enable or core reset between the first    Serious  A start that comes while the receiver is     ``align_enable_lines``
+      words of one line left two trios holding              disabled fails its group, and the group's
+      its start, which were paired with the next            later starts are discarded
+      line on the third, so every later line of
+      equal lines came out mixed
+VF-17 A core reset while lines stream back to      Serious  The same rule, and a trio whose first word   ``align_core_stream``
+      back left one trio holding a start whose              after a reset is not a start loses its
+      partners were discarded, until its buffer             place
+      overflowed into the next packet
+VF-18 A trio reset at a line's first words left    Serious  The other trios' starts are given up when    ``align_trio_stream``
+      the other trios holding that start for                the window ends
+      150 ns, paired with the next line
+VF-19 A genuine header mismatch soon after an      Serious  The mismatch rule that passed the next       ``align_mismatch_step``
+      enable made in-step trios pass their next             start is removed, since groups cannot pair
+      start, and the next packet was lost                   packets apart by more than the window
+VF-20 A trio that ended a line early let the       Serious  A flagged word that is not a start, shown    ``align_short_trio``
+      others lose the next line's start, and the            while a group is open, fails the group
+      line after it was paired with the held
+      start and came out mixed
 ===== ============================================ ======== ============================================ ==============================

@@ -218,13 +218,15 @@ that reset ends. A transfer whose access cycle meets the reset therefore
 waits and is served after it, and a transfer in the first ``pclk`` cycle
 after the reset ends is served normally.
 
-A disable, a trio or core reset or an elastic buffer overflow can leave the
-trios at the starts of different packets. Alignment then resynchronizes at
-the first header mismatch, which is counted, and is in step again from the
-next packet (specification section 2.6). Until then, consecutive packets
-with equal headers can be paired across trios and are counted as payload
-CRC errors, so such counts just after one of these events do not point to a
-fault of the link.
+A packet whose start one trio lost, to a disable, a trio or core reset or an
+elastic buffer overflow, is discarded on every trio, and the packets after
+it are received. A header mismatch drops only its own packet. Specification
+section 2.6 gives the one exception, a packet lost whole on one trio in a
+reset while a word of it reaches another. Packets after it can then be lost
+or read mixed until every trio has been idle for more than 2 x
+``EB_DEPTH`` core cycles (18.8 ns as built). This can follow a reset
+given while short packets stream back to back, so a core or trio reset is
+best given while the link is idle.
 
 With ``test_mode`` at 1 the synchronizers pass their pins straight through,
 so each reset pin reaches its whole domain. The tester holds all five reset

@@ -169,32 +169,52 @@ With ``EB_DEPTH`` = 8, as built, the tolerated trio-to-trio skew is 5 words
 while the last trio's first word is awaited, and the lockstep reads drain it
 at up to twice the write rate.
 
-A held start that cannot belong to the packet that the other trios show next
-is given up and discarded, in the following cases:
+Starts are matched in groups. A group opens when a trio shows a packet start
+at its head while alignment searches, and each trio then has a window of
+2 x ``EB_DEPTH`` - 1 core cycles (15 cycles, 17.6 ns, at a depth of 8) to
+show its own start. A start that is in a trio's buffer when the window ends
+still joins, provided that the trio shows a word in every cycle until it
+reaches the start. A start that joins is held at its head, and the packet is
+read when all three trios hold their starts. A trio that has joined holds any
+later start until the group closes, and that start then opens the next group.
 
-* The trio's own elastic buffer and read-ahead are full behind the start,
-  so that ``EB_DEPTH`` + 1 words have arrived after it (9 words at a depth of
-  8, 13 at a depth of 12), and the word right behind it is not a start. No
-  tolerated skew reaches this. A buffer full of one-word packets keeps its
-  start.
-* Starts have been held for 1,024 core cycles (1.2 us) without being read.
-  Every held start is then given up.
-* The receiver is disabled. Every held start is then given up.
+A trio loses its place in the group, and the group fails, in the following
+cases:
 
-While a trio is in reset, the other trios' starts are held, because the
-starts of the first packet after the release can reach them before the core
-side sees the trio up.
+* It shows a word that carries the overflow flag and is not a start, so its
+  start may have been lost at a full buffer. A flagged word at a head when
+  the search begins does not count, because it ended the packet just read.
+* Its first word after a core reset or after its own reset is not a start,
+  so it came up inside a packet. Such a word also opens a group when none is
+  open.
+* Its held start is flushed by its reset, or its elastic buffer and
+  read-ahead are full behind the start (``EB_DEPTH`` + 1 words after it) and
+  the word right behind the start is not a start. No tolerated skew reaches
+  this.
+* The window has ended and the trio has no word to show.
 
-A disable, a reset or an overflow can leave the trios at starts of different
-packets, and a header mismatch is then the first sign of it. After any of
-these events, and until no trio has had a word for 256 core cycles, a header
-mismatch makes every trio whose header differs from that of the trio whose
-start came last pass its next packet start, because that trio holds the newest
-packet. Alignment is therefore back in step at the packet after the first
-mismatch, and at the latest after an idle gap of more than 1,024 core cycles.
-Until then, consecutive packets with equal headers can be paired across trios
-and are counted as payload CRC errors. A mismatch on a link that has been
-idle since its last such event is counted and changes nothing else.
+A group also fails when the receiver is disabled while it is open, so a
+start that comes while the receiver is disabled opens a failed group. The
+starts of a failed group are discarded, both those held and those that join
+later, until every trio has shown its start or lost its place, and the group
+then closes. A disabled receiver holds no start and discards a word of each
+trio every cycle.
+
+A failed group costs only its own packet. The next packet is received when
+its first words on the three trios come within the tolerated skew of each
+other, with one exception. A trio can lose a whole packet, with no word of
+it read from its buffer, while some word of that packet is read from
+another trio. This happens when a packet's words on one trio all fall within a
+reset of that trio, or within a core reset together with the words that the
+reset discards from its buffer, which on a leading trio reach further back
+than on the others. The trio's start of the next packet can
+then join the lost packet's group, and the trios' starts of later packets
+can be paired one packet apart, dropped as header mismatches or read mixed,
+or held until a word of the packet behind is lost. The group rule does not
+tell these cases from a late start, and some of them cannot be told apart
+at the ports. Every packet is received again once every
+trio has been idle for more than 2 x ``EB_DEPTH`` core cycles, because no
+group or held start is then left.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line
@@ -525,13 +545,20 @@ pin rises. The ports then behave as follows.
   ends is served normally.
 * A trio accepts words from the third word-clock edge after its reset pin
   rises, the first at which its reset has ended, once its side sees the core
-  out of reset.
+  out of reset. A packet that falls wholly within the reset on that trio,
+  while a word of it reaches the other trios, is lost, and packets after it
+  can be lost until the link has been idle for more than 2 x ``EB_DEPTH``
+  core cycles (section 2.6).
 * After a core reset, a packet is received in full when its first word comes
   17.4 ns or more after ``core_rst_n`` rises, which at the rated clocks holds
   for the ninth word-clock edge after the rise and every later one. Earlier
   words can be discarded, because the core side stays disabled until its
   configuration has come back through the configuration handshake
-  (section 6). The core side then starts at the next packet start.
+  (section 6). The core side then starts at the next packet start. The one
+  exception is a short packet that is lost whole on one trio in the reset
+  while a word of it reaches another, after which packets can be lost until
+  the link has been idle for more than 2 x ``EB_DEPTH`` core cycles
+  (section 2.6).
 * The streams are idle during a core reset and stay idle until the first
   packet after it is decoded.
 
