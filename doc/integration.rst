@@ -13,9 +13,9 @@ ISP front end from the same edge. Four copies of the slice tile
 fills a west region beside them and a strip above them. A chip with a main
 and a telephoto sensor places two instances.
 
-The figures below are those of release 1.3, measured on the signed-off
-layouts of run 0056. The open items are listed in the verification plan,
-section 7.
+The figures below are those of release 1.4, measured on the layouts of run
+0057, which are not signed off. The open items are listed in the
+verification plan, section 7.
 
 1. Outline and pins
 ===================
@@ -33,11 +33,11 @@ further if the tile row would leave less than 30 um for the west region or
 12 um for the north strip. The outline is shown in the following table.
 
 ==================== ==================================================
-Figure               Run 0056
+Figure               Run 0057
 ==================== ==================================================
 Die                  306.45 x 122.58 um (37,565 um2)
 Core                 304.29 x 120.42 um
-Flat utilization     53.3%
+Flat utilization     53.2%
 Tile                 63.936 x 101.25 um, four copies in R0
 Tile origins         x = 42.768, 108.864, 174.960 and 241.056 um,
                      y = 1.08 um
@@ -144,7 +144,7 @@ Clock        Port           Frequency Source                   Insertion at SS, 
 ============ ============== ========= ======================== =====================================
 ``core_clk`` ``core_clk``   850 MHz   Chip clock controller    Tile clock pins 123.0 to 136.3 ps
                                                                at the tree, the latest sink of both
-                                                               levels 322.0 ps (run 0056)
+                                                               levels 336.9 ps (run 0057)
 ``tw0..2``   ``tw0_clk`` to 428.6 MHz PHY, one word clock for  126.6 to 139.8 ps
              ``tw2_clk``              each trio
 ``pclk``     ``pclk``       200 MHz   APB bridge               169.5 to 183.8 ps
@@ -183,7 +183,7 @@ block, measured against the mean of every ``core_clk`` register of both
 levels, the four tiles give the same offsets: -86.8 and -91.4 ps for the
 line RAMs and -83.8 and -83.4 ps for the chunk RAM's write and read clocks
 at SS, and -56.1, -59.2, -56.1 and -55.7 ps at FF. The largest distance from
-the intended value is 11.2 ps (run 0056).
+the intended value is 11.2 ps (run 0057).
 
 3. Resets
 =========
@@ -317,13 +317,13 @@ this budget. The results are shown in the following table.
 ===== ====== ======================================================== =====
 Level Share  Result                                                   Run
 ===== ====== ======================================================== =====
-Tile  1%     0.69% on VDD, 0.67% on VSS                               0056
-Top   2%     0.83% on VDD, 1.55% on VSS                               0056
+Tile  1%     0.69% on VDD, 0.67% on VSS                               0057
+Top   2%     1.55% on the worse rail                                  0057
 ===== ====== ======================================================== =====
 
-Sign-off reads 86.9 mW at TT for the whole block in the workload run, of
-which 82.3 mW is in the four tiles (run 0056). One tile reads 20.6 mW, and
-17.6 mW of it is in the tile's SRAMs (run 0056).
+Sign-off reads 86.8 mW at TT for the whole block in the workload run, of
+which 82.3 mW is in the four tiles (run 0057). One tile reads 20.6 mW, and
+17.6 mW of it is in the tile's SRAMs (run 0057).
 
 6. Test
 =======

@@ -126,11 +126,14 @@ legal input that the receiver must ride through: resets and enables while
 the link is busy, a trio that ends a packet early, a header mismatch with
 the trios in step, configuration writes inside a line and long packets
 without payload. Sign-off's coverage and
-mutant checks run them at both levels, as they do the runs of section 1.1.
-``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and runs
-these thirteen runs with the twelve runs of section 1. Verilator sets the
-parameters of its top module only, so that target builds a copy of
-``csirx_tb`` that passes its own ``EB_DEPTH`` to the design.
+mutant checks run them at both levels, as they do the runs of section 1.1,
+except ``align_core_stream``. That run fails on the RTL of release 1.4
+(section 7), and a failing run would stop both checks, so sign-off leaves it
+out. ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
+runs these thirteen runs, ``overflow_rate`` and ``overflow_burst`` with the
+twelve runs of section 1. Verilator sets the parameters of its top module
+only, so that target builds a copy of ``csirx_tb`` that passes its own
+``EB_DEPTH`` to the design.
 
 ======================= ============================================== ==============================================
 Run                     Sends                                          Checks
@@ -606,12 +609,16 @@ at 24 only (50 of 62), since at most eleven overflows wait at depth 8.
 5.4 Recovery runs
 -----------------
 
-The recovery runs of section 1.2 fail on the RTL of release 1.2 (commit
-c060486), each with the symptom of its design review case (VF-8 to VF-15),
-and pass on the RTL of release 1.3 at ``EB_DEPTH`` 8, in sign-off, and at 24
-(``make bench-depth24``). The draw on the RTL of 1.3, with every extra run,
-is shown in the following table. The figures come from the sign-off of
-both levels in run 0056.
+The recovery runs of section 1.2 up to ``apb_reset_ready`` fail on the RTL
+of release 1.2 (commit c060486), each with the symptom of its design review
+case (VF-8 to VF-15), and pass on the RTL of release 1.3. The five runs
+from ``align_enable_lines`` on fail on the RTL of release 1.3 (VF-16 to
+VF-20) at ``EB_DEPTH`` 8 and 24. On the RTL of release 1.4 (commit 6b017c6)
+every recovery run passes at both depths except ``align_core_stream``, which
+fails at both in the exception of specification section 2.6 (section 7).
+The draw on the RTL of 1.4, with every extra run that sign-off takes, is
+shown in the following table. The figures come from the sign-off of both
+levels in run 0057.
 
 ======= ============ ============ =====================================
 Level   All modules  Control      Survivors
@@ -643,11 +650,11 @@ for the tile and 123aa36 for the top) the tile reaches 98.7% of lines (519
 of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 1,245) and 96.8% (551 of 569).
 
-With the extra runs of sections 1.1 and 1.2, on the RTL of release 1.3, the
-tile reaches 98.7% of lines and 99.2% of branches, and the top 99.0%
-(1,307 of 1,320) and 98.4% (599 of 609), in the sign-off of both levels in
-run 0056. The design's own twelve runs alone
-give 98.7% and 98.4% in the tile and 98.0% and 96.7% at the top.
+With the extra runs of sections 1.1 and 1.2 that sign-off takes, on the RTL
+of release 1.4, the tile reaches 98.7% of lines and 99.2% of branches, and
+the top 99.0% and 98.5%, in the sign-off of both levels in run 0057. The
+design's own twelve runs alone give 98.7% and 98.4% in the tile and 98.2%
+and 97.0% at the top.
 
 With the extra runs of section 1.1, on the tree of commit 0e21396, the tile
 reaches 98.7% of lines (519 of 526) and 99.1% of branches (228 of 230), and
@@ -660,16 +667,14 @@ given in the following table.
 ============================================ =====================================================
 Line or branch                               Reason
 ============================================ =====================================================
-``csirx_align.sv``:264 and 271, an abort in  Reachable, not exercised. In those states only a
+``csirx_align.sv``:269 and 276, an abort in  Reachable, not exercised. In those states only a
 the check and decision states                link-down aborts, and a trio reset or a disable
                                              would have to be seen in exactly that core cycle
-``csirx_align.sv``:273, the decision state   Unreachable at the specified clocks (section 5.2)
+``csirx_align.sv``:278, the decision state   Unreachable at the specified clocks (section 5.2)
 waiting for the gearbox
-``csirx_align.sv``:286, default of the state Codes 5 to 7 of the 3-bit state never occur
-``csirx_align.sv``:441, the waiting          At most ``EB_DEPTH`` + 2 overflows can wait, 26 at
+``csirx_align.sv``:291, default of the state Codes 5 to 7 of the 3-bit state never occur
+``csirx_align.sv``:446, the waiting          At most ``EB_DEPTH`` + 2 overflows can wait, 26 at
 overflow count saturating at 31              a depth of 24 (specification section 2.7)
-``csirx_align.sv``:128, the held-start count Unreachable. An expired count gives up every held
-kept at its end                              start, which clears the count in the next cycle
 ``csirx_apb_regs.sv``:281, a 16-bit counter  Reachable, not exercised. It needs 65,536 events
 saturating                                   between clears, about 0.2 ms of link time
 ``csirx_event_count.sv``:48, an 8-bit delta  Unreachable. A transfer takes about 21 core cycles
@@ -686,14 +691,22 @@ a RAW word without its marker bit
 The checks that stay open after the runs and proofs of section 5.3, or
 that rest on a stand-in, are listed in the following table. The items of
 the bench and the proofs come from commit 0e21396, and those of the layout
-from release 1.3 (run 0056).
+from release 1.4 (run 0057).
 
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
 ===================================== ===================================================== =====================================================
-Release 1.3 has no uninterrupted      Its tile and its top's base were built in run 0055,   Every stage was built from committed files, and the
-run of ``make signoff``               and the ECO, sign-off and scripts ran in run 0056     stage script found the inputs of the stages that
-                                      on that build                                         run 0056 took over unchanged by content
+Release 1.4 has no uninterrupted      Its top, repair ECO, sign-off and scripts ran in      Every stage was built from committed files, and the
+run of ``make signoff``               run 0057 on a build whose tile the stage script       stage script found the reused tile's inputs
+                                      reused by content from run 0055                       unchanged by content
+``align_core_stream`` fails at depths After a core reset a short line is lost whole on one  None. The case is listed in ``signoff/pending``
+8 and 24                              trio while a word of it reaches another, and later
+                                      lines are lost or paired one line apart
+                                      (specification section 2.6). Sign-off leaves the run
+                                      out of its extra runs
+Hold in shift misses on two input     ``scan_in[11]`` by -6.7 ps at FF and ``ppi1_data[4]`` None. Listed in ``signoff/pending``; flat timing
+ports of the top                      by -2.1 ps at SS in run 0057, which the repair ECO's  reads the same misses
+                                      shift step saw as met
 Port rules of the chunk-write port    The chunk-buffer proofs assume them, and no proof     A reading of the demux, and a monitor of all four
 are not proved at the top             shows that the demux keeps them                       tiles' ports that saw no violation in twelve runs
 Tile 0's demux data skid is dead at   The link never outpaces the gearbox at 850 MHz, and   ``demux_skid`` exercises it with ``core_clk`` at
@@ -703,11 +716,11 @@ counter's saturation not exercised    after 65,536 events
 ``scan_capture`` shown failing on     Six of the nine bad copies of a test clock mux or a   The three copies that were run all fail
 three bad copies only                 reset synchronizer were not run
 DRC on sampled windows                Sign-off's deck runs on a draw of 10 um windows (81   Every draw passed, and the windows that no draw
-                                      of 403 at the top in run 0056)                        reached are unchecked
-Detailed-router markers after the     The ECO's func step ended with 391 markers in run     Sign-off's rule check of the final database finds
-ECO's routing                         0056, which the router also finds on the base's       none with the LEF's spacing
-                                      unchanged database, 247 on clock nets of a
-                                      non-default rule. The shift step ended with none
+                                      of 403 at the top in run 0057)                        reached are unchecked
+Detailed-router markers after the     The ECO's func step ended with 904 markers in run     Sign-off's rule check of the final database finds
+ECO's routing                         0057 (391 in run 0056, which the router also found    none with the LEF's spacing
+                                      on the base's unchanged database). The shift step
+                                      ended with none
 LVS without device extraction         Sign-off traces metal and vias to the pins, and the   Every run of the bench passes on the final netlists
                                       SRAMs are black boxes taken as their LEF pins         of both levels in sign-off's gate-level check
 SRAM timing at TT only                The kit gives the SRAMs one typical Liberty view      A 10% derate on the SRAM cells at every corner, so

@@ -52,4 +52,6 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0055  top     clock tree  +219.6  n/a     +4.4    n/a      n/a   n/a        n/a       ``0055-release-1.3.rst``
 0056  tile    release     +50.9   0.0     +4.6    0        0     1,146      7,742     ``0056-release-1.3.rst``
 0056  top     release     +210.0  0.0     +4.1    0        0     2,583      16,977    ``0056-release-1.3.rst``
+0057  tile    sign-off    +50.9   0.0     +4.6    0        0     1,146      7,742     ``0057-release-1.4.rst``
+0057  top     sign-off    +93.5   0.0     +4.5    0        0     2,564      16,761    ``0057-release-1.4.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================

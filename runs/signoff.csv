@@ -1,20 +1,20 @@
 name,figure,value
 csirx,bench_cycles,13651
 csirx,bench_pixels_per_cycle,8
-csirx,cell_area_um2,2583.49
+csirx,cell_area_um2,2563.62
 csirx,core_area_um2,36642.6
 csirx,die_area_um2,37564.6
 csirx,die_aspect,2.5
-csirx,excepted_endpoints,1646
+csirx,excepted_endpoints,1586
 csirx,exceptions,8
-csirx,hold_slack_ns,0.003784
+csirx,hold_slack_ns,-0.006738
 csirx,max_delays_ns,1.176
 csirx,period_ns,1.176
-csirx,power_mw,86.923
-csirx,setup_slack_ns,0.209995
-csirx,synth_cells,13439
-csirx,timed_endpoints,17597
-csirx,wire_length_um,104672
+csirx,power_mw,86.776
+csirx,setup_slack_ns,0.093469
+csirx,synth_cells,13387
+csirx,timed_endpoints,17549
+csirx,wire_length_um,104298
 csirx_slice,bench_cycles,13651
 csirx_slice,bench_pixels_per_cycle,8
 csirx_slice,cell_area_um2,1145.74
