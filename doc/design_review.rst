@@ -145,8 +145,10 @@ following table. Each row names the run or check that shows it. Cases VF-1
 to VF-7 are those of verification plan section 5.3, and VF-8 to VF-15 those
 of the recovery runs of its section 1.2, which fail on the RTL of release
 1.2 and pass on that of release 1.3. Cases VF-16 to VF-20 are those of the
-recovery runs that fail on the RTL of release 1.3 and pass on that of
-release 1.4.
+recovery runs that fail on the RTL of release 1.3. They pass on that of
+release 1.4, except ``align_core_stream`` (VF-17), which still fails where
+a core reset loses a short line whole on one trio, the exception of
+specification section 2.6, and stays open.
 
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
