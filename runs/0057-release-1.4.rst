@@ -113,11 +113,15 @@ same. The top's sign-off ended as follows:
 Both misses are input ports in shift, whose external delay counts from the
 mean ``scan_clk`` arrival. For ``scan_in[11]`` at FF sign-off takes
 ``u_link/u_eb2/words[101]`` as the reference, 236.5 ps into the tree, while
-the capturing flop's clock arrives at 296.6 ps. The ECO's shift step ended
-at +5.0 ps in its own session, with the func step's extraction and its own
-choice of reference, and so left both. ``signoff/pending`` lists the
-misses as ``csirx:slack``. A hold step on the ECO's final database that
-repairs against sign-off's reference and extraction is the next work.
+the capturing flop's clock arrives at 296.6 ps. A session of the flow on
+the ECO's final database and extraction reads the same path at +14.0 ps,
+because its external delay counts from 257.2 ps, the mean arrival over the
+top's registers and the tiles' clock pins, while sign-off reads the tiles
+by their views and takes the mean over the top's own registers. The ECO's
+shift step therefore ended at +5.0 ps and left both misses.
+``signoff/pending`` lists them as ``csirx:slack``. The ECO's sessions must
+take sign-off's reference pins, as flat timing does through
+``scripts/port_reference.tcl``, and the ECO must then run again.
 
 The scan flush passed on all 16 chains (the top's ``core_clk`` chains now
 hold 498 flops each), the four-state check passed, and the header-check
