@@ -115,9 +115,9 @@ mean ``scan_clk`` arrival. For ``scan_in[11]`` at FF sign-off takes
 ``u_link/u_eb2/words[101]`` as the reference, 236.5 ps into the tree, while
 the capturing flop's clock arrives at 296.6 ps. A session of the flow on
 the ECO's final database and extraction reads the same path at +14.0 ps,
-because its external delay counts from 257.2 ps, the mean arrival over the
-top's registers and the tiles' clock pins, while sign-off reads the tiles
-by their views and takes the mean over the top's own registers. The ECO's
+because its external delay counts from a mean arrival of 257.2 ps, while
+sign-off counts from 236.5 ps, its mean over the top's own registers. Why
+the flow's session takes the later mean was not traced. The ECO's
 shift step therefore ended at +5.0 ps and left both misses.
 ``signoff/pending`` lists them as ``csirx:slack``. The ECO's sessions must
 take sign-off's reference pins, as flat timing does through

@@ -42,7 +42,7 @@ The tile's mutant draw with every extra run that sign-off takes catches 29 of 30
 
 ## Open items
 
-- The top misses hold in shift on two input-port paths in run 0057 (`signoff/pending`, row `csirx:slack`): `scan_in[11]` to an output register's scan input by -6.7 ps at FF and `ppi1_data[4]` to elastic-buffer word registers by -2.1 ps at SS. The repair ECO's sessions count these inputs' external delay from the mean clock arrival over the top's registers and the tiles' clock pins, 20.6 ps later at FF than sign-off's mean over the top's own registers, so the ECO read +14.0 ps where sign-off reads -6.7 ps. The ECO must take sign-off's reference pins, as flat timing already does.
+- The top misses hold in shift on two input-port paths in run 0057 (`signoff/pending`, row `csirx:slack`): `scan_in[11]` to an output register's scan input by -6.7 ps at FF and `ppi1_data[4]` to elastic-buffer word registers by -2.1 ps at SS. The repair ECO's sessions count these inputs' external delay from a mean clock arrival 20.6 ps later at FF than sign-off's mean over the top's own registers, so a flow session reads +14.0 ps where sign-off reads -6.7 ps. The ECO must take sign-off's reference pins, as flat timing already does.
 - Release 1.4 has no uninterrupted run of `make signoff` from an empty build folder (`signoff/pending`, row `release-1.4-make-signoff`). Its tile was built in run 0055, and its top, repair ECO, sign-off and scripts in run 0057 on that build. The whole chain took about 4.5 hours at 8 threads when run by hand in order. `make signoff` now judges the tile while the top is built, which has not yet run as one target.
 - The recovery run `align_core_stream` fails at `EB_DEPTH` 8 and 24 (`signoff/pending`, row `align-core-stream`). After a core reset a short line is lost whole on one trio while a word of it reaches another, and lines after it that start 17.4 ns or more after the rise are lost or paired one line apart, which specification section 2.6 gives as the exception of the group rule. The run is left out of sign-off's extra runs, because a failing run stops the coverage and mutant checks, and `make bench-depth24` runs it.
 - Within that exception alignment can stay one packet apart across trios, dropping packets as header mismatches or reading them mixed, until every trio has been idle for more than 2 x `EB_DEPTH` core cycles. A core or trio reset is therefore best given while the link is idle (integration notes section 3).
