@@ -164,57 +164,86 @@ there, and then reads the three elastic buffers together, one PPI word from
 each, whenever all three hold a word. A word that arrives while alignment
 searches for a packet start and is not a start is discarded.
 
-With ``EB_DEPTH`` = 8, as built, the tolerated trio-to-trio skew is 5 words
-(11.7 ns), and at a depth of 12 it is 9 words. The leading trio's buffer fills
-while the last trio's first word is awaited, and the lockstep reads drain it
-at up to twice the write rate.
+Starts are matched by the time at which they came on the link. Each word
+carries its arrival age, the number of core cycles since the core side saw
+its buffer's write pointer step, so a start that waited in its buffer keeps
+its place in time. The two-stage synchronizer places each arrival up to two
+cycles from the time of its word-clock edge, so two arrivals can be measured
+up to two cycles closer or further apart than they came. With ``EB_DEPTH`` =
+*D* the window is 2(*D* - 3) + 1 core cycles. The limits that follow from it
+are shown in the following table, in ns at ``core_clk`` = 850 MHz and in
+words at 428.6 MHz.
 
-Starts are matched in groups. A group opens when a trio shows a packet start
-at its head while alignment searches, and each trio then has a window of
-2 x ``EB_DEPTH`` - 1 core cycles (15 cycles, 17.6 ns, at a depth of 8) to
-show its own start. A start that is in a trio's buffer when the window ends
-still joins, provided that the trio shows a word in every cycle until it
-reaches the start. A start that joins is held at its head, and the packet is
-read when all three trios hold their starts. A trio that has joined holds any
-later start until the group closes, and that start then opens the next group.
+=========================================== ================== ==================
+Limit                                       *D* = 8            *D* = 24
+=========================================== ================== ==================
+Window                                      11 cycles          43 cycles
+Tolerated skew, starts always matched       11.7 ns (5 words)  49.0 ns (21 words)
+Starts never matched, apart more than       15.3 ns            52.9 ns
+Loss-mark window                            9 cycles           41 cycles
+Starts never taken by a loss mark, after    12.9 ns            50.6 ns
+=========================================== ================== ==================
+
+The tolerated skew is *D* - 3 words at 428.6 MHz, so that the leading trio's
+buffer holds its words while the last trio's first word is awaited, and the
+lockstep reads drain it at up to twice the write rate. At a slower word
+clock the tolerated skew stays the same in ns and is fewer words (section
+2.1).
+
+Starts are matched in groups. A group opens when alignment searches and a
+trio shows a start at its head. It opens with the start that came first
+among those shown. Another trio's start joins the group when it came no more
+than one window after the group's earliest start and no more than one window
+before its latest start. A start that joins is held at its head, and the
+packet is read when all three trios hold their starts. A start that came
+earlier than that is discarded, as it belongs to a packet before the group.
 
 A trio loses its place in the group, and the group fails, in the following
 cases:
 
-* It shows a word that carries the overflow flag and is not a start, so its
-  start may have been lost at a full buffer. A flagged word at a head when
-  the search begins does not count, because it ended the packet just read.
-* Its first word after a core reset or after its own reset is not a start,
-  so it came up inside a packet. Such a word also opens a group when none is
-  open.
+* It shows a word that came after the window, or it has no word to show
+  once the window has passed.
+* It shows a loss mark that came within the window, so its start in the
+  window may have been lost.
 * Its held start is flushed by its reset, or its elastic buffer and
   read-ahead are full behind the start (``EB_DEPTH`` + 1 words after it) and
   the word right behind the start is not a start. No tolerated skew reaches
   this.
-* The window has ended and the trio has no word to show.
 
-A group also fails when the receiver is disabled while it is open, so a
-start that comes while the receiver is disabled opens a failed group. The
-starts of a failed group are discarded, both those held and those that join
-later, until every trio has shown its start or lost its place, and the group
-then closes. A disabled receiver holds no start and discards a word of each
-trio every cycle.
+A loss mark is a word that is not a start and follows lost words of its
+packet. It is the trio's first word after a core reset or after its own
+reset, or a word that carries the overflow flag. A flagged word at a head
+when the search begins is not a loss mark, because it ended the packet just
+read. When no group is open, a loss mark opens a failed group. Its window
+ends one loss-mark window after the mark, because the lost start came at
+least one word before the mark, and it takes the other trios' starts of the
+lost packet.
 
-A failed group costs only its own packet. The next packet is received when
-its first words on the three trios come within the tolerated skew of each
-other, with one exception. A trio can lose a whole packet, with no word of
-it read from its buffer, while some word of that packet is read from
-another trio. This happens when a packet's words on one trio all fall within a
-reset of that trio, or within a core reset together with the words that the
-reset discards from its buffer, which on a leading trio reach further back
-than on the others. The trio's start of the next packet can
-then join the lost packet's group, and the trios' starts of later packets
-can be paired one packet apart, dropped as header mismatches or read mixed,
-or held until a word of the packet behind is lost. The group rule does not
-tell these cases from a late start, and some of them cannot be told apart
-at the ports. Every packet is received again once every
-trio has been idle for more than 2 x ``EB_DEPTH`` core cycles, because no
-group or held start is then left.
+A group also fails when the receiver is disabled while it is open. A
+disabled receiver still matches starts in groups in this way, and every
+group fails. The starts of a failed group are discarded, both those held and
+those that join later, until every trio has joined or lost its place, and
+the group then closes. A start or loss mark that a trio shows after its
+place is settled is held, and the first of them opens the next group when
+the group closes.
+
+A failed group costs only its own packet. A packet is received whole when
+all of the following hold:
+
+* Its first words on the three trios come within the tolerated skew of each
+  other.
+* Every word of it is written to the elastic buffers (sections 2.7 and 7),
+  and the receiver is enabled while it is read.
+* Where the packet before it on some trio is not received, its own first
+  words come more than the never-matched limit (15.3 ns at a depth of 8)
+  after the last of that packet's first words.
+* Its first words come more than 12.9 ns (at a depth of 8) after any loss
+  mark.
+
+The last two conditions are the limits of the ports. A start within them
+can belong to the packet that was lost or to the next one, and when packets
+that are not received follow each other that closely, each of them can cost
+the next. The first packet outside them is received.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line

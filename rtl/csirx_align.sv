@@ -2,7 +2,8 @@
 // csirx_align.sv  Lockstep trio reads and packet header agreement
 // ----------------------------------------------------------------------------
 module csirx_align #(
-  parameter int EB_DEPTH = 12
+  parameter int EB_DEPTH = 12,
+  parameter int AGE_BITS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +14,9 @@ module csirx_align #(
   input  logic [33:0] eb_word0,
   input  logic [33:0] eb_word1,
   input  logic [33:0] eb_word2,
+  input  logic [AGE_BITS-1:0] eb_age0,
+  input  logic [AGE_BITS-1:0] eb_age1,
+  input  logic [AGE_BITS-1:0] eb_age2,
   output logic [2:0]  eb_read,
   input  logic        gear_room,
   input  logic        gear_busy,
@@ -51,42 +55,55 @@ module csirx_align #(
   logic [33:0] head2;
   logic [2:0]  pop;
   logic [2:0]  next_start;
+  logic [2:0][AGE_BITS-1:0] age;
 
-  csirx_link_front u_front0 (
+  csirx_link_front #(
+    .AGE_BITS (AGE_BITS)
+  ) u_front0 (
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (~trio_up[0]),
     .eb_ready   (eb_ready[0]),
     .eb_word    (eb_word0),
+    .eb_age     (eb_age0),
     .eb_read    (eb_read[0]),
     .head_valid (head_valid[0]),
     .head_word  (head0),
+    .head_age   (age[0]),
     .next_start (next_start[0]),
     .pop        (pop[0])
   );
 
-  csirx_link_front u_front1 (
+  csirx_link_front #(
+    .AGE_BITS (AGE_BITS)
+  ) u_front1 (
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (~trio_up[1]),
     .eb_ready   (eb_ready[1]),
     .eb_word    (eb_word1),
+    .eb_age     (eb_age1),
     .eb_read    (eb_read[1]),
     .head_valid (head_valid[1]),
     .head_word  (head1),
+    .head_age   (age[1]),
     .next_start (next_start[1]),
     .pop        (pop[1])
   );
 
-  csirx_link_front u_front2 (
+  csirx_link_front #(
+    .AGE_BITS (AGE_BITS)
+  ) u_front2 (
     .clk        (clk),
     .rst_n      (rst_n),
     .flush      (~trio_up[2]),
     .eb_ready   (eb_ready[2]),
     .eb_word    (eb_word2),
+    .eb_age     (eb_age2),
     .eb_read    (eb_read[2]),
     .head_valid (head_valid[2]),
     .head_word  (head2),
+    .head_age   (age[2]),
     .next_start (next_start[2]),
     .pop        (pop[2])
   );
@@ -105,37 +122,52 @@ module csirx_align #(
   assign any_flag      = |(start_flag | overflow_flag);
 
   // Start groups
-  // A group opens at the first packet start that a trio shows while
-  // searching, and every trio must show its own start of that packet within
-  // the tolerated skew. A trio that has already shown one, or has lost its
-  // place, holds any later start until the group closes. A trio loses its
-  // place when it shows a word that follows a lost start (an overflow flag,
-  // or the first word after a reset that is not a start), when its held
-  // start is flushed or has a full buffer behind it, or when it has nothing
-  // left to show once the window has passed. The group then fails, and its
-  // starts are discarded as they come, until every trio has shown its start
-  // or lost its place. A disabled receiver holds nothing.
-  localparam int WINDOW_CYCLES = 2 * (EB_DEPTH - 3) + 4;
-  localparam int WINDOW_BITS   = $clog2(WINDOW_CYCLES + 1);
+  // A group gathers one packet start from each trio, matched by the time at
+  // which each start came on the link, which its arrival age gives however
+  // long it waited in the buffer. The group opens with its oldest start, and
+  // a trio's start joins when it came no more than WINDOW_CYCLES after the
+  // group's earliest start and no more than WINDOW_CYCLES before its latest.
+  // A trio loses its place when it shows a word that came after the window,
+  // or has nothing left to show once the window has passed. A loss mark (the
+  // first word after a reset that is not a start, or a word behind lost
+  // words) means that the trio's start in the window may be gone, so it
+  // fails the group. With no group open, a loss mark opens a failed group
+  // that takes the other trios' starts of the lost packet, which came at
+  // most WINDOW_CYCLES - 2 after the mark, one word time being two cycles.
+  // A start or loss mark that comes after its trio's place is settled is
+  // held for the next group.
+  localparam int WINDOW_CYCLES = 2 * (EB_DEPTH - 3) + 1;
+  localparam int MARK_CYCLES   = WINDOW_CYCLES - 2;
+  localparam int COUNT_BITS    = AGE_BITS + 2;
 
-  logic                   group_open;
-  logic                   group_failed;
-  logic [2:0]             joined;
-  logic [2:0]             lost;
-  logic [WINDOW_BITS-1:0] group_time;
-  logic                   window_over;
-  logic [2:0]             fresh;
-  logic                   searching;
-  logic                   search_entry;
+  localparam logic signed [COUNT_BITS-1:0] CLOSE_MIN = -(COUNT_BITS'(1) << AGE_BITS);
+  localparam logic        [AGE_BITS-1:0]   AGE_MAX   = '1;
+
+  logic                          group_open;
+  logic                          group_failed;
+  logic [2:0]                    joined;
+  logic [2:0]                    lost;
+  logic signed [COUNT_BITS-1:0]  close_in;
+  logic [AGE_BITS-1:0]           youngest;
+  logic                          has_member;
+  logic [2:0]                    fresh;
+  logic                          searching;
+  logic                          search_entry;
 
   logic [2:0] start_word;
   logic [2:0] overflow_word;
   logic [2:0] loss_mark;
+  logic [2:0] candidate;
+  logic [2:0] late;
+  logic [2:0] early;
+  logic [2:0] opener;
   logic [2:0] resolved;
   logic       opening;
-  logic       active;
+  logic [2:0] open_pick;
+  logic [2:0] settle;
   logic [2:0] arrive;
   logic [2:0] drop_out;
+  logic [2:0] mark_fail;
   logic [2:0] member;
   logic [2:0] held_gone;
   logic [2:0] stale;
@@ -148,24 +180,80 @@ module csirx_align #(
 
   assign start_word    = {head2[32], head1[32], head0[32]};
   assign overflow_word = {head2[33], head1[33], head0[33]};
-  assign window_over   = group_time == WINDOW_BITS'(WINDOW_CYCLES);
 
   // An overflow flag at a head when the search begins is the word that ended
   // the previous packet, whose own start was read.
   assign loss_mark = head_valid & ~start_word & (fresh | (overflow_word & {3{~search_entry}}));
+  assign candidate = start_flag | loss_mark;
+
+  // Arrival against the window
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      late[t]  = head_valid[t] & ($signed({2'b00, age[t]}) + close_in < 0);
+      early[t] = head_valid[t] & has_member & ({1'b0, age[t]} > {1'b0, youngest} + (AGE_BITS + 1)'(WINDOW_CYCLES));
+    end
+  end
+
+  // Oldest candidate, trio 0 first among equals
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      opener[t] = candidate[t];
+      for (int u = 0; u < 3; u++) begin
+        if (u != t && candidate[u] && (age[u] > age[t] || (age[u] == age[t] && u < t))) begin
+          opener[t] = 1'b0;
+        end
+      end
+    end
+  end
+
   assign resolved  = joined | lost;
-  assign opening   = (state == SEARCH) & ~group_open & ((start_flag | loss_mark) != 3'b000);
-  assign active    = group_open | opening;
-  assign arrive    = {3{active}} & ~resolved & start_flag;
-  assign drop_out  = {3{active}} & ~resolved & ~start_flag & (loss_mark | ({3{window_over}} & ~head_valid));
+  assign opening   = (state == SEARCH) & ~group_open & (candidate != 3'b000);
+  assign open_pick = {3{opening}} & opener;
+
+  // Trios whose place is settled in this cycle
+  assign settle    = {3{group_open}} & ~resolved;
+  assign arrive    = (open_pick & start_flag) | (settle & start_flag & ~late & ~early);
+  assign mark_fail = (open_pick & loss_mark) | (settle & loss_mark & ~late & ~early);
+  assign drop_out  = mark_fail | (settle & late) | (settle & ~head_valid & {3{close_in < 0}});
   assign member    = start_flag & ((joined & {3{~group_failed}}) | arrive);
   assign held_gone = joined & {3{~group_failed}} & ~start_flag;
   assign stale     = member & ~next_start & eb_full;
-  assign fail_now  = active & (~cfg_enable | ((drop_out | held_gone | stale) != 3'b000));
+  assign fail_now  = (opening | group_open) & (~cfg_enable | ((drop_out | held_gone | stale) != 3'b000));
   assign failed    = group_failed | fail_now;
-  assign pending   = start_flag & {3{group_open & cfg_enable}} & (lost | (joined & {3{group_failed}}));
-  assign keep      = (member & {3{~failed}}) | pending;
-  assign close     = take_start | (failed & (&(resolved | arrive | drop_out)));
+
+  // Held for the next group: starts and loss marks of trios whose place is
+  // settled, late ones included, and any candidate while a group opens
+  assign pending = candidate & ((opening ? ~open_pick : 3'b000)
+                              | ({3{group_open}} & ((lost & ~drop_out) | (settle & late)
+                                                  | (joined & {3{group_failed}}))));
+  assign keep    = (member & {3{~failed}}) | pending;
+  assign close   = take_start | (failed & (&(resolved | arrive | drop_out)));
+
+  // Window and members
+  logic signed [COUNT_BITS-1:0] close_next;
+  logic        [AGE_BITS-1:0]   youngest_next;
+
+  always_comb begin
+    close_next    = close_in;
+    youngest_next = youngest;
+    if (opening) begin
+      close_next    = COUNT_BITS'(((start_flag & open_pick) != 3'b000) ? WINDOW_CYCLES : MARK_CYCLES);
+      youngest_next = AGE_MAX;
+    end
+    for (int t = 0; t < 3; t++) begin
+      if (opening && open_pick[t]) begin
+        close_next = close_next - $signed({2'b00, age[t]});
+      end
+      if (arrive[t]) begin
+        if (COUNT_BITS'(WINDOW_CYCLES) - $signed({2'b00, age[t]}) < close_next) begin
+          close_next = COUNT_BITS'(WINDOW_CYCLES) - $signed({2'b00, age[t]});
+        end
+        if (age[t] < youngest_next) begin
+          youngest_next = age[t];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != SEARCH || close) begin
@@ -173,19 +261,29 @@ module csirx_align #(
       group_failed <= 1'b0;
       joined       <= 3'b000;
       lost         <= 3'b000;
+      has_member   <= 1'b0;
     end else begin
-      group_open   <= active;
+      group_open   <= group_open | opening;
       group_failed <= failed;
       joined       <= joined | arrive;
       lost         <= lost | drop_out;
+      has_member   <= has_member | (arrive != 3'b000);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!group_open) begin
-      group_time <= '0;
-    end else if (!window_over) begin
-      group_time <= group_time + 1'b1;
+    if (!rst_n || close_next <= CLOSE_MIN) begin
+      close_in <= CLOSE_MIN;
+    end else begin
+      close_in <= close_next - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || youngest_next == AGE_MAX) begin
+      youngest <= AGE_MAX;
+    end else begin
+      youngest <= youngest_next + 1'b1;
     end
   end
 
@@ -194,7 +292,7 @@ module csirx_align #(
       fresh     <= 3'b111;
       searching <= 1'b0;
     end else begin
-      fresh     <= (fresh & ~head_valid) | ~trio_up;
+      fresh     <= (fresh & ~pop) | ~trio_up;
       searching <= state == SEARCH;
     end
   end
@@ -412,12 +510,20 @@ module csirx_align #(
   end
 
   // Events
-  logic [1:0] fix_count;
-  logic [1:0] fix_pending;
-  logic [1:0] overflow_count;
-  logic [4:0] overflow_pending;
-  logic [2:0] overflow_read;
-  logic [5:0] overflow_sum;
+  // Several trios can report in one cycle, so each event keeps a count and
+  // pulses once per cycle until it is empty. Every word in the three buffers
+  // and read-aheads can carry an overflow flag, and a trio writes at most
+  // one flagged word in two word periods, which is slower than the count
+  // drains. The count therefore never passes 3 x EB_DEPTH + 12, and it has
+  // room for four times the words that the buffers hold.
+  localparam int OVERFLOW_BITS = $clog2(4 * (EB_DEPTH + 2) + 1);
+
+  logic [1:0]               fix_count;
+  logic [1:0]               fix_pending;
+  logic [1:0]               overflow_count;
+  logic [OVERFLOW_BITS-1:0] overflow_pending;
+  logic [2:0]               overflow_read;
+  logic [OVERFLOW_BITS-1:0] overflow_next;
 
   assign overflow_read = pop & overflow_flag;
 
@@ -427,27 +533,23 @@ module csirx_align #(
 
   assign fix_count      = decide ? ones(header_fixed) : 2'd0;
   assign overflow_count = ones(overflow_read);
-  assign overflow_sum   = 6'(overflow_pending) + 6'(overflow_count) - 6'(overflow_pending != 5'd0);
+  assign overflow_next  = overflow_pending + OVERFLOW_BITS'(overflow_count) - OVERFLOW_BITS'(overflow_pending != '0);
 
-  // Several trios can report in one cycle, so each event keeps a count and
-  // pulses once per cycle until it is empty. Every word in the three buffers
-  // can carry an overflow flag, and a disabled receiver discards a word of
-  // each trio a cycle, so the overflow count holds up to 31.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fix_pending      <= 2'd0;
-      overflow_pending <= 5'd0;
+      overflow_pending <= '0;
       ev_hdr_fix       <= 1'b0;
       ev_hdr_err       <= 1'b0;
       ev_hdr_mis       <= 1'b0;
       ev_overflow      <= 1'b0;
     end else begin
       fix_pending      <= fix_pending - 2'(fix_pending != 2'd0) + fix_count;
-      overflow_pending <= (overflow_sum > 6'd31) ? 5'd31 : overflow_sum[4:0];
+      overflow_pending <= overflow_next;
       ev_hdr_fix       <= fix_pending != 2'd0;
       ev_hdr_err       <= decide & header_error;
       ev_hdr_mis       <= decide & header_mismatch;
-      ev_overflow      <= overflow_pending != 5'd0;
+      ev_overflow      <= overflow_pending != '0;
     end
   end
 

@@ -2,18 +2,20 @@
 // csirx_elastic_buffer.sv  Elastic buffer of one trio into core_clk
 // ----------------------------------------------------------------------------
 module csirx_elastic_buffer #(
-  parameter int EB_DEPTH = 12
+  parameter int EB_DEPTH = 12,
+  parameter int AGE_BITS = 6
 ) (
-  input  logic        wr_clk,
-  input  logic        wr_rst_n,
-  input  logic [31:0] wr_data,
-  input  logic        wr_valid,
-  input  logic        rd_clk,
-  input  logic        rd_rst_n,
-  input  logic        rd_en,
-  output logic        rd_ready,
-  output logic        rd_full,
-  output logic [33:0] rd_word
+  input  logic                wr_clk,
+  input  logic                wr_rst_n,
+  input  logic [31:0]         wr_data,
+  input  logic                wr_valid,
+  input  logic                rd_clk,
+  input  logic                rd_rst_n,
+  input  logic                rd_en,
+  output logic                rd_ready,
+  output logic                rd_full,
+  output logic [33:0]         rd_word,
+  output logic [AGE_BITS-1:0] rd_age
 );
 
   // Pointer code
@@ -238,6 +240,52 @@ module csirx_elastic_buffer #(
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_target <= wr_gray_seen;
+    end
+  end
+
+  // Arrival ages
+  // Each slot counts the core cycles since its word's write pointer step was
+  // first seen here, so that alignment can compare when the trios' words
+  // came on the link, however long they waited in the buffer. A new word's
+  // own slot reads 0 in the cycle of its arrival.
+  localparam logic [AGE_BITS-1:0] AGE_MAX = '1;
+
+  logic [PTR_BITS-1:0]               wr_gray_last;
+  logic [EB_DEPTH-1:0]               arrive_slot;
+  logic                              arrival;
+  logic [EB_DEPTH-1:0][AGE_BITS-1:0] age;
+
+  assign arrival = trio_up_seen & (wr_gray_seen != wr_gray_last);
+
+  always_ff @(posedge rd_clk) begin
+    if (!trio_up_seen) begin
+      wr_gray_last <= to_gray(PTR_FIRST);
+      arrive_slot  <= EB_DEPTH'(1);
+    end else if (arrival) begin
+      wr_gray_last <= wr_gray_seen;
+      arrive_slot  <= {arrive_slot[EB_DEPTH-2:0], arrive_slot[EB_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    for (int s = 0; s < EB_DEPTH; s++) begin
+      if (!trio_up_seen) begin
+        age[s] <= AGE_MAX;
+      end else if (arrival && arrive_slot[s]) begin
+        age[s] <= AGE_BITS'(1);
+      end else if (age[s] != AGE_MAX) begin
+        age[s] <= age[s] + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    rd_age = '0;
+    for (int s = 0; s < EB_DEPTH; s++) begin
+      rd_age = rd_age | (age[s] & {AGE_BITS{rd_slot[s]}});
+    end
+    if (arrival && (arrive_slot & rd_slot) != '0) begin
+      rd_age = '0;
     end
   end
 

@@ -42,15 +42,22 @@ module csirx_link #(
 );
 
   // Elastic buffers
+  // Arrival ages reach beyond any wait of a start that can still be paired
+  localparam int AGE_BITS = $clog2(8 * EB_DEPTH);
+
   logic [2:0]  eb_ready;
   logic [2:0]  eb_full;
   logic [2:0]  eb_read;
   logic [33:0] eb_word0;
   logic [33:0] eb_word1;
   logic [33:0] eb_word2;
+  logic [AGE_BITS-1:0] eb_age0;
+  logic [AGE_BITS-1:0] eb_age1;
+  logic [AGE_BITS-1:0] eb_age2;
 
   csirx_elastic_buffer #(
-    .EB_DEPTH (EB_DEPTH)
+    .EB_DEPTH (EB_DEPTH),
+    .AGE_BITS (AGE_BITS)
   ) u_eb0 (
     .wr_clk   (tw0_clk),
     .wr_rst_n (tw0_rst_n),
@@ -61,11 +68,13 @@ module csirx_link #(
     .rd_en    (eb_read[0]),
     .rd_ready (eb_ready[0]),
     .rd_full  (eb_full[0]),
-    .rd_word  (eb_word0)
+    .rd_word  (eb_word0),
+    .rd_age   (eb_age0)
   );
 
   csirx_elastic_buffer #(
-    .EB_DEPTH (EB_DEPTH)
+    .EB_DEPTH (EB_DEPTH),
+    .AGE_BITS (AGE_BITS)
   ) u_eb1 (
     .wr_clk   (tw1_clk),
     .wr_rst_n (tw1_rst_n),
@@ -76,11 +85,13 @@ module csirx_link #(
     .rd_en    (eb_read[1]),
     .rd_ready (eb_ready[1]),
     .rd_full  (eb_full[1]),
-    .rd_word  (eb_word1)
+    .rd_word  (eb_word1),
+    .rd_age   (eb_age1)
   );
 
   csirx_elastic_buffer #(
-    .EB_DEPTH (EB_DEPTH)
+    .EB_DEPTH (EB_DEPTH),
+    .AGE_BITS (AGE_BITS)
   ) u_eb2 (
     .wr_clk   (tw2_clk),
     .wr_rst_n (tw2_rst_n),
@@ -91,7 +102,8 @@ module csirx_link #(
     .rd_en    (eb_read[2]),
     .rd_ready (eb_ready[2]),
     .rd_full  (eb_full[2]),
-    .rd_word  (eb_word2)
+    .rd_word  (eb_word2),
+    .rd_age   (eb_age2)
   );
 
   // Trio resets seen from the core
@@ -131,7 +143,8 @@ module csirx_link #(
   logic        pkt_abort;
 
   csirx_align #(
-    .EB_DEPTH (EB_DEPTH)
+    .EB_DEPTH (EB_DEPTH),
+    .AGE_BITS (AGE_BITS)
   ) u_align (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
@@ -142,6 +155,9 @@ module csirx_link #(
     .eb_word0    (eb_word0),
     .eb_word1    (eb_word1),
     .eb_word2    (eb_word2),
+    .eb_age0     (eb_age0),
+    .eb_age1     (eb_age1),
+    .eb_age2     (eb_age2),
     .eb_read     (eb_read),
     .gear_room   (gear_room),
     .gear_busy   (gear_busy),
