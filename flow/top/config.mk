@@ -156,6 +156,10 @@ export SETUP_SLACK_MARGIN     = 0
 # same 20 ps on every shift path put a hold buffer on 4,296 chain links.
 export TOP_SHIFT_INPUT_MARGIN = 15
 
+# The repair ECO's shift step gives the tester's inputs a margin that covers
+# the 20.6 ps by which its reference register differed from sign-off's at FF.
+export TOP_ECO_INPUT_MARGIN   = 30
+
 # The test clock muxes select each clock ahead of the port budgets'
 # reference pins, where the stock metrics' report_checks -from never ends.
 export SKIP_REPORT_METRICS    = 1

@@ -23,6 +23,17 @@ if { $step eq "shift" } {
   set ::env(SIGNOFF_MODE) shift
 }
 read_sdc $::env(TOP_SDC_FILE)
+
+# Test input margin
+# The register that this session's input budgets count from is not the one
+# that sign-off picks. On run 0057 its clock came 20.6 ps later at FF, and
+# two input hold paths that met here missed at sign-off, so the tester's
+# inputs are repaired as if they changed earlier by a margin of their own.
+if { $step eq "shift" } {
+  set test_inputs [get_ports {ppi*_data[*] ppi*_valid scan_en scan_in[*] apb_psel apb_penable apb_pwrite
+                              apb_paddr[*] apb_pwdata[*]}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(TOP_ECO_INPUT_MARGIN) $test_inputs
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_HOOKS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
