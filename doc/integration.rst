@@ -206,11 +206,11 @@ Pin                            Domain                         Note
 The resets can be released in any order, and each domain can be reset alone
 while the others run. What each reset alone does is given in the
 specification, section 7. After a core reset, a packet is received in full
-when its first word comes 17.4 ns or more after ``core_rst_n`` rises, which
-at the rated clocks holds for the ninth word-clock edge after the rise and
-every later one. Earlier words can be discarded, because the core side stays
-disabled until its configuration has come back through the configuration
-handshake.
+when its first words come 24.6 ns or more after ``core_rst_n`` rises (as
+built, at a depth of 8). Earlier words can be discarded, because the core
+side stays disabled until its configuration has come back through the
+configuration handshake, and because a start written first after the reset
+can belong to a packet that the reset cut on another trio.
 
 ``apb_pready`` falls with ``presetn`` without waiting for ``pclk``, because
 it is gated by the APB side's synchronized reset, and it returns to 1 when
@@ -218,15 +218,16 @@ that reset ends. A transfer whose access cycle meets the reset therefore
 waits and is served after it, and a transfer in the first ``pclk`` cycle
 after the reset ends is served normally.
 
-A packet whose start one trio lost, to a disable, a trio or core reset or an
-elastic buffer overflow, is discarded on every trio, and the packets after
-it are received. A header mismatch drops only its own packet. Specification
-section 2.6 gives the one exception, a packet lost whole on one trio in a
-reset while a word of it reaches another. Packets after it can then be lost
-or read mixed until every trio has been idle for more than 2 x
-``EB_DEPTH`` core cycles (18.8 ns as built). This can follow a reset
-given while short packets stream back to back, so a core or trio reset is
-best given while the link is idle.
+Alignment matches the trios' packet starts by the time at which they came on
+the link (specification section 2.6). A packet whose start one trio lost, to
+a disable, a trio or core reset or an elastic buffer overflow, is discarded
+on every trio, and a header mismatch drops only its own packet. The packets
+after it are received when their first words come within 11.7 ns of each
+other and more than 15.3 ns after the lost packet's first words (as built).
+Closer than that, the ports cannot tell the lost packet's late start from
+the next packet's, so a reset given while short packets stream back to back
+can cost a few packets more. A reset is therefore best given while the link
+is idle.
 
 With ``test_mode`` at 1 the synchronizers pass their pins straight through,
 so each reset pin reaches its whole domain. The tester holds all five reset

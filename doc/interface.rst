@@ -21,7 +21,7 @@ order trio 0, trio 1, trio 2, ``core_clk`` and ``core_rst_n``, then streams
 ===================== ====== ======= ====== ===================================
 Port                  Dir    Clock   Edge   Description
 ===================== ====== ======= ====== ===================================
-``twN_clk``           in             North  Word clock of trio N, 428.6 MHz
+``twN_clk``           in             North  Word clock of trio N, up to 428.6 MHz
 ``twN_rst_n``         in     async   North  Reset of trio N, active low
 ``ppiN_data``         in     twN     North  [31:0] PPI word
 ``ppiN_valid``        in     twN     North  PPI word valid

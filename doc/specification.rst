@@ -64,7 +64,10 @@ earlier 16-bit C-PHY word and bits [31:16] the later one. A packet occupies
 consecutive valid cycles. Between packets ``valid`` is low for at least one
 word-clock cycle, and the first valid word after a low cycle starts a packet.
 The word clock of an idle trio may stop at any time after its last valid
-word, and restarts before the next packet.
+word, and restarts before the next packet. Each word clock may run at any
+frequency up to 428.6 MHz, and the three need not be equal. The tolerated
+skew between trios is a time (section 2.6), so at a slower word clock it
+covers fewer words.
 
 The word at a valid edge is written into the elastic buffer at that same
 edge, so a word never waits for a later clock edge.
@@ -234,16 +237,18 @@ all of the following hold:
   other.
 * Every word of it is written to the elastic buffers (sections 2.7 and 7),
   and the receiver is enabled while it is read.
-* Where the packet before it on some trio is not received, its own first
-  words come more than the never-matched limit (15.3 ns at a depth of 8)
-  after the last of that packet's first words.
-* Its first words come more than 12.9 ns (at a depth of 8) after any loss
-  mark.
+* Its first words come more than 12.9 ns (at a depth of 8) after every loss
+  mark that came before them.
+* The packet before it is received whole, or its own first words come more
+  than the never-matched limit (15.3 ns at a depth of 8) after the last of
+  that packet's first words.
 
-The last two conditions are the limits of the ports. A start within them
-can belong to the packet that was lost or to the next one, and when packets
-that are not received follow each other that closely, each of them can cost
-the next. The first packet outside them is received.
+The last two conditions are the limits of the ports and of the synchronizers.
+Within them a start can belong to the packet that was lost or to the next
+one, so packets that follow a lost packet that closely can each cost the
+next, until one comes outside them. Packets shorter than the tolerated skew
+that follow each other within it are such a case. No packet outside these
+limits is lost or read mixed.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line
@@ -265,13 +270,13 @@ form in its own domain before it crosses.
 A word that arrives to a full buffer is lost, and the next word written
 carries the overflow flag. Alignment counts an overflow and aborts the packet
 when it reads that flag. A flag on a packet's first word is counted, and that
-packet is received. The overflows that alignment has read wait in a count of
-up to 31 and are reported one a cycle. A flagged word is written only into a
-full buffer that alignment pops one word at a time, and such pops need packet
-starts from a third trio, which is not itself full. At most two trios' buffers
-therefore hold flagged words. A disabled receiver discards a word of each trio
-every cycle, which leaves at most ``EB_DEPTH`` + 2 overflows waiting (26 at a
-depth of 24), so no overflow is lost at any depth.
+packet is received. The overflows that alignment has read wait in a count
+and are reported one a cycle. Every word in the three buffers and
+read-aheads can carry the flag, and a trio writes a flagged word only after
+a lost one, so at most one in two word periods, which is slower than the
+count drains. The count therefore never holds more than 3 x ``EB_DEPTH`` +
+12 (84 at a depth of 24), and it has room for 4 x (``EB_DEPTH`` + 2), so no
+overflow is lost at any depth.
 
 3. RAW lines
 ============
@@ -574,20 +579,20 @@ pin rises. The ports then behave as follows.
   ends is served normally.
 * A trio accepts words from the third word-clock edge after its reset pin
   rises, the first at which its reset has ended, once its side sees the core
-  out of reset. A packet that falls wholly within the reset on that trio,
-  while a word of it reaches the other trios, is lost, and packets after it
-  can be lost until the link has been idle for more than 2 x ``EB_DEPTH``
-  core cycles (section 2.6).
-* After a core reset, a packet is received in full when its first word comes
-  17.4 ns or more after ``core_rst_n`` rises, which at the rated clocks holds
-  for the ninth word-clock edge after the rise and every later one. Earlier
-  words can be discarded, because the core side stays disabled until its
-  configuration has come back through the configuration handshake
-  (section 6). The core side then starts at the next packet start. The one
-  exception is a short packet that is lost whole on one trio in the reset
-  while a word of it reaches another, after which packets can be lost until
-  the link has been idle for more than 2 x ``EB_DEPTH`` core cycles
-  (section 2.6).
+  out of reset. A packet with a word on that trio before that edge can be
+  lost. When the trio's first word after the reset is not a start, it is a
+  loss mark, and a packet whose first words come within 12.9 ns after it
+  (at a depth of 8) can be lost as well (section 2.6).
+* After a core reset, the trio sides write their first words at most 9.4 ns
+  after ``core_rst_n`` rises, at the second word-clock edge after they see
+  the core's reset end, and the core side stays disabled until its
+  configuration has come back through the configuration handshake 17.4 ns
+  after the rise (section 6). A packet is received in full when its first
+  words come 24.6 ns or more after the rise at a depth of 8 (62.3 ns at a
+  depth of 24) and it meets the conditions of section 2.6. A start written
+  first after the reset can belong to a packet whose start on another trio
+  came before it, and it is matched until the never-matched limit of
+  section 2.6 has passed.
 * The streams are idle during a core reset and stay idle until the first
   packet after it is decoded.
 

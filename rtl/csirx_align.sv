@@ -124,35 +124,45 @@ module csirx_align #(
   // Start groups
   // A group gathers one packet start from each trio, matched by the time at
   // which each start came on the link, which its arrival age gives however
-  // long it waited in the buffer. The group opens with its oldest start, and
-  // a trio's start joins when it came no more than WINDOW_CYCLES after the
-  // group's earliest start and no more than WINDOW_CYCLES before its latest.
-  // A trio loses its place when it shows a word that came after the window,
-  // or has nothing left to show once the window has passed. A loss mark (the
-  // first word after a reset that is not a start, or a word behind lost
-  // words) means that the trio's start in the window may be gone, so it
-  // fails the group. With no group open, a loss mark opens a failed group
-  // that takes the other trios' starts of the lost packet, which came at
-  // most WINDOW_CYCLES - 2 after the mark, one word time being two cycles.
-  // A start or loss mark that comes after its trio's place is settled is
-  // held for the next group.
+  // long it waited in the buffer. The group opens with the oldest start or
+  // loss mark shown, and a trio's start joins when it came no more than
+  // WINDOW_CYCLES after the group's earliest start and no more than
+  // WINDOW_CYCLES before its latest. A trio loses its place when it shows a
+  // word that came after the window, or has nothing left to show once the
+  // window has passed. A loss mark (the first word after a reset that is not
+  // a start, or a word behind lost words) means that the trio's start in the
+  // window may be gone, so it fails the group. With no group open, a loss
+  // mark opens a failed group that takes the other trios' starts of the lost
+  // packet, which came at most MARK_CYCLES after the mark, one word time
+  // being two cycles. A start or loss mark that comes after its trio's place
+  // is settled is held for the next group.
+  //
+  // The window's ends are kept as the ages at which a word is late (limit)
+  // or early (early_limit), so that each head is compared with registers
+  // alone. Opening only sets the window, a failure takes effect in the next
+  // cycle, and a group is read once all three starts are held, which keeps
+  // the other trios' heads out of each trio's discard.
   localparam int WINDOW_CYCLES = 2 * (EB_DEPTH - 3) + 1;
   localparam int MARK_CYCLES   = WINDOW_CYCLES - 2;
-  localparam int COUNT_BITS    = AGE_BITS + 2;
+  localparam int LIMIT_BITS    = AGE_BITS + 2;
+  localparam int EARLY_BITS    = AGE_BITS + 1;
 
-  localparam logic signed [COUNT_BITS-1:0] CLOSE_MIN = -(COUNT_BITS'(1) << AGE_BITS);
-  localparam logic        [AGE_BITS-1:0]   AGE_MAX   = '1;
+  localparam logic signed [LIMIT_BITS-1:0] LIMIT_MAX = LIMIT_BITS'(1) << AGE_BITS;
+  localparam logic signed [LIMIT_BITS-1:0] LIMIT_MIN = -LIMIT_MAX;
+  localparam logic        [EARLY_BITS-1:0] EARLY_MAX = '1;
 
-  logic                          group_open;
-  logic                          group_failed;
-  logic [2:0]                    joined;
-  logic [2:0]                    lost;
-  logic signed [COUNT_BITS-1:0]  close_in;
-  logic [AGE_BITS-1:0]           youngest;
-  logic                          has_member;
-  logic [2:0]                    fresh;
-  logic                          searching;
-  logic                          search_entry;
+  logic                         group_open;
+  logic                         group_failed;
+  logic [2:0]                   joined;
+  logic [2:0]                   lost;
+  logic [2:0]                   holding;
+  logic signed [LIMIT_BITS-1:0] limit;
+  logic signed [LIMIT_BITS-1:0] limit_join;
+  logic [EARLY_BITS-1:0]        early_limit;
+  logic [EARLY_BITS-1:0]        early_join;
+  logic [2:0]                   fresh;
+  logic                         searching;
+  logic                         search_entry;
 
   logic [2:0] start_word;
   logic [2:0] overflow_word;
@@ -160,19 +170,15 @@ module csirx_align #(
   logic [2:0] candidate;
   logic [2:0] late;
   logic [2:0] early;
-  logic [2:0] opener;
-  logic [2:0] resolved;
   logic       opening;
-  logic [2:0] open_pick;
+  logic       closed;
   logic [2:0] settle;
   logic [2:0] arrive;
-  logic [2:0] drop_out;
   logic [2:0] mark_fail;
-  logic [2:0] member;
+  logic [2:0] drop_out;
   logic [2:0] held_gone;
   logic [2:0] stale;
   logic       fail_now;
-  logic       failed;
   logic [2:0] pending;
   logic [2:0] keep;
   logic       take_start;
@@ -186,15 +192,73 @@ module csirx_align #(
   assign loss_mark = head_valid & ~start_word & (fresh | (overflow_word & {3{~search_entry}}));
   assign candidate = start_flag | loss_mark;
 
-  // Arrival against the window
+  // Heads against the window
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      late[t]  = head_valid[t] & ($signed({2'b00, age[t]}) + close_in < 0);
-      early[t] = head_valid[t] & has_member & ({1'b0, age[t]} > {1'b0, youngest} + (AGE_BITS + 1)'(WINDOW_CYCLES));
+      late[t]  = head_valid[t] & (($signed({2'b00, age[t]}) < limit) | ($signed({2'b00, age[t]}) < limit_join));
+      early[t] = head_valid[t] & (({1'b0, age[t]} > early_limit) | ({1'b0, age[t]} > early_join));
     end
   end
 
-  // Oldest candidate, trio 0 first among equals
+  assign opening   = (state == SEARCH) & ~group_open & (candidate != 3'b000);
+  assign closed    = (limit > 0) | (limit_join > 0);
+  assign settle    = {3{group_open}} & ~joined & ~lost;
+  assign arrive    = settle & start_flag & ~late & ~early;
+  assign mark_fail = settle & loss_mark & ~late & ~early;
+  assign drop_out  = mark_fail | (settle & late) | (settle & ~head_valid & {3{closed}});
+  assign held_gone = holding & ~start_flag;
+  assign stale     = holding & start_flag & ~next_start & eb_full;
+  assign fail_now  = group_open & (~cfg_enable | ((drop_out | held_gone | stale) != 3'b000));
+
+  // Held: starts that joined a group that has not failed, and the starts
+  // and loss marks of trios whose place is settled, for the next group. A
+  // group that fails discards its starts in the next cycle.
+  assign pending = candidate & ({3{opening}}
+                              | ({3{group_open}} & (lost | (settle & late) | (joined & ~holding & {3{group_failed}}))));
+  assign keep    = (start_flag & (holding | arrive) & {3{~group_failed}}) | pending;
+  assign close   = take_start | (group_open & group_failed & (&(joined | lost)) & (holding == 3'b000));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != SEARCH || close) begin
+      group_open   <= 1'b0;
+      group_failed <= 1'b0;
+      joined       <= 3'b000;
+      lost         <= 3'b000;
+      holding      <= 3'b000;
+    end else begin
+      group_open   <= group_open | opening;
+      group_failed <= group_failed | fail_now | (opening & ~cfg_enable);
+      joined       <= joined | arrive;
+      lost         <= lost | drop_out;
+      holding      <= (holding | (arrive & {3{~group_failed}})) & ~pop;
+    end
+  end
+
+  // Window ends
+  // Opening takes the oldest candidate, trio 0 first among equals. Each
+  // start that joins can move the late end earlier and the early end later.
+  // Its bound is kept for a cycle beside the window's own and then merged
+  // into it, so that no head waits on another head's comparison. Every bound
+  // ages by one each cycle, as the heads do.
+  logic [2:0]                        opener;
+  logic [2:0][LIMIT_BITS-1:0]        start_limit;
+  logic [2:0][LIMIT_BITS-1:0]        mark_limit;
+  logic [2:0][EARLY_BITS-1:0]        start_early;
+  logic signed [LIMIT_BITS-1:0]      open_limit;
+  logic signed [LIMIT_BITS-1:0]      join_limit;
+  logic [EARLY_BITS-1:0]             join_early;
+  logic signed [LIMIT_BITS-1:0]      merged_limit;
+  logic [EARLY_BITS-1:0]             merged_early;
+
+  // Bounds of each head, a cycle on
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      start_limit[t] = $signed({2'b00, age[t]}) - LIMIT_BITS'(WINDOW_CYCLES - 1);
+      mark_limit[t]  = $signed({2'b00, age[t]}) - LIMIT_BITS'(MARK_CYCLES - 1);
+      start_early[t] = {1'b0, age[t]} + EARLY_BITS'(WINDOW_CYCLES + 1);
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       opener[t] = candidate[t];
@@ -204,86 +268,58 @@ module csirx_align #(
         end
       end
     end
+    open_limit = LIMIT_MIN;
+    for (int t = 0; t < 3; t++) begin
+      if (opener[t]) begin
+        open_limit = start_flag[t] ? start_limit[t] : mark_limit[t];
+      end
+    end
   end
-
-  assign resolved  = joined | lost;
-  assign opening   = (state == SEARCH) & ~group_open & (candidate != 3'b000);
-  assign open_pick = {3{opening}} & opener;
-
-  // Trios whose place is settled in this cycle
-  assign settle    = {3{group_open}} & ~resolved;
-  assign arrive    = (open_pick & start_flag) | (settle & start_flag & ~late & ~early);
-  assign mark_fail = (open_pick & loss_mark) | (settle & loss_mark & ~late & ~early);
-  assign drop_out  = mark_fail | (settle & late) | (settle & ~head_valid & {3{close_in < 0}});
-  assign member    = start_flag & ((joined & {3{~group_failed}}) | arrive);
-  assign held_gone = joined & {3{~group_failed}} & ~start_flag;
-  assign stale     = member & ~next_start & eb_full;
-  assign fail_now  = (opening | group_open) & (~cfg_enable | ((drop_out | held_gone | stale) != 3'b000));
-  assign failed    = group_failed | fail_now;
-
-  // Held for the next group: starts and loss marks of trios whose place is
-  // settled, late ones included, and any candidate while a group opens
-  assign pending = candidate & ((opening ? ~open_pick : 3'b000)
-                              | ({3{group_open}} & ((lost & ~drop_out) | (settle & late)
-                                                  | (joined & {3{group_failed}}))));
-  assign keep    = (member & {3{~failed}}) | pending;
-  assign close   = take_start | (failed & (&(resolved | arrive | drop_out)));
-
-  // Window and members
-  logic signed [COUNT_BITS-1:0] close_next;
-  logic        [AGE_BITS-1:0]   youngest_next;
 
   always_comb begin
-    close_next    = close_in;
-    youngest_next = youngest;
-    if (opening) begin
-      close_next    = COUNT_BITS'(((start_flag & open_pick) != 3'b000) ? WINDOW_CYCLES : MARK_CYCLES);
-      youngest_next = AGE_MAX;
-    end
+    join_limit = LIMIT_MIN;
+    join_early = EARLY_MAX;
     for (int t = 0; t < 3; t++) begin
-      if (opening && open_pick[t]) begin
-        close_next = close_next - $signed({2'b00, age[t]});
+      if (arrive[t] && $signed(start_limit[t]) > join_limit) begin
+        join_limit = start_limit[t];
       end
-      if (arrive[t]) begin
-        if (COUNT_BITS'(WINDOW_CYCLES) - $signed({2'b00, age[t]}) < close_next) begin
-          close_next = COUNT_BITS'(WINDOW_CYCLES) - $signed({2'b00, age[t]});
-        end
-        if (age[t] < youngest_next) begin
-          youngest_next = age[t];
-        end
+      if (arrive[t] && start_early[t] < join_early) begin
+        join_early = start_early[t];
       end
     end
   end
 
+  assign merged_limit = (limit_join > limit) ? limit_join : limit;
+  assign merged_early = (early_join < early_limit) ? early_join : early_limit;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || state != SEARCH || close) begin
-      group_open   <= 1'b0;
-      group_failed <= 1'b0;
-      joined       <= 3'b000;
-      lost         <= 3'b000;
-      has_member   <= 1'b0;
+    if (!rst_n || opening) begin
+      limit <= LIMIT_MIN;
+    end else if (merged_limit >= LIMIT_MAX) begin
+      limit <= LIMIT_MAX;
     end else begin
-      group_open   <= group_open | opening;
-      group_failed <= failed;
-      joined       <= joined | arrive;
-      lost         <= lost | drop_out;
-      has_member   <= has_member | (arrive != 3'b000);
+      limit <= merged_limit + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || close_next <= CLOSE_MIN) begin
-      close_in <= CLOSE_MIN;
+    if (!rst_n || opening || merged_early == EARLY_MAX) begin
+      early_limit <= EARLY_MAX;
     end else begin
-      close_in <= close_next - 1'b1;
+      early_limit <= merged_early + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || youngest_next == AGE_MAX) begin
-      youngest <= AGE_MAX;
+    if (!rst_n) begin
+      limit_join <= LIMIT_MIN;
+      early_join <= EARLY_MAX;
+    end else if (opening) begin
+      limit_join <= open_limit;
+      early_join <= EARLY_MAX;
     end else begin
-      youngest <= youngest_next + 1'b1;
+      limit_join <= join_limit;
+      early_join <= join_early;
     end
   end
 
@@ -306,7 +342,7 @@ module csirx_align #(
   logic [2:0] discard;
 
   assign reading    = (state == HEADER) | (state == PAYLOAD);
-  assign take_start = (state == SEARCH) & link_up & ~failed & (&member);
+  assign take_start = (state == SEARCH) & link_up & group_open & ~group_failed & (&holding) & (&start_flag);
   assign take       = reading & link_up & all_ready & ~any_flag & ((state == HEADER) | gear_room);
   assign abort_now  = ~link_up | (reading & any_flag);
   assign discard    = (state == SEARCH) ? head_valid & ~keep : 3'b000;
