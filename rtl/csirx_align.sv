@@ -268,24 +268,34 @@ module csirx_align #(
         end
       end
     end
-    open_limit = LIMIT_MIN;
+    open_limit = '0;
     for (int t = 0; t < 3; t++) begin
-      if (opener[t]) begin
-        open_limit = start_flag[t] ? start_limit[t] : mark_limit[t];
-      end
+      open_limit = open_limit | ((start_flag[t] ? start_limit[t] : mark_limit[t]) & {LIMIT_BITS{opener[t]}});
     end
   end
 
+  // Oldest and youngest of the starts that join, picked in parallel
+  logic [2:0] join_oldest;
+  logic [2:0] join_youngest;
+
   always_comb begin
-    join_limit = LIMIT_MIN;
-    join_early = EARLY_MAX;
     for (int t = 0; t < 3; t++) begin
-      if (arrive[t] && $signed(start_limit[t]) > join_limit) begin
-        join_limit = start_limit[t];
+      join_oldest[t]   = arrive[t];
+      join_youngest[t] = arrive[t];
+      for (int u = 0; u < 3; u++) begin
+        if (u != t && arrive[u] && (age[u] > age[t] || (age[u] == age[t] && u < t))) begin
+          join_oldest[t] = 1'b0;
+        end
+        if (u != t && arrive[u] && (age[u] < age[t] || (age[u] == age[t] && u < t))) begin
+          join_youngest[t] = 1'b0;
+        end
       end
-      if (arrive[t] && start_early[t] < join_early) begin
-        join_early = start_early[t];
-      end
+    end
+    join_limit = (arrive == 3'b000) ? LIMIT_MIN : '0;
+    join_early = (arrive == 3'b000) ? EARLY_MAX : '0;
+    for (int t = 0; t < 3; t++) begin
+      join_limit = join_limit | (start_limit[t] & {LIMIT_BITS{join_oldest[t]}});
+      join_early = join_early | (start_early[t] & {EARLY_BITS{join_youngest[t]}});
     end
   end
 
