@@ -51,15 +51,16 @@ mutants:
 # ============================================================================
 # Verilator sets the parameters of its top module only, so the bench is
 # built from a copy of csirx_tb that takes EB_DEPTH and passes it to the
-# design. A run passes when its last line, ahead of the simulator's own
-# report lines that begin with a dash, is BENCH PASS and it printed no
-# failure.
+# design and to DESIGN_DEPTH, from which some runs size their traffic. A run
+# passes when its last line, ahead of the simulator's own report lines that
+# begin with a dash, is BENCH PASS and it printed no failure.
 DEPTH_OUT      ?= build/bench-depth24
 DEPTH_VALUE    ?= 24
 DEPTH_RUNS      = workload linerate predictor errors raw frames backlog reset_core reset_trio reset_pclk \
                   stopped_clock apb align_recover trio_reset_hold core_reset_start trio_reset_pulse \
                   blocks_change crc_empty format_line apb_reset_ready align_enable_lines align_core_stream \
-                  align_trio_stream align_mismatch_step align_short_trio overflow_rate overflow_burst
+                  align_trio_stream align_mismatch_step align_short_trio align_trio_lines align_cut_line \
+                  overflow_rate overflow_burst
 DEPTH_PACKAGES  = rtl/csirx_pkg.sv rtl/csirx_crc_pkg.sv rtl/csirx_slice_pkg.sv tb/csirx_tb_pkg.sv
 DEPTH_SOURCES   = $(DEPTH_PACKAGES) $(filter-out $(DEPTH_PACKAGES),$(wildcard rtl/*.sv)) $(wildcard sim/*.sv) \
                   tb/csirx_tb_stream.sv tb/csirx_tb_trio.sv $(DEPTH_OUT)/csirx_tb.sv
@@ -70,8 +71,9 @@ bench-depth24:
 	rm -rf $(DEPTH_OUT)
 	mkdir -p $(DEPTH_OUT)
 	sed -e 's/^module csirx_tb;$$/module csirx_tb #(parameter int EB_DEPTH = 8);/' \
-	    -e 's/^  csirx dut ($$/  csirx #(.EB_DEPTH(EB_DEPTH)) dut (/' tb/csirx_tb.sv > $(DEPTH_OUT)/csirx_tb.sv
-	test $$(grep -c EB_DEPTH $(DEPTH_OUT)/csirx_tb.sv) -eq 2
+	    -e 's/^  csirx dut ($$/  csirx #(.EB_DEPTH(EB_DEPTH)) dut (/' \
+	    -e 's/^  localparam int DESIGN_DEPTH = 8;$$/  localparam int DESIGN_DEPTH = EB_DEPTH;/' tb/csirx_tb.sv > $(DEPTH_OUT)/csirx_tb.sv
+	test $$(grep -c EB_DEPTH $(DEPTH_OUT)/csirx_tb.sv) -eq 3
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module csirx_tb -GEB_DEPTH=$(DEPTH_VALUE) -o bench \
 	  --Mdir $(DEPTH_OUT)/obj --output-groups $(JOBS) --output-split-cfuncs 1000 -j $(JOBS) \

@@ -130,7 +130,7 @@ mutant checks run them at both levels, as they do the runs of section 1.1,
 except ``align_core_stream``. That run fails on the RTL of release 1.4
 (section 7), and a failing run would stop both checks, so sign-off leaves it
 out. ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
-runs these thirteen runs, ``overflow_rate`` and ``overflow_burst`` with the
+runs these fifteen runs, ``overflow_rate`` and ``overflow_burst`` with the
 twelve runs of section 1. Verilator sets the parameters of its top module
 only, so that target builds a copy of ``csirx_tb`` that passes its own
 ``EB_DEPTH`` to the design.
@@ -217,6 +217,28 @@ Run                     Sends                                          Checks
                         of one header (RAW12 of WC 60 or compressed of
                         WC 256) and two RAW lines, back to back with
                         trio skews of up to 4 words, six times
+``align_trio_lines``    Trains of 12 RAW10 lines on VC 3, one or two   Every line whose first words on all trios come
+                        idle words apart on each trio, of 11 to 17     at or after the third edge whole, as is every
+                        words a trio with a trio skew of up to 4 words line behind it and every line that ends 20 ns
+                        at a depth of 8, and at other depths of 2 x    or more before the pin falls. The others may
+                        ``EB_DEPTH`` - 5 to 2 x ``EB_DEPTH`` + 1 words be lost or cut
+                        with a skew of up to ``EB_DEPTH`` - 4. One
+                        trio's reset pin is low for 2 to 20 periods,
+                        and the third edge of its clock after the rise
+                        comes at a line's first word, in the gap ahead
+                        of it, in its middle, or in its last words
+                        just ahead of the next line on the other
+                        trios, six times over the trios. At a depth of
+                        8 the longest reset holds a whole line of its
+                        trio
+``align_cut_line``      A RAW10 line of WC 980 on VC 3 (85 words a     Every line behind the frame end whole, and an
+                        trio) of which one trio sends the first 48     overflow counted. The cut line may be lost or
+                        words and idles in place of the rest, a frame  cut, and the frame end may be lost
+                        end one idle word behind the line on every
+                        trio, then eight RAW10 lines of 1 to 30
+                        groups, 1 to 3 idle words apart with a trio
+                        skew of up to 4 words, four times over the
+                        trios
 ======================= ============================================== ==============================================
 
 2. Tile cases of the register run

@@ -82,4 +82,5 @@ files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 plusargs = ["+test=align_recover", "+test=trio_reset_hold", "+test=core_reset_start", "+test=trio_reset_pulse",
             "+test=blocks_change", "+test=crc_empty", "+test=format_line", "+test=apb_reset_ready",
             "+test=align_enable_lines", "+test=align_trio_stream",
-            "+test=align_mismatch_step", "+test=align_short_trio"]
+            "+test=align_mismatch_step", "+test=align_short_trio", "+test=align_trio_lines",
+            "+test=align_cut_line"]
