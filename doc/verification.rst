@@ -86,24 +86,29 @@ Run                Sends                                          Checks        
                    header cut by row 2, at 64 phases of the word  after the line ahead
                    clocks. Trio 2's clock skips one edge while
                    idle, so the trios' edges lie within 0.76 ns
-``overflow_rate``  Trios 0 and 1 fill their buffers behind a      ``CNT_OVERFLOW`` equal to the 20 flagged       VF-4
-                   header that trio 2 leaves open, then refill    words at ``EB_DEPTH`` 8 and 24, the frame
-                   them with one-word packets paced by a start    after re-enabling exact
-                   on trio 2 every five word cycles, the last
-                   ten of trio 0 and eight of trio 1 flagged. A
-                   disable then reads 17 flagged words within
-                   one event transfer
+``overflow_rate``  A line on another VC whose trio 2 stands still ``CNT_OVERFLOW`` equal to the count of the     VF-4
+                   after its header while trios 0 and 1 send on,  bench's model of written and lost words, 20 at
+                   then plays one word every five word cycles for ``EB_DEPTH`` 8 and 52 at 24, and the frame
+                   ``EB_DEPTH`` + 1 rounds, so that each round    after the overflows exact
+                   writes one flagged word into each full buffer.
+                   A start on trio 2 then aborts the line, and
+                   trios 0 and 1 discard their flagged words one
+                   a cycle each, 17 of them within one event
+                   transfer at ``EB_DEPTH`` 8
 ``back_to_back``   A RAW10 line and a frame start right behind a  Every pair, marker and counter, and ``irq``
                    compressed line, and headers cut after one
                    and two words by the next packet
 ``demux_skid``     ``core_clk`` at 1.8 ns, below its specified    Every pixel and counter, and no overflow       VF-5
                    rate, and RAW10 lines of 13 and 14 groups,
                    each followed at once by a compressed line
-``overflow_burst`` The fill and refill of ``overflow_rate``       ``CNT_OVERFLOW`` equal to the 62 flagged       VF-1
-                   with a loss in every round, so that every      words at ``EB_DEPTH`` 8 and 24, the frame
-                   word held in trios 0 and 1 is flagged, then    after re-enabling exact
-                   discarded together by a disable, two a cycle
-                   for ten cycles at ``EB_DEPTH`` 8 and 26 at 24
+``overflow_burst`` The paced line of ``overflow_rate`` with trios ``CNT_OVERFLOW`` equal to the count of the     VF-1
+                   2, 1 and 0 in turn as the pacer, so that each  model, 63 at ``EB_DEPTH`` 8 and 159 at 24,
+                   pair of trios discards its flagged words       with the frame's three flagged starts read in
+                   together. Then a line in which trio 0 stands   one cycle, and the frame exact
+                   still while trios 1 and 2 lose words and runs
+                   on until it loses words itself, a disable that
+                   discards its words, and a frame whose starts
+                   on all three trios carry the flags
 ``scan_capture``   Test mode on ``scan_clk`` alone: a compressed  Every pair, marker, register and counter,      VF-6
                    row decoded across the switch from the         outputs moving only at ``scan_clk`` edges,
                    functional clocks, RAW frames, APB accesses    each domain in reset at the first edge with
@@ -133,7 +138,8 @@ out. ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
 runs these fifteen runs, ``overflow_rate`` and ``overflow_burst`` with the
 twelve runs of section 1. Verilator sets the parameters of its top module
 only, so that target builds a copy of ``csirx_tb`` that passes its own
-``EB_DEPTH`` to the design.
+``EB_DEPTH`` to the design and to ``LINK_DEPTH``, the depth that the
+overflow runs model.
 
 ======================= ============================================== ==============================================
 Run                     Sends                                          Checks
@@ -259,7 +265,8 @@ Line with three padding chunks, a pause, then a line     Both lines whole
 Line of 128 blocks in five chunks, then a line of two    Both lines whole, and the second line's first pair
 chunks received in full while the first is decoded       within the bound of specification section 5.4 in
                                                          every stream
-Trio 0 ahead of the others by 24 words                   An overflow counted, the next frame exact
+Line that trio 0 ends 40 words early, then a short       Two overflows counted, carried by the next frame's
+packet on trio 0 alone                                   starts on trios 1 and 2, and that frame exact
 Two back-to-back lines of 256 blocks in four chunks      Both lines whole, with the second line's LS queued
                                                          behind the first line's LE
 Five back-to-back lines of 256 blocks                    At least one chunk drop, and the next frame exact
@@ -623,10 +630,16 @@ not on a proof.
 
 The run ``overflow_burst`` failed on the frozen RTL of 1.1, with
 ``CNT_OVERFLOW`` at 18 for 22 flagged words, and passes on the RTL with the
-ECO's fix. No other run found a fault of the RTL. On copies of the current
-RTL, an overflow count that saturates at 7 fails both overflow runs at
-``EB_DEPTH`` 8 and 24, and one that saturates at 15 fails ``overflow_burst``
-at 24 only (50 of 62), since at most eleven overflows wait at depth 8.
+ECO's fix. No other run found a fault of the RTL. The overflow runs were
+rebuilt when alignment came to match starts by their arrival time
+(specification section 2.6). On copies of that RTL, an overflow count that
+saturates at 7 fails both runs at ``EB_DEPTH`` 8 and 24, and one that
+saturates at 15 fails both at 24 only (41 of 52 and 126 of 159), since ten
+overflows wait at the peak at depth 8. A count that counts two where three
+trios' flags are read in one cycle fails ``overflow_burst`` at both depths
+(62 of 63 and 158 of 159). A count that saturates at 31 passes both runs.
+At the specified clock rates no more than two buffers hold flagged words at
+a time, and the runs leave 26 overflows waiting at the peak at depth 24.
 
 5.4 Recovery runs
 -----------------
