@@ -138,7 +138,7 @@ out. ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
 runs these fifteen runs, ``overflow_rate`` and ``overflow_burst`` with the
 twelve runs of section 1. Verilator sets the parameters of its top module
 only, so that target builds a copy of ``csirx_tb`` that passes its own
-``EB_DEPTH`` to the design and to ``LINK_DEPTH``, the depth that the
+``EB_DEPTH`` to the design and to ``DESIGN_DEPTH``, the depth that the
 overflow runs model.
 
 ======================= ============================================== ==============================================
