@@ -71,7 +71,11 @@ export SCAN_EXCLUDED_MODULES   = csirx_sync csirx_reset_sync
 # scan netlist (3,163.2 against 2,775.5 um2). A tile's routed cells, taps and
 # SRAMs came to 1.021 times the area of its Liberty view, which holds its
 # routed cells and the SRAMs' Liberty area (4,715.7 against 4,618.5 um2).
-export TOP_UTILIZATION     = 53
+# The target is 53.2% and not 53%: with the arrival ages of release 1.5 the
+# top's cells came to 2,457.2 um2, and at 53% the die rounds up to
+# 309.15 x 123.66 um (38,229 um2), over the specification's 38,000 um2. At
+# 53.2% it is 307.8 x 123.12 um (37,896 um2), one row lower.
+export TOP_UTILIZATION     = 53.2
 export TOP_ASPECT          = 2.5
 export TOP_PLACE_GROWTH    = 1.14
 export TOP_TILE_GROWTH     = 1.021
