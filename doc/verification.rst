@@ -199,12 +199,20 @@ Run                     Sends                                          Checks
                         of a line and the other two trios', or a core
                         reset of 1 to 20 cycles brings the
                         configuration back there, twice each
-``align_core_stream``   Trains of 24 RAW10 lines of 1 to 7 groups on   Every line whose first word on every trio
-                        VC 5, one idle word apart with a trio skew of  comes 17.4 ns or more after ``core_rst_n``
-                        up to 4 words, and a core reset of 1.2 to 24   rises whole. Earlier lines may be lost or cut
-                        ns after which the configuration comes back
-                        between one line's first words on different
-                        trios, twelve times
+``align_core_stream``   Trains of 24 RAW10 lines of 1 to 7 groups on   The lines that specification section 2.6 keeps
+                        VC 5, one idle word apart with a trio skew of  whole at the bench's depth, judged from the
+                        up to 4 words, and a core reset of 1.2 to 24   times at which the bench drives their first
+                        ns after which the configuration comes back    words. Each first word comes at or past the
+                        between one line's first words on different    core-reset bound after ``core_rst_n`` rises,
+                        trios, twelve times. A train that leaves no    the three lie within the tolerated skew and
+                        line to those limits is followed, more than    more than the loss-mark limit after every loss
+                        the never-matched limit behind it, by two      mark, and the line ahead is kept whole or its
+                        RAW10 lines of 5 groups with no skew           last first word came more than the
+                                                                       never-matched limit earlier. Each trio's first
+                                                                       word after the reset counts as a loss mark at
+                                                                       the latest time it can come. Other lines may
+                                                                       be lost or cut but never show other pixels.
+                                                                       Each trial prints both counts
 ``align_trio_stream``   Seven RAW10, RAW12 and RAW14 lines of 1 to 14  The lines ahead of the reset whole, and every
                         groups on VC 3, 70 to 300 ns apart with a trio line whose first word on that trio comes at or
                         skew of up to 4 words. One trio's reset pin is after the third edge after the pin rises whole
@@ -223,28 +231,30 @@ Run                     Sends                                          Checks
                         of one header (RAW12 of WC 60 or compressed of
                         WC 256) and two RAW lines, back to back with
                         trio skews of up to 4 words, six times
-``align_trio_lines``    Trains of 12 RAW10 lines on VC 3, one or two   Every line whose first words on all trios come
-                        idle words apart on each trio, of 11 to 17     at or after the third edge whole, as is every
-                        words a trio with a trio skew of up to 4 words line behind it and every line that ends 20 ns
-                        at a depth of 8, and at other depths of 2 x    or more before the pin falls. The others may
-                        ``EB_DEPTH`` - 5 to 2 x ``EB_DEPTH`` + 1 words be lost or cut
-                        with a skew of up to ``EB_DEPTH`` - 4. One
-                        trio's reset pin is low for 2 to 20 periods,
-                        and the third edge of its clock after the rise
-                        comes at a line's first word, in the gap ahead
+``align_trio_lines``    Trains of 12 RAW10 lines on VC 3, one or two   The lines that section 2.6 keeps whole by the
+                        idle words apart on each trio, of 11 to 17     rule of ``align_core_stream``. A line keeps
+                        words a trio with a trio skew of up to 4 words its words when those on the reset trio come at
+                        at a depth of 8, and at other depths of 2 x    or after the third edge after the pin rises,
+                        ``EB_DEPTH`` - 5 to 2 x ``EB_DEPTH`` + 1 words or when it ends on every trio 20 ns or more
+                        with a skew of up to ``EB_DEPTH`` - 4. One     before the pin falls. The reset trio's word at
+                        trio's reset pin is low for 2 to 20 periods,   the third edge is a loss mark when it lies
+                        and the third edge of its clock after the rise inside a line. Other lines may be lost or cut
+                        comes at a line's first word, in the gap ahead but never show other pixels
                         of it, in its middle, or in its last words
                         just ahead of the next line on the other
                         trios, six times over the trios. At a depth of
                         8 the longest reset holds a whole line of its
                         trio
-``align_cut_line``      A RAW10 line of WC 980 on VC 3 (85 words a     Every line behind the frame end whole, and an
-                        trio) of which one trio sends the first 48     overflow counted. The cut line may be lost or
-                        words and idles in place of the rest, a frame  cut, and the frame end may be lost
-                        end one idle word behind the line on every
-                        trio, then eight RAW10 lines of 1 to 30
-                        groups, 1 to 3 idle words apart with a trio
-                        skew of up to 4 words, four times over the
-                        trios
+``align_cut_line``      A RAW10 line of WC 980 on VC 3 (85 words a     The lines behind the frame end that section
+                        trio) of which one trio sends the first 48     2.6 keeps whole by the rule of
+                        words and idles in place of the rest, a frame  ``align_core_stream``, and an overflow
+                        end one idle word behind the line on every     counted. The other two trios' words are taken
+                        trio, then eight RAW10 lines of 1 to 30        as lost up to 8 core cycles and 4 word periods
+                        groups, 1 to 3 idle words apart with a trio    after the short trio's frame-end start, and
+                        skew of up to 4 words, four times over the     the word after them as a loss mark. The cut
+                        trios                                          line and the other lines may be lost or cut
+                                                                       but never show other pixels, and the frame end
+                                                                       may be lost
 ======================= ============================================== ==============================================
 
 2. Tile cases of the register run
