@@ -145,10 +145,11 @@ following table. Each row names the run or check that shows it. Cases VF-1
 to VF-7 are those of verification plan section 5.3, and VF-8 to VF-15 those
 of the recovery runs of its section 1.2, which fail on the RTL of release
 1.2 and pass on that of release 1.3. Cases VF-16 to VF-20 are those of the
-recovery runs that fail on the RTL of release 1.3. They pass on that of
-release 1.4, except ``align_core_stream`` (VF-17), which still fails where
-a core reset loses a short line whole on one trio, the exception of
-specification section 2.6, and stays open.
+recovery runs that fail on the RTL of release 1.3 and pass on that of
+release 1.4, except VF-17. Cases VF-21 to VF-23 fail on the RTL of release
+1.4. They are mended by matching starts by their time on the link
+(specification section 2.6), and the limits of the ports that remain are
+stated there.
 
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -219,4 +220,15 @@ VF-20 A trio that ended a line early let the       Serious  A flagged word that 
       others lose the next line's start, and the            while a group is open, fails the group
       line after it was paired with the held
       start and came out mixed
+VF-21 A core reset while short lines stream lost  Serious  Starts are matched by their arrival time on  ``align_core_stream`` at depth
+      every line after the reset on one trio's              the link, and a trio's first word after a    8 (fails at depth 24, where
+      lost start (VF-17), and the line after the            reset that is not a start opens a failed     the traffic lies within the
+      17.4 ns bound was lost                                group of the lost packet only                limits of section 2.6)
+VF-22 A trio reset that ended inside a line lost   Serious  The same: the first word after the reset     ``align_trio_lines``
+      the next line, whose starts joined the                takes only the starts that came within the
+      failed group opened by that first word                loss-mark window after it
+VF-23 A line cut short on one trio lost the two    Serious  Starts held in a buffer keep their arrival   ``align_cut_line``
+      lines after the frame end that followed it,           time, so a start that waited behind a full
+      paired one packet apart by the window                 buffer is not paired with later starts
+      counted at the heads
 ===== ============================================ ======== ============================================ ==============================

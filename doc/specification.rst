@@ -247,8 +247,10 @@ The last two conditions are the limits of the ports and of the synchronizers.
 Within them a start can belong to the packet that was lost or to the next
 one, so packets that follow a lost packet that closely can each cost the
 next, until one comes outside them. Packets shorter than the tolerated skew
-that follow each other within it are such a case. No packet outside these
-limits is lost or read mixed.
+that follow each other within it are such a case. A packet within the limits
+can be lost, and where two such packets have equal headers they can be read
+as one, with the words of one on some trios and of the other on the rest.
+No packet outside these limits is lost or read mixed.
 
 A packet is aborted when any trio shows a packet start or an overflow inside
 it, when a trio is reset, or when the receiver is disabled. An aborted line

@@ -72,15 +72,11 @@ files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 plusargs = ["+test=word0_read", "+test=overflow_rate", "+test=back_to_back", "+test=demux_skid", "+test=scan_capture"]
 
 # Resets, enables and configuration writes while the link is busy
-# align_core_stream is left out: it fails where a core reset loses a short
-# line whole on one trio (specification section 2.6), and a failing run stops
-# the coverage and mutant checks. make bench-depth24 runs it, and
-# signoff/pending lists it.
 [[extra_bench]]
 top      = "csirx_tb"
 files    = ["tb/csirx_tb_pkg.sv", "tb/*.sv"]
 plusargs = ["+test=align_recover", "+test=trio_reset_hold", "+test=core_reset_start", "+test=trio_reset_pulse",
             "+test=blocks_change", "+test=crc_empty", "+test=format_line", "+test=apb_reset_ready",
-            "+test=align_enable_lines", "+test=align_trio_stream",
+            "+test=align_enable_lines", "+test=align_core_stream", "+test=align_trio_stream",
             "+test=align_mismatch_step", "+test=align_short_trio", "+test=align_trio_lines",
             "+test=align_cut_line"]
