@@ -131,10 +131,8 @@ legal input that the receiver must ride through: resets and enables while
 the link is busy, a trio that ends a packet early, a header mismatch with
 the trios in step, configuration writes inside a line and long packets
 without payload. Sign-off's coverage and
-mutant checks run them at both levels, as they do the runs of section 1.1,
-except ``align_core_stream``. That run fails on the RTL of release 1.4
-(section 7), and a failing run would stop both checks, so sign-off leaves it
-out. ``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
+mutant checks run them at both levels, as they do the runs of section 1.1.
+``make bench-depth24`` builds the same bench at ``EB_DEPTH`` = 24 and
 runs these fifteen runs, ``overflow_rate`` and ``overflow_burst`` with the
 twelve runs of section 1. Verilator sets the parameters of its top module
 only, so that target builds a copy of ``csirx_tb`` that passes its own
@@ -658,12 +656,16 @@ The recovery runs of section 1.2 up to ``apb_reset_ready`` fail on the RTL
 of release 1.2 (commit c060486), each with the symptom of its design review
 case (VF-8 to VF-15), and pass on the RTL of release 1.3. The five runs
 from ``align_enable_lines`` on fail on the RTL of release 1.3 (VF-16 to
-VF-20) at ``EB_DEPTH`` 8 and 24. On the RTL of release 1.4 (commit 6b017c6)
-every recovery run passes at both depths except ``align_core_stream``, which
-fails at both in the exception of specification section 2.6 (section 7).
-The draw on the RTL of 1.4, with every extra run that sign-off takes, is
-shown in the following table. The figures come from the sign-off of both
-levels in run 0057.
+VF-20) at ``EB_DEPTH`` 8 and 24, and ``align_core_stream``,
+``align_trio_lines`` and ``align_cut_line`` fail on the RTL of release 1.4
+(VF-21 to VF-23) at both depths. On the RTL of release 1.5 every run of
+``make bench-depth24`` passes at depth 8, and at depth 24 every run passes
+except ``align_core_stream``, which reads two lines inside the limits of
+specification section 2.6 with equal headers as one mixed line. The section
+allows this, and the run's check, that no line shows other pixels, is kept
+as it is. The draw on the RTL of 1.5, with every extra run that sign-off
+takes, is shown in the following table. The figures come from the sign-off
+of both levels in run 0058.
 
 ======= ============ ============ =====================================
 Level   All modules  Control      Survivors
@@ -736,19 +738,21 @@ a RAW word without its marker bit
 The checks that stay open after the runs and proofs of section 5.3, or
 that rest on a stand-in, are listed in the following table. The items of
 the bench and the proofs come from commit 0e21396, and those of the layout
-from release 1.4 (run 0057).
+from release 1.5 (run 0058).
 
 ===================================== ===================================================== =====================================================
 Item                                  Reason                                                What stands in
 ===================================== ===================================================== =====================================================
-Release 1.4 has no uninterrupted      Its top, repair ECO, sign-off and scripts ran in      Every stage was built from committed files, and the
-run of ``make signoff``               run 0057 on a build whose tile the stage script       stage script found the reused tile's inputs
+Release 1.5 has no uninterrupted      Its top, repair ECO, sign-off and scripts ran in      Every stage was built from committed files, and the
+run of ``make signoff``               run 0058 on a build whose tile the stage script       stage script found the reused tile's inputs
                                       reused by content from run 0055                       unchanged by content
-``align_core_stream`` fails at depths After a core reset a short line is lost whole on one  None. The case is listed in ``signoff/pending``
-8 and 24                              trio while a word of it reaches another, and later
-                                      lines are lost or paired one line apart
-                                      (specification section 2.6). Sign-off leaves the run
-                                      out of its extra runs
+``align_core_stream`` fails at depth  After a core reset two short lines inside the limits  None. Listed in ``signoff/pending``; sign-off runs
+24                                    of specification section 2.6, with equal headers,     the bench at depth 8, where the run passes
+                                      are read as one mixed line, which the section allows
+The band between the tolerated skew   The bench's synchronizers never go metastable, so     The band is stated in specification section 2.6,
+and the never-matched limit           each run sees arrivals at one of the two cycles that  and the runs expect only the lines outside it
+                                      silicon can give, and a start in the band is matched
+                                      or not by the phase of the bench's clocks
 Hold in shift misses on two input     ``scan_in[11]`` by -6.7 ps at FF and ``ppi1_data[4]`` None. Listed in ``signoff/pending``; flat timing
 ports of the top                      by -2.1 ps at SS in run 0057, which the repair ECO's  reads the same misses
                                       shift step saw as met
