@@ -60,7 +60,8 @@ DEPTH_RUNS      = workload linerate predictor errors raw frames backlog reset_co
                   stopped_clock apb align_recover trio_reset_hold core_reset_start trio_reset_pulse \
                   blocks_change crc_empty format_line apb_reset_ready align_enable_lines align_core_stream \
                   align_trio_stream align_mismatch_step align_short_trio align_trio_lines align_cut_line \
-                  overflow_rate overflow_burst
+                  overflow_rate overflow_burst \
+                  word0_read demux_skid scan_capture
 DEPTH_PACKAGES  = rtl/csirx_pkg.sv rtl/csirx_crc_pkg.sv rtl/csirx_slice_pkg.sv tb/csirx_tb_pkg.sv
 DEPTH_SOURCES   = $(DEPTH_PACKAGES) $(filter-out $(DEPTH_PACKAGES),$(wildcard rtl/*.sv)) $(wildcard sim/*.sv) \
                   tb/csirx_tb_stream.sv tb/csirx_tb_trio.sv $(DEPTH_OUT)/csirx_tb.sv

@@ -191,7 +191,11 @@ The tolerated skew is *D* - 3 words at 428.6 MHz, so that the leading trio's
 buffer holds its words while the last trio's first word is awaited, and the
 lockstep reads drain it at up to twice the write rate. At a slower word
 clock the tolerated skew stays the same in ns and is fewer words (section
-2.1), for example 2 words with the word clocks at 194 MHz.
+2.1), for example 2 words with the word clocks at 194 MHz. The windows count
+on a word period of at least two core cycles, which the rated clocks give.
+With ``core_clk`` slower than that, or in test mode, where every domain runs
+on ``scan_clk``, packets can be lost and overflows counted on input that the
+rated clocks receive whole.
 
 Starts are matched in groups. A group opens when alignment searches and a
 trio shows a start at its head. It opens with the start that came first
