@@ -664,14 +664,18 @@ except ``align_core_stream``, which reads two lines inside the limits of
 specification section 2.6 with equal headers as one mixed line. The section
 allows this, and the run's check, that no line shows other pixels, is kept
 as it is. The draw on the RTL of 1.5, with every extra run that sign-off
-takes, is shown in the following table. The figures come from the sign-off
-of both levels in run 0058.
+takes, is shown in the following table. The slice's figures come from its
+sign-off in run 0058, and the top's from sign-off's design, bench,
+coverage and mutant checks on the RTL of 1.5 at commit 1cedbee.
 
 ======= ============ ============ =====================================
 Level   All modules  Control      Survivors
 ======= ============ ============ =====================================
-Slice   29 of 30     18 of 20     The three chunk-buffer mutants of
-                                  section 5.3, proved to change no output
+Slice   28 of 30     18 of 20     The three chunk-buffer mutants of
+                                  section 5.3, proved to change no output,
+                                  and the word-0 term of the line
+                                  store's ``read_blocked``, which
+                                  ``word0_read`` no longer reaches
 Top     30 of 30     20 of 20     None
 ======= ============ ============ =====================================
 
@@ -698,10 +702,13 @@ of 526) and 98.3% of branches (226 of 230), and the top 98.1% (1,221 of
 1,245) and 96.8% (551 of 569).
 
 With the extra runs of sections 1.1 and 1.2 that sign-off takes, on the RTL
-of release 1.4, the tile reaches 98.7% of lines and 99.2% of branches, and
-the top 99.0% and 98.5%, in the sign-off of both levels in run 0057. The
-design's own twelve runs alone give 98.7% and 98.4% in the tile and 98.2%
-and 97.0% at the top.
+of release 1.5, the tile's sign-off in run 0058 and the top's coverage check
+at commit 1cedbee pass. The design's own twelve runs alone give 98.7% of
+lines and 98.4% of branches in the tile and 98.3% and 97.3% at the top. The
+lines that no run reaches at the top are the alignment's abort in DECIDE
+and its state default, the test clock mux and reset bypass, which only
+``scan_capture`` drove, tile 0's demux skid, which only ``demux_skid``
+drove, and the saturation of two counters.
 
 With the extra runs of section 1.1, on the tree of commit 0e21396, the tile
 reaches 98.7% of lines (519 of 526) and 99.1% of branches (228 of 230), and

@@ -54,4 +54,6 @@ Run   Level   Stage       WNS ps  TNS ps  Hold ps Overflow DRC   Area um2   Inst
 0056  top     release     +210.0  0.0     +4.1    0        0     2,583      16,977    ``0056-release-1.3.rst``
 0057  tile    sign-off    +50.9   0.0     +4.6    0        0     1,146      7,742     ``0057-release-1.4.rst``
 0057  top     sign-off    +93.5   0.0     +4.5    0        0     2,564      16,761    ``0057-release-1.4.rst``
+0058  tile    sign-off    +50.9   0.0     +4.6    0        0     1,146      7,742     ``0058-release-1.5.rst``
+0058  top     base route  +282.8  0.0     -13.7   0        n/a   n/a        n/a       ``0058-release-1.5.rst``
 ===== ======= =========== ======= ======= ======= ======== ===== ========== ========= ================================
