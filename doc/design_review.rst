@@ -149,7 +149,9 @@ recovery runs that fail on the RTL of release 1.3 and pass on that of
 release 1.4, except VF-17. Cases VF-21 to VF-23 fail on the RTL of release
 1.4. They are mended by matching starts by their time on the link
 (specification section 2.6), and the limits of the ports that remain are
-stated there.
+stated there. On the RTL of release 1.5 the runs that cover VF-2, VF-5 and
+VF-6 (``word0_read``, ``demux_skid`` and ``scan_capture``) fail and are
+left out of sign-off, so those cases are not covered by any passing run.
 
 ===== ============================================ ======== ============================================ ==============================
 Case  Failing case                                 Severity Fix                                          Covered by
