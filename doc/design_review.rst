@@ -222,7 +222,7 @@ VF-20 A trio that ended a line early let the       Serious  A flagged word that 
       others lose the next line's start, and the            while a group is open, fails the group
       line after it was paired with the held
       start and came out mixed
-VF-21 A core reset while short lines stream lost  Serious  Starts are matched by their arrival time on  ``align_core_stream`` at depth
+VF-21 A core reset while short lines stream lost   Serious  Starts are matched by their arrival time on  ``align_core_stream`` at depth
       every line after the reset on one trio's              the link, and a trio's first word after a    8 (fails at depth 24, where
       lost start (VF-17), and the line after the            reset that is not a start opens a failed     the traffic lies within the
       17.4 ns bound was lost                                group of the lost packet only                limits of section 2.6)

@@ -127,9 +127,8 @@ Clock tree and global route     9 min         setup +28.5 ps, hold +3.7 ps at FF
 Detailed route and final        41 min        base database of the repair ECO
 Repair ECO, func                94 min        10 hold buffers, 19 cells changed,
                                               DRT-1231 twice, 895 markers left
-Repair ECO, shift               started at 17:06, 71 hold buffers,
-                                              253 cells changed; routing not
-                                              finished when recorded
+Repair ECO, shift               not finished  71 hold buffers, 253 cells changed;
+                                              routing not finished when recorded
 =============================== ============= ==========================================
 
 4. Sign-off
